@@ -85,12 +85,20 @@ $(B)/stamps/cts: $(R)/6_place.odb FORCE
 	$(STAMP) $< flow/platform.tcl flow/cts.tcl flow/clock_schedule.tsv constraints/func.sdc \
 	  $(addprefix var:,DONT_USE_PNR CTS_SETUP_MARGIN CTS_HOLD_MARGIN)
 
-$(R)/7_cts.odb: $(B)/stamps/cts
+$(R)/7_cts_func.odb: $(B)/stamps/cts
 	$(OPENROAD) flow/cts.tcl $(call LOG,7_cts)
+
+# hold in scan shift, in a session of its own
+$(B)/stamps/shift_hold: $(R)/7_cts_func.odb FORCE
+	$(STAMP) $< flow/platform.tcl flow/shift_hold.tcl constraints/scan_shift.sdc \
+	  $(addprefix var:,DONT_USE_PNR SHIFT_HOLD_MARGIN)
+
+$(R)/7_cts.odb: $(B)/stamps/shift_hold
+	$(OPENROAD) flow/shift_hold.tcl $(call LOG,7_shift_hold)
 
 $(B)/stamps/global_route: $(R)/7_cts.odb FORCE
 	$(STAMP) $< flow/platform.tcl flow/global_route.tcl constraints/func.sdc \
-	  $(addprefix var:,DONT_USE_PNR MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_LOW GRT_ADJUST_HIGH GRT_SETUP_MARGIN GRT_HOLD_MARGIN)
+	  $(addprefix var:,DONT_USE_PNR MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_LOW GRT_ADJUST_HIGH GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN)
 
 $(R)/8_global_route.odb: $(B)/stamps/global_route
 	$(OPENROAD) flow/global_route.tcl $(call LOG,8_global_route)

@@ -18,8 +18,8 @@ netlist_sim.add_netlist_argument(parser)
 parser.add_argument("--build", default="build/checks/four_state_sim")
 parser.add_argument("--config", default="signoff/echo_emulator.toml", help="configuration naming the macro models")
 parser.add_argument("--cycles", type=int, default=4000, help="clk_core cycles after the core reset")
-parser.add_argument("--reset-cycles", type=int, nargs=3, metavar=("CORE", "CAP", "PLAY"), default=(4, 3, 3),
-                    help="rising edges of each clock with its reset held (default the minimum lengths 4 3 3)")
+parser.add_argument("--reset-cycles", type=int, nargs=3, metavar=("CORE", "CAP", "PLAY"), default=(24, 3, 3),
+                    help="rising edges of each clock with its reset held (default the minimum lengths 24 3 3)")
 parser.add_argument("--start", choices=("unknown", "zero"), default="unknown",
                     help="state of every flip-flop and latch at time 0; zero is a diagnostic run, not the check")
 parser.add_argument("--vcd", help="write every net of the netlist to this VCD file")

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before any design work, against the requirements and the specification's limits, by working
-concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17). Each row gives
+concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), and the four-state reset simulation of the first full pass found one
+more (DR-18). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -127,3 +128,16 @@ requirement was eased.
      - Every prediction is compared with the decision; on a mismatch the detected slot is used for the rest of the
        chirp and lock is dropped until the schedule is confirmed again.
      - Bench run ``+test=slots`` (a misprediction and a missed chirp start in the slots_lock case).
+   * - DR-18
+     - high
+     - The two-clock FIFO reset handshake kept its state and acknowledge registers without a reset, and each
+       side's next state depended on the other side's acknowledge. From an unknown start (power-up, gate-level
+       simulation) neither side left the unknown state, so ``host_in_ready``, ``host_out_valid`` and ``play_valid``
+       stayed unknown after every reset at its minimum length.
+     - Each side sets its request in every cycle of its own reset and drops it at the first acknowledge after the
+       reset, clearing its pointers then; the acknowledge still echoes the other side's request. The stale
+       acknowledge of an earlier handshake is made harmless by the minimum reset length, which now outlasts the
+       other side's stop and clear: ``rst_core_n`` at least 24 ``clk_core`` cycles (was 4), ``rst_cap_n`` and
+       ``rst_play_n`` 3 cycles of their own clocks. The busy signal of the former four-state protocol is gone.
+     - Own four-state simulation (make four-state-sim, every register unknown at time 0, resets at 24, 3 and 3
+       cycles); bench runs ``+test=resets`` and ``+test=reset_phases`` at the new minimum lengths.

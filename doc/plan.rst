@@ -307,10 +307,12 @@ run while a reset is held.
 
 - ``host_in_ready`` falls at the edge before the internal core reset takes effect and stays low until the core is
   out of reset. A word taken at that edge is taken by live logic and then lost to the reset.
-- Each two-clock FIFO is reset as a whole when either of its domains is reset. The side whose domain is reset stops
-  and asks the other side, through a synchronizer, to stop; each side clears its pointers only once it knows that
-  the other side has stopped, and neither resumes until both are out of reset. The FIFO reports empty to its reader
-  and refuses writes throughout.
+- Each two-clock FIFO is reset as a whole when either of its domains is reset. The side whose domain is reset
+  raises a request to the other side through a synchronizer and holds it through the reset. The other side stops,
+  clears its pointers and acknowledges while it sees the request. The requesting side clears its own pointers at
+  the first acknowledge after its reset ends and then drops the request, and the other side resumes one cycle
+  after it sees the request fall. Neither side resumes while the other is in reset. The FIFO reports empty to its
+  reader and refuses writes throughout.
 - No port accepts a transfer while the logic behind it is in reset: ``host_in_ready`` is low, capture beats are
   ignored, and ``play_valid`` is low.
 
@@ -331,10 +333,39 @@ A reset of one domain alone does this:
      - Resets the playback reader and the playback FIFO. Beats that the core completes meanwhile are dropped
        without being counted
 
-The minimum length of each reset is set by its synchronizer, which must see the reset at one edge for certain:
-hold ``rst_core_n`` low for at least 4 ``clk_core`` cycles, and ``rst_cap_n`` and ``rst_play_n`` for at least 3
-cycles of their own clocks. The FIFO handshakes hold their own state, so a reset of this length clears the other
-domain's side too, whatever the other clock's phase.
+Each reset must be long enough for its synchronizer to see it at one edge for certain, and for the FIFO
+handshakes. A handshake sets its request at every edge at which it sees its reset, so the request is known after
+the reset whatever came before, even from an unknown start. The handshake completes at the first acknowledge after
+the reset ends, and that acknowledge can be left over from an earlier handshake. The reset must therefore last
+until the other side has certainly seen the request, stopped and cleared its pointers, and until the cleared
+pointers have reached this side's synchronizer. The handshake sees the reset from the fourth edge after the reset
+input falls (the third unless the first synchronizer stage goes metastable) until the second edge after it rises,
+so a reset held low for N edges gives it N - 1 cycles.
+
+The other side needs four of its cycles: two synchronizer stages, one more when the first stage goes metastable,
+and the cycle that clears its pointers. The cleared pointer then needs three cycles of this side, because its first
+stage can also go metastable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Other side stops and clears
+     - Back to this side
+     - Minimum length
+   * - ``rst_core_n``
+     - 4 x 4.0 ns = 16.0 ns
+     - 3 x 0.889 ns = 2.7 ns
+     - 18.7 ns is 21 ``clk_core`` cycles, so N is at least 22. Hold ``rst_core_n`` low for at least 24 ``clk_core``
+       cycles (21.3 ns), which leaves two cycles of margin for the converter clock tolerance
+   * - ``rst_cap_n``, ``rst_play_n``
+     - 4 x 0.889 ns = 3.6 ns, at least 0.4 ns before the next converter edge, which therefore samples the cleared
+       pointer cleanly
+     - 2 converter cycles
+     - N is at least 3. Hold ``rst_cap_n`` and ``rst_play_n`` low for at least 3 cycles of their own clocks
+
+These figures assume the 4.0 ns converter clocks. A converter clock faster than 4 ``clk_core`` cycles (3.6 ns)
+needs a fourth cycle of its own reset, and a slower one a longer ``rst_core_n``.
 
 The modes are ``func`` and ``scan_shift``. In ``scan_shift``, ``scan_en`` is 1, every clock gate is open through
 its test-enable pin, and the tester drives a 100 MHz shift clock onto ``clk_core``, ``clk_cap`` and ``clk_play``.

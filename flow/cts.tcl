@@ -329,4 +329,4 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
 global_connect
-write_db $::env(FLOW_RESULTS)/7_cts.odb
+write_db $::env(FLOW_RESULTS)/7_cts_func.odb

@@ -20,9 +20,12 @@ report_tns -digits 1
 
 # repair what the routed wires changed, then route the changes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10
+# what the hold buffers took from setup, by sizing only so that no hold buffer
+# is removed
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence "sizeup,swap,vt_swap"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/8_congestion_incremental.rpt
 estimate_parasitics -global_routing

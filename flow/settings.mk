@@ -68,12 +68,21 @@ export MAX_ROUTING_LAYER ?= M7
 # clock trees and repair, margins in ps
 export CTS_SETUP_MARGIN ?= 10.0
 export CTS_HOLD_MARGIN ?= 10.0
+# hold repair in scan shift, after the trees (flow/shift_hold.tcl)
+export SHIFT_HOLD_MARGIN ?= 10.0
 
 # global routing: capacity kept free on the crowded lower layers, margins in ps
 export GRT_ADJUST_LOW  ?= 0.35
 export GRT_ADJUST_HIGH ?= 0.20
-export GRT_SETUP_MARGIN ?= 5.0
-export GRT_HOLD_MARGIN ?= 5.0
+# The margins cover what moves after the repair. In run first-pass (margins
+# of 5 ps) setup went from +7.3 ps after the repair to -7.0 ps after the
+# incremental route and legalization, and hold from -2.6 ps after global
+# routing to -13.9 ps at FF after detailed routing (build logs of that run).
+# The slew margin, in percent, keeps pins under the 0.32 ns limit at every
+# corner after detailed routing.
+export GRT_SETUP_MARGIN ?= 15.0
+export GRT_HOLD_MARGIN ?= 15.0
+export GRT_SLEW_MARGIN ?= 15
 
 # fill and GDS
 # Each threshold flavour has its own implant, so each gets its own fill. No

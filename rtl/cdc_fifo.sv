@@ -32,7 +32,6 @@ module cdc_fifo #(
   logic       write_clear;
   logic       write_request_out;
   logic       write_acknowledge;
-  logic       write_busy;
 
   logic       read_en;
   logic [6:0] read_pointer;
@@ -42,7 +41,6 @@ module cdc_fifo #(
   logic       read_clear;
   logic       read_request_out;
   logic       read_acknowledge;
-  logic       read_busy;
   logic [6:0] write_pointer_sync;
 
   // Reset handshake, one side in each clock
@@ -51,10 +49,8 @@ module cdc_fifo #(
     .local_rst          (write_rst),
     .remote_request     (read_request_out),
     .remote_acknowledge (read_acknowledge),
-    .remote_busy        (read_busy),
     .request            (write_request_out),
     .acknowledge        (write_acknowledge),
-    .busy               (write_busy),
     .stopped            (write_stopped),
     .clear              (write_clear)
   );
@@ -64,10 +60,8 @@ module cdc_fifo #(
     .local_rst          (read_rst),
     .remote_request     (write_request_out),
     .remote_acknowledge (write_acknowledge),
-    .remote_busy        (write_busy),
     .request            (read_request_out),
     .acknowledge        (read_acknowledge),
-    .busy               (read_busy),
     .stopped            (read_stopped),
     .clear              (read_clear)
   );

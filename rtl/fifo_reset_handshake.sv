@@ -5,89 +5,42 @@ module fifo_reset_handshake (
   input  logic local_rst,
   input  logic remote_request,
   input  logic remote_acknowledge,
-  input  logic remote_busy,
   output logic request,
   output logic acknowledge,
-  output logic busy,
   output logic stopped,
   output logic clear
 );
 
-  // Each side owns one request (raised for its own reset) and one acknowledge
-  // (answering the other side), so two resets in any order run as two
-  // independent four-phase handshakes. The acknowledge follows the synchronized
-  // request and has no reset: a reset of this side must not drop an acknowledge
-  // that the other side is still waiting to see fall.
-  //
-  // The request holds through the local reset, and the pointers are cleared only
-  // when it ends. The requester runs again while its request is released, and
-  // the responder one cycle after it sees the request fall, by which time its
-  // copy of the requester's Gray pointer has settled. A local reset during
-  // RELEASE goes through REPEAT and waits for the old acknowledge to fall before
-  // requesting again, because that stale acknowledge would otherwise complete
-  // the new handshake at once. Busy keeps the other side stopped meanwhile.
-  typedef enum logic [1:0] {
-    IDLE,
-    REQUEST,
-    RELEASE,
-    REPEAT
-  } state_t;
-
-  state_t state;
-  state_t state_next;
-  logic   remote_request_sync;
-  logic   remote_acknowledge_sync;
-  logic   remote_busy_sync;
+  // Each side raises one request for its own reset and echoes the other
+  // side's request as its acknowledge. The request is set in every cycle of
+  // the local reset, whatever came before, and falls at the first acknowledge
+  // after the reset, when the pointers are cleared. That acknowledge may be
+  // left over from an earlier handshake. This is safe because the minimum reset
+  // outlasts the other side's synchronizer, so the other side has already
+  // stopped and cleared its pointers, and it stays stopped until the request
+  // falls.
+  logic remote_request_sync;
+  logic remote_acknowledge_sync;
 
   sync_2ff #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) remote_sync (
     .clk (clk),
     .rst (1'b0),
-    .d   ({remote_request, remote_acknowledge, remote_busy}),
-    .q   ({remote_request_sync, remote_acknowledge_sync, remote_busy_sync})
+    .d   ({remote_request, remote_acknowledge}),
+    .q   ({remote_request_sync, remote_acknowledge_sync})
   );
 
-  // Step the request
-  always_comb begin
-    state_next = state;
-    case (state)
-      IDLE: begin
-        if (local_rst) begin
-          state_next = REQUEST;
-        end
-      end
-      REQUEST: begin
-        if (remote_acknowledge_sync && !local_rst) begin
-          state_next = RELEASE;
-        end
-      end
-      RELEASE: begin
-        if (!remote_acknowledge_sync) begin
-          state_next = local_rst ? REQUEST : IDLE;
-        end else if (local_rst) begin
-          state_next = REPEAT;
-        end
-      end
-      REPEAT: begin
-        if (!remote_acknowledge_sync) begin
-          state_next = REQUEST;
-        end
-      end
-    endcase
-  end
-
+  // Hold the request through the reset until acknowledged
   always_ff @(posedge clk) begin
-    state       <= state_next;
-    request     <= state_next == REQUEST;
+    request     <= local_rst || (request && !remote_acknowledge_sync);
     acknowledge <= remote_request_sync;
-    busy        <= local_rst || state_next == REQUEST || state_next == REPEAT;
   end
 
   // Stop at once on a local reset or a request from the other side
-  assign stopped = local_rst || remote_request_sync || acknowledge || remote_busy_sync || state == REQUEST || state == REPEAT;
+  assign stopped = local_rst || request || remote_request_sync || acknowledge;
 
   // Clear the pointers only while the other side is known to be stopped
-  assign clear = remote_request_sync || (state == REQUEST && remote_acknowledge_sync && !local_rst);
+  assign clear = remote_request_sync || (request && remote_acknowledge_sync && !local_rst);
 
 endmodule

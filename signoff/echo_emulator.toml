@@ -61,8 +61,8 @@ reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["capture_fifo.read_acknowledge_reg", "capture_fifo.read_busy_reg", "capture_fifo.read_handshake.remote_acknowledge_reg", "capture_fifo.read_handshake.remote_busy_reg", "capture_fifo.read_handshake.remote_request_reg", "capture_fifo.read_handshake.request_reg", "playback_fifo.read_acknowledge_reg", "playback_fifo.read_busy_reg", "playback_fifo.read_handshake.remote_acknowledge_reg", "playback_fifo.read_handshake.remote_busy_reg", "playback_fifo.read_handshake.remote_request_reg", "playback_fifo.read_handshake.request_reg"]
-reason = "levels of the four-phase FIFO reset handshake, each held until the other side answers"
+from = ["capture_fifo.read_acknowledge_reg", "capture_fifo.read_handshake.remote_acknowledge_reg", "capture_fifo.read_handshake.remote_request_reg", "capture_fifo.read_handshake.request_reg", "playback_fifo.read_acknowledge_reg", "playback_fifo.read_handshake.remote_acknowledge_reg", "playback_fifo.read_handshake.remote_request_reg", "playback_fifo.read_handshake.request_reg"]
+reason = "levels of the FIFO reset handshake: each request is held until the other side acknowledges, and each acknowledge follows the request"
 
 [[crossing]]
 scheme = "synchroniser"

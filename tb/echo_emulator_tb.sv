@@ -26,6 +26,9 @@ module echo_emulator_tb;
   // Clocks
   real core_period = 0.8889;
   real cap_period = 4.0;
+  // Minimum reset lengths of the specification (design plan, Clocks, resets and modes), in cycles of each clock
+  localparam real CORE_RESET_MIN = 24.0;
+  localparam real CONVERTER_RESET_MIN = 3.0;
   real play_period = 4.0;
   logic clk_core = 1'b0;
   logic clk_cap = 1'b0;
@@ -979,8 +982,8 @@ module echo_emulator_tb;
     host_in_valid = 1'b0;
     play_sync = 1'b0;
     capture_mode = CAPTURE_OFF;
-    if (minimum) reset_all(4.0, 3.0, 3.0);
-    else reset_all(12.0, 4.0, 4.0);
+    if (minimum) reset_all(CORE_RESET_MIN, CONVERTER_RESET_MIN, CONVERTER_RESET_MIN);
+    else reset_all(32.0, 4.0, 4.0);
     repeat (16) @(negedge clk_cap);
     play_falls = 0;
     restart_cycles = {};
@@ -1179,7 +1182,7 @@ module echo_emulator_tb;
     foreach (names[index]) begin
       if (index > 0) begin
         note("reset between cases");
-        reset_all(12.0, 4.0, 4.0);
+        reset_all(32.0, 4.0, 4.0);
         repeat (16) @(negedge clk_cap);
         play_falls = 0;
       end
@@ -1599,7 +1602,7 @@ module echo_emulator_tb;
     @(posedge clk_core);
     #(0.213);
     fork
-      reset_core(4.0);
+      reset_core(CORE_RESET_MIN);
       host_first_access(1'b1);
       play_first_access(1'b1);
       live_start($realtime + 4.0 * core_period, 40, 1'b1, epoch);
@@ -1686,7 +1689,7 @@ module echo_emulator_tb;
     @(posedge clk_cap);
     #(0.577);
     fork
-      reset_all(4.0, 3.0, 3.0);
+      reset_all(CORE_RESET_MIN, CONVERTER_RESET_MIN, CONVERTER_RESET_MIN);
       host_first_access(1'b1);
       live_start($realtime + 3.0 * cap_period, 40, 1'b1, epoch);
     join
@@ -1807,7 +1810,7 @@ module echo_emulator_tb;
         #(0.007 + ((kind == 2) ? 0.0 : step * step_ns));
         case (kind)
           0: begin
-            reset_core(4.0);
+            reset_core(CORE_RESET_MIN);
             frame_zero_again();
             stream_with_row_write(capture_arm_time() + 100.0, -120.0 + step * 150.0 / steps, what);
           end
@@ -1819,10 +1822,10 @@ module echo_emulator_tb;
           2: begin
             // Assert the reset again while the FIFO handshakes of the first one are still releasing, in steps
             // shorter than a core cycle
-            reset_core(4.0);
+            reset_core(CORE_RESET_MIN);
             gap_ns = 12.0 + step * 0.5;
             #(gap_ns);
-            reset_core(4.0);
+            reset_core(CORE_RESET_MIN);
             frame_zero_again();
             live_start(capture_arm_time(), QUIET_BEATS, 1'b1, epoch);
             play_sync_after(epoch_sync_time[epoch], 100.0, 1'b1);
@@ -1862,7 +1865,7 @@ module echo_emulator_tb;
     host_gaps = 1'b0;
 
     note("host: row write to the pending frame's row");
-    reset_all(12.0, 4.0, 4.0);
+    reset_all(32.0, 4.0, 4.0);
     repeat (16) @(negedge clk_cap);
     play_falls = 0;
     delays = '{7, 2, 300, 41};
@@ -2025,7 +2028,7 @@ module echo_emulator_tb;
     case_name = "latency refused";
 
     note("latency: reset between the case and the generated streams");
-    reset_all(12.0, 4.0, 4.0);
+    reset_all(32.0, 4.0, 4.0);
     repeat (16) @(negedge clk_cap);
     play_falls = 0;
     delays = '{0, 3, 12, 70};

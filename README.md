@@ -14,9 +14,14 @@ clock trees) and [doc/interface.rst](doc/interface.rst) (ports, host packets, re
 in [doc/design_review.rst](doc/design_review.rst).
 
 **Status: not signed off.** The design has been taken to a routed database and a GDS, and through one full
-sign-off run in both modes at every corner (run first-pass, RTL of commit 96ada47). The RTL is not frozen: the
-four-state reset simulation shows that the two-clock FIFO reset handshake needs a change first. What is open is
-listed in signoff/pending, each row with its figure.
+sign-off run in both modes at every corner (run first-pass, RTL of commit 96ada47). What is open is listed in
+signoff/pending, each row with its figure.
+
+**RTL freeze** is declared at the commit that brings this paragraph, after the reset handshake change of the
+design review's DR-18. Synthesis gives 85,207 cells (Yosys count; 11,456.6 um2 of standard cells, 12,361.4 um2
+after the scan swap) and 19 macros of 13,715.0 um2. At the 52% starting utilization that gives a die of
+287.442 x 181.440 um (52,153 um2) and a core of 283.122 x 177.120 um, frozen in checks/outline.toml. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -42,7 +47,7 @@ coverage figures come from the first-pass sign-off run.
 | Mutants, coverage | bars of the sign-off command, 90% | 48 of 50 caught; 100% of lines, 99.3% of branches | first-pass |
 
 The mutant, coverage, equivalence, structure, crossing, placement, grid, IR, DRC and LVS checks pass. What is
-open: the four-state reset simulation, the insertion delay, the last setup and hold misses (a first post-route repair
+open (run first-pass, before the freeze): the insertion delay, the last setup and hold misses (a first post-route repair
 attempt failed in detailed routing, runs/first_pass.rst), one router marker, 12 clock pins over the 60 ps slew limit at TT, and the slew of a
 few data pins. The memory macros have abstract and typical-only views, so every figure that involves them
 (timing through them, power, IR drop) is an estimate.
