@@ -16,7 +16,7 @@ OPENROAD_PY = nice openroad -python -no_splash -threads $(FLOW_THREADS)
 LOG = 2>&1 | tee $(B)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 # ---------------------------------------------------------------- flow
-.PHONY: flow synth scan floorplan pdn global-place place cts flow-report flow-image flow-ci flow-clean
+.PHONY: flow synth scan floorplan pdn global-place place cts flow-report flow-image route-image flow-ci flow-clean
 
 flow: flow-report
 synth: $(R)/1_synth.v
@@ -131,6 +131,12 @@ $(B)/reports/6_place_%.summary: $(R)/6_place.odb flow/report.tcl flow/platform.t
 flow-image: $(R)/6_place.odb flow/image.tcl flow/image.py
 	FLOW_STAGE=6_place FLOW_IMAGE=runs/placement.png $(OPENROAD) flow/image.tcl $(call LOG,6_image)
 
+# The routed picture, M2 to M7, from the GDS (ROUTE_IMAGE names the file)
+ROUTE_IMAGE ?= runs/routed.png
+route-image: $(R)/final.gds flow/route_image.py
+	klayout -zz -rd gds_path=$< -rd lyp_path=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image_path=$(ROUTE_IMAGE) \
+	  -r flow/route_image.py
+
 # CI: through global placement, then the constraint, macro, supply and
 # floorplan checks
 flow-ci: $(R)/5_scan_chains.odb
@@ -191,7 +197,8 @@ offset-table:
 
 # rewrite doc/clock_offsets.rst from the routed database
 offset-table-update:
-	python3 checks/offset_table.py $(CHECK_DB) --build $(B)/checks/offset_table --update
+	test -n "$(RUN)" || { echo 'name the run: make offset-table-update RUN=NAME'; exit 1; }
+	python3 checks/offset_table.py $(CHECK_DB) --build $(B)/checks/offset_table --update --run $(RUN)
 
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

@@ -3,6 +3,7 @@
 import argparse
 import difflib
 import os
+import re
 import sys
 
 import clock_common
@@ -36,7 +37,7 @@ def slack_cell(data, group, check):
     return "no path" if value is None else whole(value)
 
 
-def table(groups, results, database):
+def table(groups, results, database, run):
     ss = results["ss"]
     ff = results["ff"]
     assigned, errors = clock_common.assign_groups(ss["sinks"], groups)
@@ -67,7 +68,7 @@ def table(groups, results, database):
         "arrival of the ``clk_core`` registers that have no offset. Each arrival is the late arrival of the rising",
         "edge at the sink's clock pin, with propagated clocks and the derates of the functional constraints. Each",
         "slack is the worst over the paths that start or end at the group's sinks, setup at SS and hold at FF.",
-        f"The figures come from ``{database}`` with {ss['parasitics']} parasitics, rounded to 1 ps.",
+        f"The figures come from ``{database}`` of run {run} with {ss['parasitics']} parasitics, rounded to 1 ps.",
         "",
         "The offsets are set in ``flow/clock_schedule.tsv``. After a new routed database, rebuild this page with",
         "``checks/offset_table.py --update``. The check fails while the page differs from the database.",
@@ -89,9 +90,20 @@ parser.add_argument("--schedule", default="flow/clock_schedule.tsv")
 parser.add_argument("--committed", default="doc/clock_offsets.rst")
 parser.add_argument("--build", default="build/checks/offset_table")
 parser.add_argument("--update", action="store_true", help="write the committed table from this database")
+parser.add_argument("--run", help="name of the run that made the database (default: the committed page's)")
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for each openroad session")
 args = parser.parse_args()
+
+run = args.run
+if run is None and os.path.isfile(args.committed):
+    with open(args.committed) as handle:
+        found = re.search(r" of run (\S+) with ", handle.read())
+    run = found.group(1) if found else None
+if run is None:
+    say("no run name: give --run, or commit a page that names one")
+    say("FAIL")
+    sys.exit(1)
 
 try:
     groups = clock_common.start_check(args.database, args.schedule, args.build, say)
@@ -100,7 +112,7 @@ try:
         results[corner] = clock_common.run_session(args.database, corner, args.build, say,
                                                    schedule=args.schedule, slacks=True, threads=args.threads,
                                                    timeout=args.timeout)
-    text, rows = table(groups, results, os.path.basename(args.database))
+    text, rows = table(groups, results, os.path.basename(args.database), run)
 except CheckError as error:
     say(f"cannot run: {error}")
     say("FAIL")

@@ -83,3 +83,35 @@ Outcome
 arrival is about 410 ps at SS, over the 350 ps target. The cause is the depth of the large gated subtrees. The
 next step is to clone the clock gates that drive more than about 100 registers, one clone for each placement
 cluster, so that each subtree loses a level and the balancing buffers go.
+
+Trials on the frozen RTL (cts-trials-2)
+---------------------------------------
+
+Two more settings were tried on the detailed placement of run pass-2 (RTL of commit bb92557), each a copy of
+``flow/cts.tcl`` with one option changed, in scratch folders. Figures are the script's own report after the trees,
+at SS with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - ``clk_core`` register arrival min / mean / max (ps)
+   * - pass-2 (the flow)
+     - none
+     - 265.3 / 372.0 / 407.6
+   * - T1
+     - 200 um between buffers (was 100)
+     - 258.9 / 367.8 / 427.7
+   * - T3
+     - sink buffers derated to half their maximum load (``-sink_buffer_max_cap_derate 0.5``)
+     - 254.7 / 364.6 / 406.9
+
+Neither moves the latest arrival. The tree report of pass-2 shows why: the gates of the echo synthesis phase
+registers (192 registers each) and the tracker ring (144) get four levels below the gate, because their registers
+are spread over much of the die, while the detector's window gates (512 registers each, close together) get one.
+The ungated registers then take two balancing buffers (85 ps at SS) to meet them. The latest register's clock path at SS
+in the clock-tree database of run first-pass (placement parasitics, 413.2 ps in all) was: port 37.7 ps, two
+balancing buffers 84.8 ps, five tree buffers 280.6 ps (the leaf buffer 66.2 ps of it), leaf wire 10.1 ps. What would shorten it: a root buffer at the pin (the port delay comes from the 15 fF port net), and fewer
+levels below the widely spread gates, by cloning those gates by placement cluster or by placing their registers
+closer together.

@@ -3,6 +3,8 @@ shakedown-1,throw-away top (not in the repository),power grid,,,,,,,PSM-0069: ra
 shakedown-2,throw-away top (not in the repository),detailed placement,-117.5,-6413.6,-164.5,,,6932,3991 slew violations on the unbuffered scan enable
 shakedown-3,throw-away top (not in the repository),detailed placement,-117.5,-6413.6,-160.2,,,6988,scan enable and ports buffered; no slew or capacitance violation
 placed-1,RTL at commit 0431afa (TARGETS = 4),detailed placement,7.9,0.0,-160.2,,,12725,ideal clocks; hold is before the tree
-cts-trials,RTL at commit 96ada47 (TARGETS = 4),clock tree (scratch trials),6.1,0.0,8.5,,,,trial B tree with macro chains; latest register arrival about 410 ps at SS, estimated parasitics (runs/clock_tree_trials.rst)
 first-pass,RTL at commit 96ada47 (TARGETS = 4),GDS and full sign-off,-1.5,-2.5,-219.2,0,1,13244,signoff FAIL (all fails but pending rows are listed); hold -219 ps is scan_shift SS on synchronizer D pins; func hold -13.9 ps at FF; 1 router marker (runs/first_pass.rst)
 eco-1,first-pass database,post-route repair (failed),-12.6,-122.5,-13.8,,2939524,,extracted parasitics before repair; 180 cells changed; detailed route of the changed nets ended with broken connectivity and no database (runs/first_pass.rst)
+eco-2,first-pass database,post-route hold repair trial (stopped),-12.7,-122.9,-13.9,,,,169 hold buffers placed with every other cell locked; the detailed router then assigned tracks to every net again and was stopped (runs/pass_2.rst)
+cts-trials-2,RTL at commit bb92557 (frozen),clock tree (scratch trials),,,,,,,two tree-builder settings on the pass-2 placement; neither moves the latest arrival (runs/clock_tree_trials.rst)
+pass-2,RTL at commit bb92557 (frozen),GDS and full sign-off from a clean checkout,-7.1,-7.1,-74.5,0,1,13403,"signoff FAIL only on a stale pending row; open: slack (func setup -7.1 ps at SS on 1 input path, scan_shift hold -74.5 ps on 13 scan_in paths, func hold met), clocks (pin slew at TT), routing (1 marker), rtl (runs/pass_2.rst)"
