@@ -5,7 +5,7 @@ One ``make signoff`` in a fresh clone of commit bb92557 (the RTL freeze), with b
 every stage from synthesis to the GDS, then ``signoff run signoff/echo_emulator.toml --record`` in both modes at SS,
 TT and FF, then ``make own-checks`` on the final database. Nothing was run by hand between the stages. The flow
 reached the GDS in 1 hour 42 minutes on 8 threads (01:50 to 03:32 UTC), the sign-off run took 27 minutes, and the
-own scripts about 20 minutes.
+own scripts about 10 minutes.
 
 Stages
 ------
