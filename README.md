@@ -61,7 +61,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3. The A
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 22 minutes in a clean clone of cfefe22): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
+| `make ci` | The test command (about 32 minutes in a clean clone of bb92557): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
 | `make bench` | The testbench, its mutants and coverage on the RTL, through `signoff` |
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make flow` | Synthesis, scan swap, floorplan, power grid, placement, scan stitching and timing reports in build/flow |
