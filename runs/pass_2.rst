@@ -113,6 +113,15 @@ A post-route repair would close the first two. In a trial (eco-2) on the first-p
 repair placed 169 buffers with every other cell locked, but the detailed router, given a fresh global route, then
 assigned tracks to every net again, so the trial was stopped after 20 minutes; it is not in the flow.
 
+A second trial (eco-3) routed the pass-2 global-route database again and, in the same openroad session, read the
+``scan_shift`` constraints on extracted parasitics to repair hold before a second, incremental detailed route. It
+stopped in the repair: at a 20 ps margin 3,121 endpoints counted as short and the repair reached its limit of 1% new
+buffers (RSZ-0060), so whether the router works incrementally in one session is still not known. On the same
+extracted parasitics the worst ``scan_in`` hold was -19.0 ps (``scan_in[1]``), where the sign-off command finds
+-74.5 ps (``scan_in[8]``): the register that the budget refers to, and the arrivals behind the clock gates, differ
+between the flow's view (SS and FF only, its own extraction) and the sign-off command's. A fixed delay on the
+``scan_in`` inputs, sized against the sign-off figures, is the next step.
+
 The project's own scripts
 -------------------------
 

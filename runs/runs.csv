@@ -8,3 +8,4 @@ eco-1,first-pass database,post-route repair (failed),-12.6,-122.5,-13.8,,2939524
 eco-2,first-pass database,post-route hold repair trial (stopped),-12.7,-122.9,-13.9,,,,169 hold buffers placed with every other cell locked; the detailed router then assigned tracks to every net again and was stopped (runs/pass_2.rst)
 cts-trials-2,RTL at commit bb92557 (frozen),clock tree (scratch trials),,,,,,,two tree-builder settings on the pass-2 placement; neither moves the latest arrival (runs/clock_tree_trials.rst)
 pass-2,RTL at commit bb92557 (frozen),GDS and full sign-off from a clean checkout,-7.1,-7.1,-74.5,0,1,13403,"signoff FAIL only on a stale pending row; open: slack (func setup -7.1 ps at SS on 1 input path, scan_shift hold -74.5 ps on 13 scan_in paths, func hold met), clocks (pin slew at TT), routing (1 marker), rtl (runs/pass_2.rst)"
+eco-3,pass-2 global-route database,in-session post-route repair trial (stopped at the repair),,,-19.0,,,,"detailed route, then scan_shift hold repair on extracted parasitics in the same session; the repair at 20 ps margin hit its 1% buffer limit (RSZ-0060) and the second detailed route never ran; own extraction put scan_in hold at -19.0 ps where sign-off finds -74.5 ps (runs/pass_2.rst)"
