@@ -18,7 +18,7 @@ runs/pass_2.rst) reached the GDS and a full sign-off run in both modes at every 
 slack, clocks, routing and rtl, which are open with their figures in signoff/pending, and the own clock-figures
 script misses the insertion target.
 
-**RTL freeze** is declared at the commit that brings this paragraph, after the reset handshake change of the
+**RTL freeze** is declared at commit bb92557, after the reset handshake change of the
 design review's DR-18. Synthesis gives 85,207 cells (Yosys count; 11,456.6 um2 of standard cells, 12,361.4 um2
 after the scan swap) and 19 macros of 13,715.0 um2. At the 52% starting utilization that gives a die of
 287.442 x 181.440 um (52,153 um2) and a core of 283.122 x 177.120 um, frozen in checks/outline.toml. A later RTL
