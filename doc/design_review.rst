@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work, against the requirements and the specification's limits, by working
 concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), and the four-state reset simulation of the first full pass found one
-more (DR-18). Each row gives
+more (DR-18), and the sign-off timing of the second full pass one more (DR-19). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -141,3 +141,14 @@ requirement was eased.
        ``rst_play_n`` 3 cycles of their own clocks. The busy signal of the former four-state protocol is gone.
      - Own four-state simulation (make four-state-sim, every register unknown at time 0, resets at 24, 3 and 3
        cycles); bench runs ``+test=resets`` and ``+test=reset_phases`` at the new minimum lengths.
+   * - DR-19
+     - medium
+     - ``host_out_ready`` arrives 400 ps into the 888.9 ps cycle and, through the response shift, steered the
+       enable of the whole 256-bit staging register. After routing that path missed setup by 7.1 ps at SS
+       (run pass-2), the only failing ``func`` endpoint.
+     - Response words are sent in place: a 3-bit word index selects the next 32-bit word of the staging register,
+       and only request words shift it. The ready input now loads the 32-bit output word, the index and the
+       sequencer. The ports behave exactly as before, so the interface, the model and the bench are unchanged.
+       The other host inputs already load only a register.
+     - Bench (17 runs: ``+test=host`` reads registers and table rows back word by word against the model, and
+       the drift runs read history words); sign-off timing in ``func`` at SS.

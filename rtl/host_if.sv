@@ -351,6 +351,7 @@ module host_if #(
 
   // Sequence the packet
   logic [3:0] words_left;
+  logic [2:0] out_index;
   logic       out_accept;
 
   assign out_accept = host_out_valid && host_out_ready;
@@ -365,6 +366,7 @@ module host_if #(
       host_out_valid <= 1'b0;
       host_out_data <= '0;
       words_left <= '0;
+      out_index <= '0;
     end else begin
       row_req <= 1'b0;
       hist_req <= 1'b0;
@@ -389,6 +391,7 @@ module host_if #(
             host_out_valid <= 1'b1;
             host_out_data <= {opcode, status, address};
             words_left <= do_reg_read ? 4'd1 : 4'd0;
+            out_index <= '0;
             state <= RESPOND;
           end
         end
@@ -397,6 +400,7 @@ module host_if #(
             host_out_valid <= 1'b1;
             host_out_data <= {opcode, status, address};
             words_left <= row_we ? 4'd0 : 4'd8;
+            out_index <= '0;
             state <= RESPOND;
           end
         end
@@ -405,6 +409,7 @@ module host_if #(
             host_out_valid <= 1'b1;
             host_out_data <= {opcode, status, address};
             words_left <= 4'd1;
+            out_index <= '0;
             state <= RESPOND;
           end
         end
@@ -414,8 +419,9 @@ module host_if #(
               host_out_valid <= 1'b0;
               state <= IDLE;
             end else begin
-              host_out_data <= row_wdata[31:0];
+              host_out_data <= row_wdata[32*out_index +: 32];
               words_left <= words_left - 4'd1;
+              out_index <= out_index + 3'd1;
             end
           end
         end
@@ -427,14 +433,12 @@ module host_if #(
   end
 
   // Stage row and response words
-  // Request and response words both shift toward bit 0, so one register
-  // collects a row write and sends out a row, register or history read.
-  logic staging_shift;
-
-  assign staging_shift = in_data_taken || ((state == RESPOND) && out_accept && (words_left != 4'd0));
-
+  // Request words shift in toward bit 0. Response words are sent in place,
+  // selected by out_index, so host_out_ready loads only the 32-bit output
+  // word and the sequencer, not the 256-bit staging register (the ready
+  // input arrives 400 ps into the cycle).
   always_ff @(posedge clk) begin
-    if (staging_shift) begin
+    if (in_data_taken) begin
       row_wdata <= {in_word, row_wdata[255:32]};
     end else if ((state == WAIT_ROW) && row_ack && !row_we) begin
       row_wdata <= row_rdata;
