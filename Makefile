@@ -90,11 +90,12 @@ $(R)/7_cts_func.odb: $(B)/stamps/cts
 
 # hold in scan shift, in a session of its own
 $(B)/stamps/shift_hold: $(R)/7_cts_func.odb FORCE
-	$(STAMP) $< flow/platform.tcl flow/shift_hold.tcl constraints/scan_shift.sdc \
-	  $(addprefix var:,DONT_USE_PNR SHIFT_HOLD_MARGIN)
+	$(STAMP) $< flow/platform.tcl flow/shift_hold.tcl flow/clock_slew.tcl constraints/scan_shift.sdc constraints/func.sdc \
+	  $(addprefix var:,DONT_USE_PNR SHIFT_HOLD_MARGIN SCAN_IN_HOLD_MARGIN CLOCK_SLEW_LIMIT)
 
 $(R)/7_cts.odb: $(B)/stamps/shift_hold
 	$(OPENROAD) flow/shift_hold.tcl $(call LOG,7_shift_hold)
+	$(OPENROAD) flow/clock_slew.tcl $(call LOG,7_clock_slew)
 
 $(B)/stamps/global_route: $(R)/7_cts.odb FORCE
 	$(STAMP) $< flow/platform.tcl flow/global_route.tcl constraints/func.sdc \

@@ -6,6 +6,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import macros as macro_placement  # noqa: E402
 import scan_chains  # noqa: E402
 
 TOLERANCE = 0.1
@@ -160,6 +161,20 @@ for inst in macros:
            if TOLERANCE < gap < channel - 1e-3 or (side_name == pin_side and gap < channel - 1e-3)]
     check(not bad, f"{name} flush or {channel:g} um clear, pins {pin_side} in a channel"
           f"{' (' + ', '.join(bad) + ')' if bad else ''}")
+
+# Stacked macros: every signal pin clear of the other macro's obstruction by
+# the spacing to wide metal, or the router cannot reach it without a fault.
+spacing = macro_placement.wide_spacing(block.getTech())
+for upper in macros:
+    for lower in macros:
+        upper_box, lower_box = boxes[upper.getName()], boxes[lower.getName()]
+        gap = upper_box[1] - lower_box[3]
+        if upper is lower or not -1e-3 < gap <= TOLERANCE or upper_box[0] >= lower_box[2] or upper_box[2] <= lower_box[0]:
+            continue
+        clearance = gap + min(macro_placement.edge_clearance(upper.getMaster(), "bottom"),
+                              macro_placement.edge_clearance(lower.getMaster(), "top"))
+        check(clearance >= spacing - 1e-4, f"{upper.getName()} above {lower.getName()}: pins {clearance:.3f} um "
+              f"from the other's edge, at least {spacing:.3f}")
 
 # scan flops
 unscanned = set(os.environ.get("SCAN_EXCLUDE_MODULES", "").split())

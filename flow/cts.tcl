@@ -27,11 +27,24 @@ foreach entry $macro_clock_pins {
 }
 puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
-# Build the register trees with LVT buffers, balanced through the clock
-# gates.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 \
+# Clock gates and tree buffers are SLVT. The gated subtrees set the
+# insertion delay: the tree builder clusters no net of 200 sinks or fewer, so
+# a gate with 192 registers gets four buffer levels below it, and every
+# ungated register is delayed to match. SLVT took the latest register arrival
+# from 407.6 to 349.0 ps at SS on the placement of run pass-2, for about one
+# percent of the cells.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+  }
+}
+
+# Leaf clusters are 30 registers within 60 um, for the 60 ps clock pin slew
+# at TT: clusters of 40 within 80 um left 38 pins at up to 99 ps in run
+# pass-2.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -149,12 +162,13 @@ proc tree_points {clock_net} {
   return $points
 }
 
-# A sink hangs from a tree point by a chain of LVT buffers, one every 50 um
+# A sink hangs from a tree point by a chain of SLVT buffers, one every 50 um
 # or less along the way, so that its delay grows with the distance alone.
+# The last buffer stands at the sink, to keep the macro clock pin slew low.
 # The delay of a stage is measured after the first build.
 set stage_um 50.0
 set stage_delay 28.0
-set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
 proc sink_location {iterm} {
   set box [$iterm getBBox]
@@ -222,7 +236,7 @@ proc build_chain {hookup point} {
   set net [$point getNet]
   set chain {}
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set fraction [expr {($stage + 1.0) / ($stages + 1.0)}]
+    set fraction [expr {($stage + 1.0) / $stages}]
     set name "[dict get $hookup name]_$stage"
     set buffer [odb::dbInst_create $block $::chain_master $name]
     $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]

@@ -1,6 +1,11 @@
 # Global routing and repair on its parasitics
 read_db $::env(FLOW_RESULTS)/7_cts.odb
 source $::env(FLOW_DIR)/platform.tcl
+
+# Estimate the wires before the SDC is read, so that the host port budgets
+# refer to the register nearest the mean arrival with its clock wires counted.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]

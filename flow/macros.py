@@ -32,6 +32,36 @@ def clock_source(net, depth=8):
     return None
 
 
+def edge_clearance(master, edge, layer_name="M4"):
+    """Distance in um from a master's bottom or top edge to its nearest signal pin on a layer."""
+    scale = master.getLib().getTech().getDbUnitsPerMicron()
+    nearest = math.inf
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                layer = shape.getTechLayer()
+                if layer is None or layer.getName() != layer_name:
+                    continue
+                distance = shape.yMin() if edge == "bottom" else master.getHeight() - shape.yMax()
+                nearest = min(nearest, distance)
+    return nearest / scale
+
+
+def wide_spacing(tech, layer_name="M4"):
+    """Spacing in um that a layer needs next to wide metal, such as a macro's obstruction."""
+    layer = tech.findLayer(layer_name)
+    scale = tech.getDbUnitsPerMicron()
+    return layer.getSpacing(10 * scale, 0) / scale
+
+
+def stack_gap(upper, lower, spacing):
+    """Gap in um that keeps the pins of two stacked macros clear of each other's obstruction."""
+    return max(0.0, spacing - min(edge_clearance(upper.getMaster(), "bottom"),
+                                  edge_clearance(lower.getMaster(), "top")))
+
+
 def place(design, name, x, y, orientation, x_round=math.floor):
     """Place one macro with its pins on the routing tracks, return its box in um."""
     scale = design.getBlock().getDbUnitsPerMicron()
@@ -66,13 +96,21 @@ def place_all(design, core, zones, targets, channel):
               f" ({width:.2f} x {height:.2f})")
         return box
 
+    # Stacked macros stand apart where a pin lies closer to the shared edge
+    # than the spacing to wide metal: the tracker history RAMs have read pins
+    # 48 nm from their bottom edge, which broke M4 spacing when flush.
+    spacing = wide_spacing(block.getTech())
+
     # tracker history at the north edge of the west zone, pins east
     history = find_macros(block, "fakeram7_256x32")
     x = left + channel
     y = top
+    above = None
     for inst in history:
         height = inst.getMaster().getHeight() / block.getDbUnitsPerMicron()
-        y = put(inst, x, y - height, "MY", math.ceil)[1]
+        gap = stack_gap(above, inst, spacing) if above else 0.0
+        y = put(inst, x, y - gap - height, "MY", math.ceil)[1]
+        above = inst
 
     # capture FIFO below them, a channel in from the west pins, pins east
     capture = find_macros(block, "fakeregfile_64x64")
@@ -87,7 +125,9 @@ def place_all(design, core, zones, targets, channel):
         raise SystemExit(f"macros: {len(capture_rams)} capture and {len(playback)} playback register files")
     for inst in capture_rams:
         height = inst.getMaster().getHeight() / block.getDbUnitsPerMicron()
-        y = put(inst, x, y - height, "MY", math.ceil)[1]
+        gap = stack_gap(above, inst, spacing)
+        y = put(inst, x, y - gap - height, "MY", math.ceil)[1]
+        above = inst
     if y < bottom + channel:
         raise SystemExit(f"macros: west column ends at {y:.2f}, inside the south channel")
 

@@ -70,6 +70,11 @@ export CTS_SETUP_MARGIN ?= 10.0
 export CTS_HOLD_MARGIN ?= 10.0
 # hold repair in scan shift, after the trees (flow/shift_hold.tcl)
 export SHIFT_HOLD_MARGIN ?= 10.0
+# The scan inputs keep more: in run pass-2 their hold at SS was 74.5 ps short
+# at sign-off, where the flow had them met.
+export SCAN_IN_HOLD_MARGIN ?= 40.0
+# clock pin slew limit at TT, reported after the trees
+export CLOCK_SLEW_LIMIT ?= 60.0
 
 # global routing: capacity kept free on the crowded lower layers, margins in ps
 export GRT_ADJUST_LOW  ?= 0.35
