@@ -49,7 +49,7 @@ $(R)/2_scan.odb: $(B)/stamps/scan
 	$(OPENROAD_PY) flow/scan.py $(call LOG,2_scan)
 
 $(B)/stamps/floorplan: $(R)/2_scan.odb FORCE
-	$(STAMP) $< flow/platform.tcl flow/floorplan.py flow/macros.py flow/pins.py \
+	$(STAMP) $< flow/platform.tcl flow/floorplan.py flow/macros.py flow/pins.py $(FROZEN_OUTLINE) \
 	  $(addprefix var:,CORE_ASPECT CORE_UTIL CORE_MARGIN KEEPOUT_FRACTION MACRO_CHANNEL MACRO_HALO TAP_DISTANCE)
 
 $(R)/3_floorplan.odb: $(B)/stamps/floorplan

@@ -2,6 +2,7 @@
 import math
 import os
 import sys
+import tomllib
 
 import odb
 from openroad import Design, Tech
@@ -39,9 +40,21 @@ core_area = (cell_area + macro_area) / utilization
 height = math.sqrt(core_area / aspect)
 height = round(height / (2 * row_height)) * 2 * row_height
 width = round(core_area / height / site_width) * site_width
-margin = float(os.environ["CORE_MARGIN"])
 print(f"floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
-      f"core {width:.3f} x {height:.3f} um at {100 * (cell_area + macro_area) / (width * height):.1f}%")
+      f"{100 * utilization:.0f}% would give a core of {width:.3f} x {height:.3f} um")
+
+# Take the outline frozen with the RTL, so that a later RTL change keeps the
+# die that the limits hold.
+with open(os.environ["FROZEN_OUTLINE"], "rb") as handle:
+    outline = tomllib.load(handle)
+width = outline["core"]["width"]
+height = outline["core"]["height"]
+margin = outline["core"]["x"]
+if abs(outline["core"]["y"] - margin) > 1e-6 or abs(outline["die"]["width"] - width - 2 * margin) > 1e-3 \
+        or abs(outline["die"]["height"] - height - 2 * margin) > 1e-3:
+    raise SystemExit(f"floorplan: {os.environ['FROZEN_OUTLINE']} is not a core centred in its die")
+print(f"floorplan: frozen core {width:.3f} x {height:.3f} um, starting utilization "
+      f"{100 * (cell_area + macro_area) / (width * height):.2f}%")
 
 # make the die, rows and tracks
 core = (margin, margin, margin + width, margin + height)

@@ -46,6 +46,8 @@ export SCAN_EXCLUDE_MODULES ?= reset_sync
 export CORE_ASPECT    ?= 1.6
 export CORE_UTIL      ?= 0.52
 export CORE_MARGIN    ?= 2.16
+# die and core frozen with the RTL
+export FROZEN_OUTLINE ?= checks/outline.toml
 export KEEPOUT_FRACTION ?= 0.2
 export MACRO_CHANNEL  ?= 10.0
 export MACRO_HALO     ?= 2.0
