@@ -106,7 +106,11 @@ requirement was eased.
        instances could start one ``clk_play`` edge apart and stay two samples apart with no status bit set.
      - Two strobes common to all instances: ``cap_sync`` selects the first accepted beat and ``play_sync`` starts
        every reader once the start fill is reached; both repeat after any reset or slip.
-     - Bench run ``+test=play_sync``. Two instances side by side are not simulated: the bench holds one.
+     - Bench run ``+test=play_sync``; the four-instance bench ``echo_sync_tb`` (run ``+test=sync``: own core phases
+       and converter skews, 20 streams after each full restart, a capture pause and start fill 16) finds every
+       instance on the same beat at every ``clk_play`` edge. Open: its runs ``+test=capture_restart``,
+       ``+test=playback_reset`` and ``+test=drift_slip`` fail, since a capture reset alone, a playback reset alone or
+       a slip does not realign the instances (design plan, *Playback start*).
    * - DR-15
      - high
      - A frame change that altered the delay switched rows when the old (or new) delay's read address reached the

@@ -16,7 +16,7 @@ Data flow
 One capture beat carries two consecutive samples of the four monitor channels. The core handles one beat in a
 beat slot of four core cycles, which sustains one sample per channel per two core cycles (562.5 MSa/s against the
 500 MSa/s delivered, 12.5% headroom). The core starts a beat slot only when the capture FIFO holds a beat, and
-never waits for the playback side.
+never waits for the playback side. Beat slots and capture restarts start at least four core cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,8 @@ from every target table, and no read-side switch is outstanding. A request comes
 the automatic advance: with ``FRAME_CHIRPS = N`` not zero and a frame active, the next frame (the current one plus
 one, or 0 after ``FRAME_LAST``) is requested so that it can take effect at the ``N``-th chirp start after the start
 at which the current frame took effect. An armed change takes effect at the first chirp start at which it is armed.
-Until the first change, no frame is active and every parameter is zero.
+Until the first change, no frame is active and every parameter is zero. A core reset leaves no frame requested and
+no row fetched, so only a fetch that follows a request can arm a change.
 
 - The amplitude changes with sample *W*, the chirp's first written sample.
 - The delay, Doppler step and virtual-array phases change with the chirp's first echoed sample. The read side keeps
@@ -197,7 +198,8 @@ the two samples of a beat, each ``{I[13:0], Q[13:0], code[1:0], tx[1:0]}`` (samp
 sample 1 in the second, each from the bank that holds it, before the slot's write in a later cycle. So a read never
 meets the write, delay 1,023 reads its word before it is overwritten, and each sample of a beat can use another row
 when a frame switch falls between them. Delays 0 and 1 take the sample from the word being written, with the
-latency of a bank read.
+latency of a bank read. No other bank access takes place: a bank that holds neither sample of the beat is not read,
+so each bank sees at most two reads and one write in a beat slot.
 
 Echo synthesis
 ~~~~~~~~~~~~~~
@@ -228,6 +230,14 @@ Playback start
 holding ``PLAY_START_FILL`` beats in every instance: the capture synchronizer (up to 3 core cycles), the core
 latency (``LATENCY`` register), ``PLAY_START_FILL`` beats at 4.0 ns and the playback synchronizer (up to 3
 ``clk_play`` cycles). With the reset values this is under 60 ns; pulse ``play_sync`` 100 ns after ``cap_sync``.
+
+Instances are aligned by a start in which the playback reader is idle and the capture stream is new in every
+instance: after ``rst_core_n``, or after ``rst_cap_n`` and ``rst_play_n`` together, send ``cap_sync`` and then
+``play_sync``. A capture reset alone, a playback reset alone or a slip does not realign them in this design. After a
+capture reset alone the running readers go on from the old stream's tail into the new stream without waiting for
+``play_sync``, and the tails can differ by a beat between instances. After a playback reset alone the readers start
+together but at the beat that each one holds. After an underrun or a dropped beat each instance slips at its own
+time. These cases are open (design review DR-14); restart every instance as above to realign them.
 
 Latency
 -------

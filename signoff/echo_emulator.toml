@@ -79,3 +79,10 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cap_n", "rst_play_n"]
 to = ["core_reset.stage1_reg", "cap_reset.stage1_reg", "play_reset.stage1_reg"]
 reason = "each reset pin enters only its own domain's reset synchronizer"
+
+# Four instances side by side on one capture stream and shared cap_sync and play_sync, each with its own
+# clock phases; every instance must present the same beat on the same clk_play edge
+[[extra_bench]]
+top = "echo_sync_tb"
+files = ["tb/echo_tb_pkg.sv", "tb/echo_sync_tb.sv"]
+plusargs = ["+test=sync"]

@@ -1,0 +1,873 @@
+`timescale 1ns/1ps
+// Playback alignment of several instances
+
+module echo_sync_tb;
+  import echo_tb_pkg::*;
+
+  localparam int UNITS = 4;
+  localparam int LOG_BEATS = 16384;
+  localparam int EPOCHS = 64;
+  localparam int HOST_WORDS = 64;
+
+  // A generated stream opens with quiet beats, so that its chirp starts at sample 16 and is decided from sample 50
+  localparam int QUIET_BEATS = 8;
+  localparam int TAG_START = 50;
+
+  // Minimum reset lengths of the specification, in cycles of each clock
+  localparam real CORE_RESET_MIN = 24.0;
+  localparam real CONVERTER_RESET_MIN = 3.0;
+
+  // Converter clocks of each instance lag the common edge by their own skew. The common inputs change
+  // 1.5 ns after the common edge, so each instance sees them 0.5 to 1.5 ns after its own edge, inside the
+  // 0.4 to 1.8 ns input budget.
+  localparam real CAP_SKEW [UNITS] = '{0.0, 0.62, 1.0, 0.27};
+  localparam real PLAY_SKEW [UNITS] = '{0.45, 0.0, 0.83, 1.0};
+  localparam real INPUT_DELAY = 1.5;
+
+  // Same delays and amplitudes in every instance; the virtual-array phases differ
+  localparam int DELAYS [4] = '{0, 1, 6, 37};
+  localparam int AMPLITUDES [4] = '{'h0383, 'h0A5D, 'h0611, 'h2033};
+
+  // Latency of the plan's latency section, which enters the playback start time
+  localparam int PLAN_LATENCY = 14;
+
+  real core_period = 0.8889;
+  real converter_period = 4.0;
+  real play_period = 4.0;
+
+  // ------------------------------------------------------------------ errors and progress
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors >= 12) begin
+      $display("[%0.3f ns] stopping after %0d errors", $realtime, errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  real watchdog_us = 60.0;
+  initial begin : watchdog
+    void'($value$plusargs("timeout_us=%f", watchdog_us));
+    forever begin
+      #1000;
+      if ($realtime > watchdog_us * 1000.0) begin
+        $display("[%0.3f ns] ERROR watchdog: the run did not end within %0.1f us", $realtime, watchdog_us);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ common clocks and inputs
+
+  logic cap_source = 1'b0;
+  logic play_source = 1'b0;
+  real play_stretch = 0.0;
+  real core_stretch [UNITS] = '{0.0, 0.0, 0.0, 0.0};
+  int play_source_edges = 0;
+
+  initial begin : capture_source
+    real edge_time;
+    edge_time = 0.371;
+    #(edge_time);
+    forever begin
+      cap_source = ~cap_source;
+      edge_time = edge_time + converter_period / 2.0;
+      #(edge_time - $realtime);
+    end
+  end
+
+  // A stretch of one half period moves clk_play against clk_cap between streams
+  initial begin : playback_source
+    real edge_time;
+    edge_time = 1.537;
+    #(edge_time);
+    forever begin
+      play_source = ~play_source;
+      if (play_source) play_source_edges++;
+      edge_time = edge_time + play_period / 2.0 + play_stretch;
+      play_stretch = 0.0;
+      #(edge_time - $realtime);
+    end
+  end
+
+  logic rst_core_n = 1'b1;
+  logic rst_cap_n = 1'b1;
+  logic rst_play_n = 1'b1;
+  logic cap_valid = 1'b0;
+  logic cap_sync = 1'b0;
+  logic [127:0] cap_data = '0;
+  logic play_sync = 1'b0;
+
+  // ------------------------------------------------------------------ instances
+
+  logic [31:0] host_words [UNITS][HOST_WORDS];
+  int host_count = 0;
+  int host_requests = 0;
+  int host_served [UNITS] = '{0, 0, 0, 0};
+  logic [31:0] host_value [UNITS];
+  logic [11:0] unit_phases [UNITS][16];
+  int play_edges [UNITS] = '{0, 0, 0, 0};
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    logic clk_core = 1'b0;
+    logic clk_cap = 1'b0;
+    logic clk_play = 1'b0;
+    logic host_in_valid = 1'b0;
+    logic host_in_ready;
+    logic [31:0] host_in_data = '0;
+    logic host_out_valid;
+    logic [31:0] host_out_data;
+    logic play_valid;
+    logic [159:0] play_data;
+    logic [15:0] scan_out;
+    int host_taken = 0;
+    logic [31:0] responses [$];
+
+    echo_emulator dut (
+      .clk_core(clk_core),
+      .rst_core_n(rst_core_n),
+      .host_in_valid(host_in_valid),
+      .host_in_ready(host_in_ready),
+      .host_in_data(host_in_data),
+      .host_out_valid(host_out_valid),
+      .host_out_ready(1'b1),
+      .host_out_data(host_out_data),
+      .clk_cap(clk_cap),
+      .rst_cap_n(rst_cap_n),
+      .cap_valid(cap_valid),
+      .cap_sync(cap_sync),
+      .cap_data(cap_data),
+      .clk_play(clk_play),
+      .rst_play_n(rst_play_n),
+      .play_sync(play_sync),
+      .play_valid(play_valid),
+      .play_data(play_data),
+      .scan_en(1'b0),
+      .scan_in(16'h0000),
+      .scan_out(scan_out)
+    );
+
+    // Delay the converter clocks by the instance's skew
+    always @(cap_source) clk_cap <= #(CAP_SKEW[unit]) cap_source;
+    always @(play_source) clk_play <= #(PLAY_SKEW[unit]) play_source;
+
+    // Core clock with its own phase, moved by a stretch between streams
+    initial begin : core_clock
+      real edge_time;
+      void'($value$plusargs("period_ns=%f", core_period));
+      edge_time = 0.113 + 0.211 * unit;
+      forever begin
+        #(edge_time - $realtime);
+        clk_core = ~clk_core;
+        edge_time = edge_time + core_period / 2.0 + core_stretch[unit];
+        core_stretch[unit] = 0.0;
+      end
+    end
+
+    always @(posedge clk_core) begin
+      if (host_in_valid && host_in_ready) host_taken <= host_taken + 1;
+      if (host_out_valid) responses.push_back(host_out_data);
+    end
+
+    // Send the packets of each request; every response must have status OK
+    initial begin : host_driver
+      int position;
+      int length;
+      int cycles;
+      int taken_before;
+      logic [31:0] header;
+      forever begin
+        wait (host_served[unit] != host_requests);
+        responses.delete();
+        position = 0;
+        while (position < host_count) begin
+          header = host_words[unit][position];
+          length = packet_words(header);
+          for (int word = 0; word < length; word++) begin
+            @(negedge clk_core);
+            host_in_valid = 1'b1;
+            host_in_data = host_words[unit][position + word];
+            taken_before = host_taken;
+            cycles = 0;
+            do begin
+              @(negedge clk_core);
+              cycles++;
+            end while (host_taken == taken_before && cycles < 2000);
+            host_in_valid = 1'b0;
+            if (host_taken == taken_before) fail($sformatf("unit %0d: host word %08h not taken", unit,
+                                                           host_words[unit][position + word]));
+          end
+          cycles = 0;
+          while ((responses.size() == 0 || responses.size() < response_words(responses[0])) && cycles < 2000) begin
+            @(negedge clk_core);
+            cycles++;
+          end
+          if (responses.size() == 0) begin
+            fail($sformatf("unit %0d: no response to %08h", unit, header));
+          end else begin
+            if (responses[0] != {header[31:24], 8'h00, header[15:0]})
+              fail($sformatf("unit %0d: response %08h to request %08h", unit, responses[0], header));
+            if (responses.size() > 1) host_value[unit] = responses[1];
+            responses.delete();
+          end
+          position += length;
+        end
+        host_served[unit] = host_requests;
+      end
+    end
+
+    always @(posedge clk_play) begin
+      play_edges[unit] = play_edges[unit] + 1;
+      observe(unit, play_edges[unit], play_valid, play_data);
+    end
+  end
+
+  // Send the same packets to every instance, with each instance's own rows
+  task automatic host_send();
+    host_requests++;
+    for (int unit = 0; unit < UNITS; unit++) wait (host_served[unit] == host_requests);
+    host_count = 0;
+  endtask
+
+  function automatic void host_register_write(int address, logic [31:0] value);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      host_words[unit][host_count] = {OP_REG_WRITE, 8'h00, 16'(address)};
+      host_words[unit][host_count + 1] = value;
+    end
+    host_count += 2;
+  endfunction
+
+  function automatic void host_register_read(int address);
+    for (int unit = 0; unit < UNITS; unit++) host_words[unit][host_count] = {OP_REG_READ, 8'h00, 16'(address)};
+    host_count += 1;
+  endfunction
+
+  function automatic logic [255:0] unit_row(int unit, int target);
+    logic [11:0] phases [16];
+    for (int index = 0; index < 16; index++) phases[index] = unit_phases[unit][index];
+    // Each target of an instance takes its own four phases of transmitter 0
+    for (int channel = 0; channel < 4; channel++) phases[channel] = unit_phases[unit][4 * target + channel];
+    return make_row(DELAYS[target], 32'h0, 16'(AMPLITUDES[target]), phases, 6'(target));
+  endfunction
+
+  // Write row 0 of every target in every instance
+  task automatic program_units();
+    logic [255:0] row;
+    for (int target = 0; target < 4; target++) begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        row = unit_row(unit, target);
+        host_words[unit][host_count] = {OP_ROW_WRITE, 8'(target), 16'h0000};
+        for (int index = 0; index < 8; index++) host_words[unit][host_count + 1 + index] = row[32 * index +: 32];
+      end
+      host_count += 9;
+    end
+    host_send();
+  endtask
+
+  task automatic request_frame(int fill);
+    host_register_write(REG_FRAME_NEXT, 0);
+    if (fill != 8) host_register_write(REG_PLAY_START_FILL, fill);
+    host_send();
+  endtask
+
+  task automatic expect_register(int address, logic [31:0] expected, logic [31:0] mask, string what);
+    host_register_read(address);
+    host_send();
+    for (int unit = 0; unit < UNITS; unit++)
+      if ((host_value[unit] & mask) != (expected & mask))
+        fail($sformatf("%s: unit %0d register %02h reads %08h, expected %08h under mask %08h", what, unit, address,
+                       host_value[unit], expected, mask));
+  endtask
+
+  // ------------------------------------------------------------------ capture stream
+
+  logic [127:0] stream_log [LOG_BEATS];
+  int log_count = 0;
+  int epoch_base [EPOCHS];
+  int epoch_total = 0;
+  real epoch_sync_time [EPOCHS];
+  bit capture_on = 1'b0;
+  bit stream_start_pending = 1'b0;
+  real resume_time = 0.0;
+  bit resume_pending = 1'b0;
+
+  function automatic int magnitude(int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  // Channel 0 stays well over the detector threshold, so that one chirp starts and never ends
+  function automatic logic [63:0] active_sample();
+    logic [63:0] sample;
+    int in_phase;
+    int quadrature;
+    sample = '0;
+    do begin
+      in_phase = int'($urandom_range(254)) - 127;
+      quadrature = int'($urandom_range(254)) - 127;
+    end while (magnitude(in_phase) + magnitude(quadrature) < 90);
+    sample[8 +: 8] = in_phase[7:0];
+    sample[0 +: 8] = quadrature[7:0];
+    for (int channel = 1; channel < 4; channel++) begin
+      in_phase = int'($urandom_range(6)) - 3;
+      quadrature = int'($urandom_range(6)) - 3;
+      sample[16 * channel + 8 +: 8] = in_phase[7:0];
+      sample[16 * channel +: 8] = quadrature[7:0];
+    end
+    return sample;
+  endfunction
+
+  // Drive the common capture inputs after each common clk_cap edge; the next edge takes them
+  always @(posedge cap_source) begin
+    int position;
+    logic [127:0] beat;
+    #(INPUT_DELAY);
+    if (!capture_on) begin
+      cap_valid = 1'b0;
+      cap_sync = 1'b0;
+      cap_data = '0;
+    end else if (log_count >= LOG_BEATS || epoch_total >= EPOCHS) begin
+      fail("generated streams longer than the bench log; lower +streams");
+      $display("BENCH FAIL");
+      $finish;
+    end else begin
+      cap_sync = 1'b0;
+      if (stream_start_pending) begin
+        epoch_base[epoch_total] = log_count;
+        epoch_sync_time[epoch_total] = $realtime - INPUT_DELAY + converter_period;
+        epoch_total++;
+        stream_start_pending = 1'b0;
+        cap_sync = 1'b1;
+      end
+      if (resume_pending) begin
+        resume_time = $realtime - INPUT_DELAY + converter_period;
+        resume_pending = 1'b0;
+      end
+      position = log_count - epoch_base[epoch_total - 1];
+      if (position < QUIET_BEATS) beat = '0;
+      else beat = {active_sample(), active_sample()};
+      stream_log[log_count] = beat;
+      log_count++;
+      cap_valid = 1'b1;
+      cap_data = beat;
+    end
+  end
+
+  function automatic int epoch_available(int epoch);
+    if (epoch + 1 < epoch_total) return epoch_base[epoch + 1] - epoch_base[epoch];
+    return log_count - epoch_base[epoch];
+  endfunction
+
+  // Output beat of one instance for a beat index of a stream
+  function automatic logic [159:0] expected_beat(int unit, int epoch, int index);
+    int sums_i[8];
+    int sums_q[8];
+    bit present[8];
+    int amplitudes[4];
+    int phases[16];
+    int source;
+    logic [127:0] beat;
+    for (int target = 0; target < 4; target++) begin
+      amplitudes[target] = AMPLITUDES[target];
+      for (int channel = 0; channel < 4; channel++)
+        phases[4 * target + channel] = int'(unit_phases[unit][4 * target + channel]);
+      for (int sample = 0; sample < 2; sample++) begin
+        source = 2 * index + sample - DELAYS[target];
+        present[2 * target + sample] = source >= TAG_START;
+        sums_i[2 * target + sample] = 0;
+        sums_q[2 * target + sample] = 0;
+        if (present[2 * target + sample]) begin
+          beat = stream_log[epoch_base[epoch] + source / 2];
+          for (int channel = 0; channel < 4; channel++) begin
+            sums_i[2 * target + sample] += capture_field(beat, source % 2, channel, 1'b0);
+            sums_q[2 * target + sample] += capture_field(beat, source % 2, channel, 1'b1);
+          end
+        end
+      end
+    end
+    return echo_output(sums_i, sums_q, present, amplitudes, phases, 4);
+  endfunction
+
+  // ------------------------------------------------------------------ playback check
+
+  // Each instance's beats are identified by stream and beat index. At every clk_play edge the instances that
+  // present a beat must present the same one, and outside a tail window after a reset every instance presents
+  // one or none. After the first mismatch of a stream its further mismatches are only counted.
+  localparam int HISTORY = 16;
+
+  bit running [UNITS] = '{0, 0, 0, 0};
+  int unit_epoch [UNITS];
+  int next_index [UNITS];
+  bit seen_valid [UNITS][HISTORY];
+  bit seen_start [UNITS][HISTORY];
+  int seen_epoch [UNITS][HISTORY];
+  int seen_index [UNITS][HISTORY];
+  // A start takes this stream and beat; -1 goes on with the instance's next beat, -2 takes any beat
+  int start_epoch = 0;
+  int start_index = 0;
+  bit tail_allowed = 1'b1;
+  bit checking = 1'b0;
+  int start_cycle [UNITS];
+  int stop_cycle [UNITS];
+  int beats_checked = 0;
+  string stream_what = "start-up";
+  bit stream_reported = 1'b0;
+  int stream_more = 0;
+
+  function automatic void mismatch(string message);
+    if (stream_reported) begin
+      stream_more++;
+    end else begin
+      stream_reported = 1'b1;
+      fail({stream_what, ": ", message});
+    end
+  endfunction
+
+  // Find the beat index that an instance presents, near a guess
+  function automatic int locate(int unit, int epoch, int guess, logic [159:0] data);
+    int available;
+    available = epoch_available(epoch);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (guess + offset < available && expected_beat(unit, epoch, guess + offset) == data) return guess + offset;
+      if (offset > 0 && guess - offset >= 0 && guess - offset < available &&
+          expected_beat(unit, epoch, guess - offset) == data) return guess - offset;
+    end
+    return -1;
+  endfunction
+
+  function automatic void observe(int unit, int cycle, logic valid, logic [159:0] data);
+    int slot;
+    int found;
+    int guess;
+    int newest;
+    slot = cycle % HISTORY;
+    seen_valid[unit][slot] = valid;
+    seen_start[unit][slot] = 1'b0;
+    if (!checking) return;
+    if (!valid) begin
+      if (data != '0) mismatch($sformatf("unit %0d: play_data is not zero while play_valid is low", unit));
+      if (running[unit]) stop_cycle[unit] = cycle;
+      running[unit] = 1'b0;
+      return;
+    end
+
+    // A start takes the stream and beat that the test expects; a running reader goes on with the next beat
+    if (!running[unit]) begin
+      running[unit] = 1'b1;
+      seen_start[unit][slot] = 1'b1;
+      start_cycle[unit] = cycle;
+      unit_epoch[unit] = start_epoch;
+      guess = (start_index >= 0) ? start_index : next_index[unit];
+      if (start_index == -2) begin
+        guess = locate(unit, unit_epoch[unit], next_index[unit], data);
+        if (guess < 0) guess = next_index[unit];
+      end
+    end else begin
+      guess = next_index[unit];
+    end
+    newest = epoch_total - 1;
+    if (guess < epoch_available(unit_epoch[unit]) && expected_beat(unit, unit_epoch[unit], guess) == data) begin
+      found = guess;
+    end else if (unit_epoch[unit] < newest && expected_beat(unit, newest, 0) == data) begin
+      // The reader found no empty FIFO between the streams, so it presents the new stream before play_sync
+      mismatch($sformatf("unit %0d ran on from beat %0d of stream %0d to beat 0 of stream %0d at clk_play edge %0d, before play_sync",
+                         unit, guess - 1, unit_epoch[unit], newest, cycle));
+      unit_epoch[unit] = newest;
+      found = 0;
+    end else begin
+      found = locate(unit, unit_epoch[unit], guess, data);
+      if (found < 0)
+        mismatch($sformatf("unit %0d: clk_play edge %0d presents no beat of stream %0d near beat %0d:%s", unit, cycle,
+                           unit_epoch[unit], guess, describe_beat(data)));
+      else
+        mismatch($sformatf("unit %0d: clk_play edge %0d presents beat %0d of stream %0d, expected beat %0d", unit,
+                           cycle, found, unit_epoch[unit], guess));
+      if (found < 0) found = guess;
+    end
+    next_index[unit] = found + 1;
+    seen_epoch[unit][slot] = unit_epoch[unit];
+    seen_index[unit][slot] = found;
+    beats_checked++;
+  endfunction
+
+  function automatic string describe_edge(int slot);
+    string line;
+    line = "";
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (!seen_valid[unit][slot]) begin
+        line = {line, $sformatf(" unit %0d idle,", unit)};
+      end else begin
+        line = {line, $sformatf(" unit %0d beat %0d of stream %0d", unit, seen_index[unit][slot], seen_epoch[unit][slot])};
+        if (seen_start[unit][slot]) line = {line, " (start)"};
+        line = {line, ","};
+      end
+    end
+    return line;
+  endfunction
+
+  // Compare the instances once every one of them has seen this common clk_play edge
+  always @(posedge play_source) begin
+    int cycle;
+    int slot;
+    int leader;
+    bit differ;
+    #(1.2);
+    cycle = play_source_edges;
+    slot = cycle % HISTORY;
+    if (checking) begin
+      leader = -1;
+      differ = 1'b0;
+      for (int unit = 0; unit < UNITS; unit++) if (seen_valid[unit][slot] && leader < 0) leader = unit;
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (leader < 0 || unit == leader) continue;
+        if (!seen_valid[unit][slot]) differ |= !tail_allowed || seen_start[leader][slot];
+        else differ |= seen_epoch[unit][slot] != seen_epoch[leader][slot] ||
+                       seen_index[unit][slot] != seen_index[leader][slot] ||
+                       seen_start[unit][slot] != seen_start[leader][slot];
+      end
+      if (differ) mismatch($sformatf("clk_play edge %0d:%s", cycle, describe_edge(slot)));
+    end
+  end
+
+  // ------------------------------------------------------------------ play_sync
+
+  real sync_after = 0.0;
+  bit sync_armed = 1'b0;
+  int sync_edge = -1;
+  real sync_edge_time = 0.0;
+
+  // Raise play_sync after a common edge so that the next edge, the first at or after sync_after, samples it
+  always @(posedge play_source) begin
+    real edge_time;
+    edge_time = $realtime;
+    #(INPUT_DELAY);
+    if (sync_armed && edge_time + converter_period >= sync_after) begin
+      play_sync = 1'b1;
+      sync_armed = 1'b0;
+      sync_edge = play_source_edges + 1;
+      sync_edge_time = edge_time + converter_period;
+    end else begin
+      play_sync = 1'b0;
+    end
+  end
+
+  // The plan's start time: capture synchronizer, core latency, start fill and playback synchronizer
+  function automatic real start_time(int fill);
+    return (3.0 + PLAN_LATENCY) * core_period + fill * converter_period + 3.0 * converter_period;
+  endfunction
+
+  // Largest lead of an instance's capture clock over its playback clock, by which its own pins would see
+  // play_sync earlier than the common edges do
+  function automatic real skew_margin();
+    real margin;
+    margin = 0.0;
+    for (int unit = 0; unit < UNITS; unit++)
+      if (CAP_SKEW[unit] - PLAY_SKEW[unit] > margin) margin = CAP_SKEW[unit] - PLAY_SKEW[unit];
+    return margin;
+  endfunction
+
+  int ran_on = 0;
+
+  // A play_sync earlier than the plan allows, to see the check fail
+  real sync_early = 0.0;
+  initial void'($value$plusargs("sync_early_ns=%f", sync_early));
+
+  // Pulse play_sync a time after a reference (a sync beat, a resumed beat or a reset release). Every reader must
+  // start on one edge after it. Readers that all ran on from the previous stream are counted, and the edge
+  // check holds them to one beat.
+  task automatic sync_and_check(real reference, real after);
+    int expected_edge;
+    int started;
+    int carried;
+    string line;
+    sync_after = reference + after + skew_margin() - sync_early;
+    sync_edge = -1;
+    sync_armed = 1'b1;
+    wait (sync_edge >= 0);
+    expected_edge = sync_edge;
+
+    // Tails of the previous stream may differ until the edge that samples play_sync
+    while (play_source_edges < expected_edge) @(posedge play_source);
+    tail_allowed = 1'b0;
+    while (play_source_edges < expected_edge + 5) @(posedge play_source);
+    #(1.3);
+    started = 0;
+    carried = 0;
+    line = "";
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (running[unit] && start_cycle[unit] > expected_edge) begin
+        started++;
+        line = {line, $sformatf(" unit %0d started %0d edges after it,", unit, start_cycle[unit] - expected_edge)};
+      end else if (running[unit]) begin
+        carried++;
+        line = {line, $sformatf(" unit %0d running since edge %0d,", unit, start_cycle[unit])};
+      end else begin
+        line = {line, $sformatf(" unit %0d idle,", unit)};
+      end
+    end
+    if (started == UNITS) begin
+      note($sformatf("%s: play_sync sampled %0.1f ns after the reference, every unit started %0d edges after it",
+                     stream_what, sync_edge_time - reference, start_cycle[0] - expected_edge));
+    end else if (carried == UNITS) begin
+      ran_on++;
+      note($sformatf("%s: play_sync sampled %0.1f ns after the reference, every unit had run on into the stream",
+                     stream_what, sync_edge_time - reference));
+    end else begin
+      mismatch($sformatf("play_sync sampled at edge %0d, %0.1f ns after the reference:%s", expected_edge,
+                         sync_edge_time - reference, line));
+    end
+  endtask
+
+  // Wait until every reader has stopped
+  task automatic wait_idle();
+    int quiet;
+    int cycles;
+    quiet = 0;
+    cycles = 0;
+    while (quiet < 4 && cycles < 2000) begin
+      @(posedge play_source);
+      quiet = (running[0] || running[1] || running[2] || running[3]) ? 0 : quiet + 1;
+      cycles++;
+    end
+    if (quiet < 4) fail("the playback readers never went idle");
+  endtask
+
+  // ------------------------------------------------------------------ resets and streams
+
+  real capture_release = 0.0;
+
+  // Move each core clock by a random part of its period, and clk_play against clk_cap
+  function automatic void new_phases();
+    for (int unit = 0; unit < UNITS; unit++) core_stretch[unit] = core_period * $urandom_range(999) / 1000.0;
+    play_stretch = converter_period * $urandom_range(999) / 1000.0;
+  endfunction
+
+  task automatic reset_core();
+    rst_core_n = 1'b0;
+    #((CORE_RESET_MIN + 2.0) * core_period);
+    rst_core_n = 1'b1;
+    capture_release = $realtime;
+  endtask
+
+  task automatic reset_capture();
+    rst_cap_n = 1'b0;
+    #((CONVERTER_RESET_MIN + 0.5) * converter_period);
+    rst_cap_n = 1'b1;
+    capture_release = $realtime;
+  endtask
+
+  task automatic reset_playback();
+    rst_play_n = 1'b0;
+    #((CONVERTER_RESET_MIN + 0.5) * converter_period);
+    rst_play_n = 1'b1;
+  endtask
+
+  // Start a stream with its sync beat a delay after the capture ports have armed
+  task automatic start_stream(real delay, output int epoch);
+    real arm_time;
+    arm_time = capture_release + 8.0 * converter_period + delay;
+    if (arm_time > $realtime) #(arm_time - $realtime);
+    stream_start_pending = 1'b1;
+    capture_on = 1'b1;
+    wait (!stream_start_pending);
+    epoch = epoch_total - 1;
+  endtask
+
+  task automatic run_beats(int count);
+    int target;
+    int cycles;
+    target = beats_checked + count * UNITS;
+    cycles = 0;
+    while (beats_checked < target && cycles < 2 * count) begin
+      @(posedge play_source);
+      cycles++;
+    end
+  endtask
+
+  localparam int KINDS = 7;
+  string kind_names [KINDS] = '{"all resets", "rst_core_n", "rst_cap_n", "rst_cap_n and rst_play_n",
+                                "capture pause", "rst_core_n and a start fill", "rst_play_n"};
+  int kind_runs [KINDS] = '{0, 0, 0, 0, 0, 0, 0};
+  int kind_misses [KINDS] = '{0, 0, 0, 0, 0, 0, 0};
+  int other_fill = 16;
+
+  task automatic run_stream(int number, int kind, real after, real sync_delay);
+    int epoch;
+    int fill;
+    stream_what = $sformatf("stream %0d (%s)", number, kind_names[kind]);
+    stream_reported = 1'b0;
+    stream_more = 0;
+    fill = (kind == 5) ? other_fill : 8;
+    if (after <= 0.0) after = start_time(fill);
+    tail_allowed = 1'b1;
+
+    // Reset at a random phase, and move the clocks while the resets are held
+    #(0.05 + 0.001 * $urandom_range(3999));
+    case (kind)
+      0: fork
+           reset_core();
+           reset_capture();
+           reset_playback();
+           new_phases();
+         join
+      1, 5: fork
+           reset_core();
+           new_phases();
+         join
+      2: fork
+           reset_capture();
+           new_phases();
+         join
+      3: fork
+           reset_capture();
+           reset_playback();
+           new_phases();
+         join
+      6: fork
+           reset_playback();
+           new_phases();
+         join
+      default: begin
+        capture_on = 1'b0;
+        repeat (24) @(posedge cap_source);
+        new_phases();
+      end
+    endcase
+    if (kind == 0 || kind == 1 || kind == 5) request_frame(fill);
+
+    // A new stream starts at its sync beat; after a capture pause the stream goes on, and after a playback
+    // reset it resumes at whichever beat the core writes first
+    if (kind == 6) begin
+      start_index = -2;
+      sync_and_check($realtime, after);
+    end else if (kind == 4) begin
+      wait_idle();
+      start_index = -1;
+      resume_pending = 1'b1;
+      capture_on = 1'b1;
+      wait (!resume_pending);
+      sync_and_check(resume_time, after);
+    end else begin
+      start_stream(sync_delay, epoch);
+      start_epoch = epoch;
+      start_index = 0;
+      sync_and_check(epoch_sync_time[epoch], after);
+    end
+    run_beats(60);
+
+    kind_runs[kind]++;
+    if (stream_reported) kind_misses[kind]++;
+    if (stream_more > 0) note($sformatf("%s: %0d further mismatches", stream_what, stream_more));
+  endtask
+
+  // ------------------------------------------------------------------ entry
+
+  initial begin : main
+    string test_name;
+    int streams;
+    string line;
+    test_name = "sync";
+    void'($value$plusargs("test=%s", test_name));
+    streams = (test_name == "sync") ? 20 : 16;
+    void'($value$plusargs("streams=%d", streams));
+    void'($value$plusargs("period_ns=%f", core_period));
+    note($sformatf("test %s: %0d instances, clk_core %0.4f ns, %0d streams", test_name, UNITS, core_period, streams));
+    for (int unit = 0; unit < UNITS; unit++)
+      for (int index = 0; index < 16; index++) unit_phases[unit][index] = 12'($urandom);
+
+    // Power up with every reset held
+    rst_core_n = 1'b0;
+    rst_cap_n = 1'b0;
+    rst_play_n = 1'b0;
+    #((CORE_RESET_MIN + 4.0) * core_period);
+    rst_core_n = 1'b1;
+    rst_cap_n = 1'b1;
+    rst_play_n = 1'b1;
+    capture_release = $realtime;
+    repeat (4) @(negedge g_unit[0].clk_core);
+    host_register_read(REG_ID);
+    host_send();
+    for (int unit = 0; unit < UNITS; unit++)
+      if (host_value[unit] != ID_VALUE) fail($sformatf("unit %0d: ID reads %08h", unit, host_value[unit]));
+    program_units();
+    checking = 1'b1;
+
+    case (test_name)
+      "sync": begin
+        // Every start and restart after which the specification lines the instances up
+        for (int number = 0; number < streams; number++) begin
+          case (number % 5)
+            0: run_stream(number, 0, 0.0, 1.0);
+            1: run_stream(number, 1, 0.0, 1.0);
+            2: run_stream(number, 3, 100.0, 1.0);
+            3: run_stream(number, 4, 0.0, 1.0);
+            default: run_stream(number, 5, 0.0, 1.0);
+          endcase
+        end
+      end
+      "playback_reset": begin
+        // rst_play_n alone in mid-stream, play_sync 100 ns after it ends
+        run_stream(0, 0, 0.0, 1.0);
+        for (int number = 1; number < streams; number++) run_stream(number, 6, 100.0, 1.0);
+      end
+      "drift_slip": begin
+        // clk_play 1000 ppm faster than clk_cap from a start fill of 2, until every reader has run dry
+        other_fill = 2;
+        run_stream(0, 5, 0.0, 1.0);
+        stream_what = "slip";
+        stream_reported = 1'b0;
+        play_period = converter_period * (1.0 - 1.0e-3);
+        note("slip: clk_play 1000 ppm faster than clk_cap");
+        wait (!running[0] || !running[1] || !running[2] || !running[3]);
+        repeat (2) @(posedge play_source);
+        #(1.3);
+        tail_allowed = 1'b1;
+        wait_idle();
+        line = "";
+        for (int unit = 0; unit < UNITS; unit++)
+          line = {line, $sformatf(" unit %0d after beat %0d at edge %0d,", unit, next_index[unit] - 1, stop_cycle[unit])};
+        note({"slip: the readers ran dry:", line});
+        play_period = converter_period;
+        kind_runs[5]++;
+        if (stream_reported) kind_misses[5]++;
+      end
+      "capture_restart": begin
+        // rst_cap_n alone in mid-stream, the sync beat at the earliest time and a little later, with
+        // play_sync at the plan's start time and at 100 ns in turn
+        run_stream(0, 0, 0.0, 1.0);
+        for (int number = 1; number < streams; number++)
+          run_stream(number, 2, (number % 2 == 0) ? 100.0 : 0.0, 1.0 + 0.5 * ((number - 1) / 2 % 8));
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    capture_on = 1'b0;
+    wait_idle();
+    checking = 1'b0;
+    // An idle reader of the slip run lets its FIFO fill while the others still play
+    if (test_name != "drift_slip") expect_register(REG_PLAY_DROPS, 0, 32'hFFFF, "after the streams");
+    expect_register(REG_CAP_DROPS, 0, 32'hFFFF, "after the streams");
+    line = "";
+    for (int kind = 0; kind < KINDS; kind++)
+      if (kind_runs[kind] > 0) line = {line, $sformatf(" %s %0d of %0d,", kind_names[kind], kind_misses[kind], kind_runs[kind])};
+    note($sformatf("%s: %0d beats checked over %0d instances; misaligned streams:%s %0d with every unit run on", test_name,
+                   beats_checked, UNITS, line, ran_on));
+    if (errors == 0) begin
+      note($sformatf("test %s passed", test_name));
+      $display("BENCH PASS");
+    end else begin
+      note($sformatf("test %s: %0d errors", test_name, errors));
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
