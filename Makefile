@@ -210,3 +210,4 @@ signoff: $(R)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+include flow/handoff.mk

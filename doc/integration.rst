@@ -1,0 +1,453 @@
+Echo emulator integration notes
+===============================
+
+The echo emulator is a hard block, ``echo_emulator``, of 287.442 x 181.440 um in ASAP7. Each instance takes the
+four transmit-monitor channels on its west side, serves four of the tester's receive channels on its east side
+and is configured by the host on its south side. You place four instances on the chip, one for each group of
+four receive channels. The block runs at 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous
+clocks and a 100 MHz scan shift mode.
+
+The block is not signed off yet. Every figure here comes from run pass-2, the routed database of the frozen RTL,
+and will be refreshed from the release run. ``make handoff`` writes the views into build/handoff and lists them
+in its manifest.
+
+Placing the block
+-----------------
+
+The abstract is the block outline with its pins on the edges and the obstructions of each layer. The pins are
+on M4 on the west and east edges and on M5 on the south edge, as the table gives them (pin centres, block in R0).
+Nothing is pinned on the north edge.
+
+.. list-table:: Pins by side (run pass-2)
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+   * - west
+     - ``clk_cap``, ``rst_cap_n``, ``cap_valid``, ``cap_sync``, ``cap_data[127:0]``
+     - 132
+     - M4
+     - y 45.7 to 92.9
+   * - east
+     - ``clk_play``, ``rst_play_n``, ``play_sync``, ``play_valid``, ``play_data[159:0]``
+     - 164
+     - M4
+     - y 11.7 to 72.3
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``host_in_*``, ``host_out_*``
+     - 70
+     - M5
+     - x 139.6 to 151.8
+   * - south, west of the host
+     - ``scan_en``, ``scan_in[15:0]``
+     - 17
+     - M5
+     - x 127.5 to 129.1
+   * - south, east of the host
+     - ``scan_out[15:0]``
+     - 16
+     - M5
+     - x 151.9 to 153.4
+
+The block routes signals on M2 to M7, and the abstract obstructs the metal that it uses on each layer. Route
+chip wires across the block on M8 and above.
+
+Keep-out for the playback PLL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The northeast corner of the core is kept free for the playback PLL: a square of 35.64 um (a fifth of the core
+height, rounded up to whole rows) from (249.642, 143.640) to the core corner at (285.282, 179.280). It holds no
+cell, tap or rail of the block, and no wire or via below M5. Only the block's M5 and M6 supply straps and their
+vias cross it. The abstract obstructs M1 to M4 over the square out to the block edge, so that your router keeps
+out of it below M5 as well. The playback pins stand below the square.
+
+Port timing
+-----------
+
+Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to load 4 fF. The converter ports
+are timed against their own clock pin, because the converter data travels with its clock. The host ports are
+timed against the mean ``clk_core`` arrival at the block's registers, so you balance the host-side neighbours to
+that arrival (section *Clocks*).
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Reference
+     - Budget
+   * - ``cap_valid``, ``cap_sync``, ``cap_data``
+     - ``clk_cap``
+     - ``clk_cap`` pin
+     - input delay 1.8 ns max, 0.4 ns min
+   * - ``play_sync``
+     - ``clk_play``
+     - ``clk_play`` pin
+     - input delay 1.8 ns max, 0.4 ns min
+   * - ``play_valid``, ``play_data``
+     - ``clk_play``
+     - ``clk_play`` pin
+     - output delay 1.6 ns max, -0.2 ns min (0.2 ns hold)
+   * - ``host_in_valid``, ``host_in_data``, ``host_out_ready``
+     - ``clk_core``
+     - mean arrival
+     - input delay 400 ps max, 0 ps min
+   * - ``host_in_ready``, ``host_out_valid``, ``host_out_data``
+     - ``clk_core``
+     - mean arrival
+     - output delay 360 ps max, 0 ps min
+   * - ``rst_core_n``, ``rst_cap_n``, ``rst_play_n``
+     - none
+     -
+     - asynchronous, at most 888.9 ps to the synchronizer, no hold check
+   * - ``scan_in``, ``scan_out``
+     - none
+     -
+     - at most 888.9 ps, no hold check, timed in ``scan_shift``
+   * - ``scan_en``
+     - none
+     -
+     - held at 0
+
+The integrator's constraints state the host budgets as numbers against the ``clk_core`` pin. A budget counts from
+the register nearest the mean arrival, at its late arrival for setup and its early arrival for hold, as the
+block's own constraints do with a reference pin.
+
+.. list-table:: Host budgets against the ``clk_core`` pin (ps, run pass-2)
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival
+     - Early, late
+     - Input ``-max``
+     - Input ``-min``
+     - Output ``-max``
+     - Output ``-min``
+   * - SS
+     - 314.9
+     - 290.5, 339.4
+     - 739.4
+     - 290.5
+     - 20.6
+     - -290.5
+   * - TT
+     - 239.0
+     - 220.2, 257.8
+     - 657.8
+     - 220.2
+     - 102.2
+     - -220.2
+   * - FF
+     - 197.6
+     - 183.3, 211.9
+     - 611.9
+     - 183.3
+     - 148.1
+     - -183.3
+
+Clocks
+------
+
+.. list-table:: Register arrivals by clock, from the clock pin (ps, run pass-2)
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+     - Mean at SS
+     - Mean at TT
+     - Mean at FF
+     - Range at SS
+   * - ``clk_core``
+     - 888.9 ps
+     - 12,039
+     - 314.9
+     - 239.0
+     - 197.6
+     - 281.2 to 356.4
+   * - ``clk_cap``
+     - 4.0 ns
+     - 168
+     - 94.1
+     - 72.4
+     - 61.1
+     - 89.4 to 96.9
+   * - ``clk_play``
+     - 4.0 ns
+     - 213
+     - 375.6
+     - 271.1
+     - 213.8
+     - 372.5 to 379.3
+
+``clk_core`` comes from the chip PLL to the south pin, with 27 ps of setup and 8 ps of hold uncertainty. The
+published insertion is its mean register arrival: 314.9 ps at SS, 239.0 ps at TT and 197.6 ps at FF. Balance the
+registers that drive and take the host ports to that arrival at each corner. The memory macros are clocked up to
+80 ps before the mean by the block's own offsets, which the host ports do not see.
+
+``clk_cap`` is forwarded with the capture data, so route it beside ``cap_data``: at the block's pins the data
+must change no earlier than 0.4 ns and settle no later than 1.8 ns after the ``clk_cap`` edge. ``clk_play`` comes
+from the playback converter PLL. Its tree inside the block starts with a chain of delay cells, so that the
+playback outputs hold 0.2 ns after the ``clk_play`` edge at the pin (they change from 245.8 ps at FF), and the
+1.6 ns output budget absorbs that insertion. Give ``clk_cap`` and ``clk_play`` one frequency
+reference, because the FIFOs absorb only a small drift between them. Each slip either drops a beat or stops
+playback until the start fill is reached again, and is counted in the status registers.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Each reset enters the block through a synchronizer of its own
+domain, which asserts and releases on its clock, so the clocks must run while a reset is held. You can release
+the three resets in any order, because each two-clock FIFO is reset as a whole by a handshake, and neither of its
+sides resumes while the other is in reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum low time
+     - Effect
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 24 ``clk_core`` cycles (21.3 ns)
+     - Clears the core, its registers and both FIFOs. Table rows are kept
+   * - ``rst_cap_n``
+     - ``clk_cap``
+     - 3 ``clk_cap`` cycles
+     - Resets the capture port and the capture FIFO
+   * - ``rst_play_n``
+     - ``clk_play``
+     - 3 ``clk_play`` cycles
+     - Resets the playback reader and the playback FIFO
+
+The minimum lengths assume the 4.0 ns converter clocks. A converter clock faster than 3.6 ns needs a fourth cycle
+of its own reset, and a slower one a longer ``rst_core_n``. While ``rst_core_n`` is low, ``host_in_ready`` is
+low, and a packet in progress is lost without a response.
+
+Start strobes across the four instances
+---------------------------------------
+
+``cap_sync`` and ``play_sync`` start every instance's stream on the same beat, so that the four instances present
+the same sample index on the same ``clk_play`` cycle. Drive each from one source and fan it out to the four
+instances as you route ``cap_data`` and ``play_data``: ``cap_sync`` is sampled on ``clk_cap`` and ``play_sync``
+on ``clk_play``, each within the 0.4 to 1.8 ns window at every instance.
+
+1. Release the resets, then wait until the last of ``rst_core_n`` and ``rst_cap_n`` has been high for 8
+   ``clk_cap`` cycles (32 ns) in every instance. The capture port arms only then.
+2. Send the first beat of the stream with ``cap_valid`` and ``cap_sync`` high, in the same ``clk_cap`` cycle at
+   all four instances. Later ``cap_sync`` pulses are ignored until the next ``rst_cap_n`` or ``rst_core_n``.
+3. Pulse ``play_sync`` high for one ``clk_play`` cycle at least 100 ns after that beat. Each instance starts
+   playback at that edge if its FIFO then holds ``PLAY_START_FILL`` beats, which at the reset values takes under
+   60 ns from the ``cap_sync`` beat.
+
+A ``cap_sync`` beat sent before the port is armed may be ignored, in which case that instance starts on the next
+one. If you tie ``play_sync`` high, each instance starts on its own and the four are no longer aligned.
+
+Scan
+----
+
+The block has 16 scan chains, stitched by placement, that you shift at 100 MHz. In ``scan_shift`` the tester
+drives the shift clock onto ``clk_core``, ``clk_cap`` and ``clk_play``, holds ``scan_en`` high and every reset
+high. ``scan_en`` also opens every clock gate. The scan flops have an inverting output, so a chain of odd length
+returns its input inverted.
+
+.. list-table:: Scan chains (run pass-2)
+   :header-rows: 1
+
+   * - Chains
+     - Clock in ``func``
+     - Flops
+     - ``scan_out`` after the last flop
+   * - 0
+     - ``clk_cap``
+     - 165
+     - inverted
+   * - 1
+     - ``clk_play``
+     - 210
+     - as shifted in
+   * - 2, 4, 6 to 11, 14, 15
+     - ``clk_core``
+     - 860 each
+     - as shifted in
+   * - 3, 5, 12, 13
+     - ``clk_core``
+     - 859 each
+     - inverted
+
+The longest chain takes 860 shift cycles (8.6 us). The scan ports and the functional ports have 4 ns each way
+against the mean shift-clock arrival, which is 313.0 ps at SS, 237.3 ps at TT and 196.0 ps at FF. Reset
+synchronizers are not scanned.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has M1 and M2 rails of 0.018 um on every
+row, M5 straps of 0.12 um and M6 straps of 0.288 um, each net at a pitch of 5.4 um, and M4 to M5 vias over the
+supply pins of every memory macro. The supply pins are the M6 straps: 33 for each net, running east to west over
+the whole core from x 2.16 to 285.282 um. Connect the chip grid to every M6 strap from M7 or above. The M5 and M6
+straps cross the keep-out, while the rails stop at its edge.
+
+The static IR drop inside the block, fed at its M6 pins, was 0.84% (5.9 mV) on ``VDD`` and 0.83% on ``VSS`` in run
+pass-2, against the block's share of 2% per rail. Your grid's drop down to the M6 straps adds to it. That run
+took 143.8 mW at the typical corner from the bench workload, of which 103.9 mW is the memory macros' assumed
+power (2.5 mW for each 256x64 and 64x256, 1.5 mW for each other).
+
+Views
+-----
+
+``make handoff`` writes every view from the final database into build/handoff, reads each one back and then
+writes MANIFEST.tsv with the file, view, corner, mode, size and the command that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Use
+   * - ``echo_emulator.gds``
+     - layout
+     - The flow's GDS. The memory macros are empty cells, because the kit has abstracts only for them
+   * - ``echo_emulator.lef``
+     - abstract
+     - Pins, supply straps and each layer's obstructions, keep-out included
+   * - ``echo_emulator_ss.lib``, ``_tt``, ``_ff``
+     - timing models
+     - ``func`` at one corner each, written in a session of its own
+   * - ``echo_emulator.v``
+     - netlist
+     - Without fill and tap cells, for timing and simulation
+   * - ``echo_emulator_physical.v``
+     - netlist
+     - With fill and tap cells and supply connections, for LVS
+   * - ``echo_emulator_ss.spef``, ``_tt``, ``_ff``
+     - parasitics
+     - One extraction each, with the kit's rules
+   * - ``echo_emulator_func_ss.sdc`` and the rest
+     - constraints
+     - Both modes at each corner, with the arrivals as numbers
+
+The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each was written in a session of
+its own, because with several corners loaded the writer gives the fast model the slow corner's clock-to-output,
+which would hide hold at the top. They were written from constraints without ``set_driving_cell``, because the
+writer counts the clock port's driver into every arc. They contain no
+on-chip variation, because the writer sets the derates aside, so apply your derates to the instances, or time
+the block flat with its netlist and parasitics, which the block's own constraints derate by 5% (10% on the
+memory macros). The kit has one extraction model, so the three parasitics files hold the same RC.
+
+The writer gives each clock-to-output arc the latest path to its output, so a model's output hold is optimistic,
+by 19.1 to 238.5 ps at SS on the five outputs compared (most on ``host_in_ready``). Time output hold against the
+earliest clock-to-output in the table below, or flat.
+
+.. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run pass-2)
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - Corner
+     - Earliest
+     - Latest
+   * - ``host_in_ready``, ``host_out_valid``, ``host_out_data``
+     - ``clk_core``
+     - SS
+     - 421.9
+     - 759.3
+   * - 
+     - 
+     - TT
+     - 317.4
+     - 539.0
+   * - 
+     - 
+     - FF
+     - 258.8
+     - 413.9
+   * - ``play_valid``, ``play_data``
+     - ``clk_play``
+     - SS
+     - 438.8
+     - 570.1
+   * - 
+     - 
+     - TT
+     - 315.1
+     - 404.5
+   * - 
+     - 
+     - FF
+     - 245.8
+     - 312.2
+
+Read back
+~~~~~~~~~
+
+Each view is read back before the manifest is written, and ``make handoff`` fails on any miss.
+
+.. list-table:: Read-back of the views (run pass-2)
+   :header-rows: 1
+
+   * - View
+     - Read back by
+     - Result
+   * - abstract, slow model
+     - OpenROAD. Four instances link in one top netlist with every signal pin connected, and their host outputs
+       time alike. Every pin is on the edge and none in the keep-out, and M1 to M4 are obstructed over it
+     - pass, 11 checks
+   * - constraints, parasitics
+     - sta with the netlist, at every corner in both modes. The constraints read without a warning, every loaded
+       driver is annotated, and ``check_setup`` and the worst setup and hold slack of each port group are as
+       under the block's own constraints
+     - pass, 78 port groups within 0.05 ps
+   * - slow model
+     - sta. Setup and hold slack of 11 ports on the model against the full netlist at SS, both without derates
+       and drivers
+     - pass, 17 slacks within 0.5 ps, output hold not compared
+   * - all files
+     - The abstract, the models and both netlists have the same pins, and the models declare the supplies as
+       supply pins. Clock-to-output falls from SS to TT to FF. The GDS has one top cell inside the outline and no
+       cell or metal below M5 in the keep-out
+     - pass, 35 checks
+
+The unannotated drivers are the 32 unused outputs of one playback FIFO macro, whose nets have no load and no
+wire. The same checks fail on a copy of the views that holds the fast model as the slow one and an abstract
+without its M3 obstructions over the keep-out.
+
+Not checked: the GDS against the kit's DRC and LVS decks (sign-off runs them on the same layout), the physical
+netlist in an LVS run, the typical and fast models against the netlist, the output hold of every model, and the
+abstract's obstructions against the GDS outside the keep-out.
+
+Limitations
+-----------
+
+The memory macros have abstract views and one typical timing view each, so the GDS holds them as empty cells and
+every figure that involves them (timing through them, power, IR drop) is an estimate. The block's constraints
+derate them by 10% to allow for it.
+
+Run pass-2 is not signed off. These open rows of the sign-off pending list bear on integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Figure in run pass-2
+     - What it means for you
+   * - slack
+     - ``func`` setup -7.1 ps at SS, from ``host_out_ready``. ``scan_shift`` hold -74.5 ps at SS from ``scan_in``,
+       and -18.6 ps from ``play_sync``
+     - The host budget is short by 7.1 ps at SS, and the shift-mode hold on those inputs by up to 74.5 ps
+   * - clock_figures
+     - ``clk_core`` latest arrival 382.6 ps at SS against 350 ps
+     - The latest arrival misses its target, and its repair can move the published arrivals
+   * - clocks
+     - clock pin slew 99.3 ps at TT on 38 pins, against 60 ps
+     - None at the ports, but its repair can move the published arrivals
+   * - routing
+     - one router marker between the two tracker memories
+     - The GDS has one M4 spacing marker inside the block
+   * - rtl
+     - 734 registers not shown equal between the RTL and the netlist
+     - The netlist's equivalence to the RTL is not shown in full, while gate-level simulation passes
