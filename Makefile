@@ -176,7 +176,7 @@ scan-sim:
 
 # The project's own checks of the targets that signoff does not measure, on
 # the final database unless CHECK_DB names another.
-.PHONY: own-checks four-state-sim cell-mix floorplan-figures clock-figures offset-table offset-table-update
+.PHONY: rtl-synth own-checks four-state-sim cell-mix floorplan-figures clock-figures offset-table offset-table-update
 
 CHECK_DB ?= $(R)/final.odb
 OWN_CHECKS := scan-sim four-state-sim cell-mix floorplan-figures clock-figures offset-table
@@ -205,9 +205,20 @@ own-checks:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: PASS"
 
-signoff: $(R)/final.gds
+signoff: $(R)/final.gds $(R)/1_synth.odb
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full || status=1; \
+	$(MAKE) rtl-synth || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# The rtl check on the synthesized netlist: it stands in for the same check on
+# the final database, which loses its register pairing once the resizer has
+# edited the netlist (see signoff/pending); equiv carries the proof from the
+# synthesized to the final netlist.
+$(R)/1_synth.odb: $(R)/1_synth.v flow/netlist_db.tcl
+	$(OPENROAD) flow/netlist_db.tcl $(call LOG,1_synth_db)
+
+rtl-synth: $(R)/1_synth.odb
+	signoff run $(SIGNOFF_CONFIG) --only rtl -D final_odb=$(R)/1_synth.odb --out build/signoff/rtl_synth
 include flow/handoff.mk

@@ -27,12 +27,9 @@ foreach entry $macro_clock_pins {
 }
 puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
-# Clock gates and tree buffers are SLVT. The gated subtrees set the
-# insertion delay: the tree builder clusters no net of 200 sinks or fewer, so
-# a gate with 192 registers gets four buffer levels below it, and every
-# ungated register is delayed to match. SLVT took the latest register arrival
-# from 407.6 to 349.0 ps at SS on the placement of run pass-2, for about one
-# percent of the cells.
+# Clock gates and tree buffers are SLVT, for about one percent of the cells:
+# on the placement of run pass-2 this took the latest register arrival from
+# 407.6 to 349.0 ps at SS.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
@@ -47,6 +44,138 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Rebuild the small gated subtrees one level deep
+# The tree builder clusters no net of 200 sinks or fewer, so it gives such a
+# gate an H-tree with leaves of 15 registers, up to four levels deep, and then
+# delays every ungated register to match. Each gate's registers are regrouped
+# here into clusters of at most 30 within 50 um, each on one buffer that the
+# gate drives, and the balancing buffers at the root of the register trees
+# are taken out.
+set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set cluster_size 30
+set cluster_span [expr {50.0 * $dbu}]
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the clock pins below a net, through the tree's buffers, and those buffers
+proc tree_below {net} {
+  set sinks {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+# split a list of sinks by the median of its longer side until each part is
+# small and close enough
+proc split_sinks {sinks} {
+  set xs [lmap iterm $sinks {lindex [pin_center $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [pin_center $iterm] 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $::cluster_size && max($dx, $dy) <= $::cluster_span} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [pin_center $a] $axis] - [lindex [pin_center $b] $axis]}}} $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+set rebuilt_gates 0
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  lassign [tree_below $gated] sinks buffers
+  if {[llength $sinks] > 200 || [llength $buffers] == 0} {
+    continue
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  foreach cluster [split_sinks $sinks] {
+    set x 0
+    set y 0
+    foreach iterm $cluster {
+      lassign [pin_center $iterm] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set name gated_leaf_$leaf_count
+    incr leaf_count
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    $buffer setLocation [expr {round($x / [llength $cluster])}] [expr {round($y / [llength $cluster])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  incr rebuilt_gates
+}
+puts "Gated subtrees rebuilt: $rebuilt_gates gates, $leaf_count leaf buffers"
+
+# take out the balancing buffers ahead of each register tree's root
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  while 1 {
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "Balancing buffers taken out: $removed"
 estimate_parasitics -placement
 
 # name of an instance pin for the timer
@@ -164,7 +293,9 @@ proc tree_points {clock_net} {
 
 # A sink hangs from a tree point by a chain of SLVT buffers, one every 50 um
 # or less along the way, so that its delay grows with the distance alone.
-# The last buffer stands at the sink, to keep the macro clock pin slew low.
+# The first buffer stands at the tree point, so that the tree net carries no
+# long wire to it and the registers on that net keep their arrival, and the
+# last stands at the sink, to keep the macro clock pin slew low.
 # The delay of a stage is measured after the first build.
 set stage_um 50.0
 set stage_delay 28.0
@@ -180,7 +311,7 @@ proc chain_length {point hookup} {
   lassign [[$point getInst] getLocation] point_x point_y
   lassign [sink_location [dict get $hookup iterm]] sink_x sink_y
   set distance [expr {(abs($point_x - $sink_x) + abs($point_y - $sink_y)) / double($dbu)}]
-  return [list [expr {max(1, int(ceil($distance / $::stage_um)))}] $distance]
+  return [list [expr {int(ceil($distance / $::stage_um)) + 1}] $distance]
 }
 
 # chains that start on one tree net; two at most, to keep its load
@@ -206,6 +337,9 @@ proc pick_point {hookup bias} {
     if {[chains_on [$point getNet]] >= 2 && [$point getNet] ne $current_net} {
       continue
     }
+    if {[dict exists $hookup tried $point]} {
+      continue
+    }
     lassign [chain_length $point $hookup] stages distance
     set estimate [expr {[arrival $point arrival_max_rise] + $stages * $::stage_delay + $bias}]
     set cost [expr {abs($estimate - [dict get $hookup target]) + 0.02 * $distance}]
@@ -214,10 +348,7 @@ proc pick_point {hookup bias} {
       set best $point
     }
   }
-  if {$best eq ""} {
-    error "no clock tree point for [dict get $hookup pin]"
-  }
-  return $best
+  return [list $best $best_cost]
 }
 
 # build a chain from a tree point to a sink, replacing any earlier one
@@ -236,7 +367,7 @@ proc build_chain {hookup point} {
   set net [$point getNet]
   set chain {}
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set fraction [expr {($stage + 1.0) / $stages}]
+    set fraction [expr {$stage / double($stages - 1)}]
     set name "[dict get $hookup name]_$stage"
     set buffer [odb::dbInst_create $block $::chain_master $name]
     $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
@@ -261,7 +392,12 @@ foreach hookup $hookups {
   dict set hookup name clk_hang_$index
   dict set hookup chain {}
   dict set hookup point ""
-  lappend built [build_chain $hookup [pick_point $hookup 0.0]]
+  dict set hookup tried {}
+  set point [lindex [pick_point $hookup 0.0] 0]
+  if {$point eq ""} {
+    error "no clock tree point for [dict get $hookup pin]"
+  }
+  lappend built [build_chain $hookup $point]
   incr index
 }
 set hookups $built
@@ -278,18 +414,26 @@ foreach hookup $hookups {
 set stage_delay [expr {$total / $stages}]
 puts [format "Clock chain stage delay at SS: %.1f ps" $stage_delay]
 
-# Correct each estimate by its own miss and rebuild the chains that miss
-# their target by more than 10 ps.
-for {set round 1} {$round <= 5} {incr round} {
+# Correct each estimate by its own miss and move the chains that miss their
+# target by more than 10 ps to a point not tried yet, while the estimate
+# there is better than the best point tried; then settle each chain on the
+# best point it has had, so that the rounds cannot oscillate.
+proc miss {hookup} {
+  return [expr {abs([arrival [dict get $hookup iterm] arrival_max_rise] - [dict get $hookup target])}]
+}
+
+for {set round 1} {$round <= 8} {incr round} {
   set rebuilt 0
   set corrected {}
   foreach hookup $hookups {
-    set measured [arrival [dict get $hookup iterm] arrival_max_rise]
-    if {abs($measured - [dict get $hookup target]) > 10.0} {
-      set bias [expr {$measured - [arrival [dict get $hookup point] arrival_max_rise] \
-        - [dict get $hookup stages] * $stage_delay}]
-      set point [pick_point $hookup $bias]
-      if {$point ne [dict get $hookup point]} {
+    set current [miss $hookup]
+    dict set hookup tried [dict get $hookup point] $current
+    if {$current > 10.0} {
+      set bias [expr {[arrival [dict get $hookup iterm] arrival_max_rise] \
+        - [arrival [dict get $hookup point] arrival_max_rise] - [dict get $hookup stages] * $stage_delay}]
+      lassign [pick_point $hookup $bias] point cost
+      set best_tried [tcl::mathfunc::min {*}[dict values [dict get $hookup tried]]]
+      if {$point ne "" && $cost < $best_tried} {
         set hookup [build_chain $hookup $point]
         incr rebuilt
       }
@@ -303,6 +447,26 @@ for {set round 1} {$round <= 5} {incr round} {
     break
   }
 }
+
+set settled 0
+set corrected {}
+foreach hookup $hookups {
+  dict set hookup tried [dict get $hookup point] [miss $hookup]
+  set best [dict get $hookup point]
+  dict for {point value} [dict get $hookup tried] {
+    if {$value < [dict get $hookup tried $best] - 1.0} {
+      set best $point
+    }
+  }
+  if {$best ne [dict get $hookup point]} {
+    set hookup [build_chain $hookup $best]
+    incr settled
+  }
+  lappend corrected $hookup
+}
+set hookups $corrected
+estimate_parasitics -placement
+puts "Clock hang-up: $settled chains moved back to their best point"
 
 # legalize the new clock cells
 detailed_placement

@@ -3,9 +3,14 @@ include = "signoff/echo_emulator.limits.toml"
 design = "design.json"
 patience = 4
 
+# The rtl check is also run on the synthesized netlist alone (make rtl-synth),
+# with -D final_odb naming that netlist's database.
+[vars]
+final_odb = "build/flow/results/final.odb"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/final.odb"
+odb = "$final_odb"
 gds = "build/flow/results/final.gds"
 
 [[mode]]
