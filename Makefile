@@ -132,18 +132,25 @@ $(B)/reports/6_place_%.summary: $(R)/6_place.odb flow/report.tcl flow/platform.t
 flow-image: $(R)/6_place.odb flow/image.tcl flow/image.py
 	FLOW_STAGE=6_place FLOW_IMAGE=runs/placement.png $(OPENROAD) flow/image.tcl $(call LOG,6_image)
 
-# The routed picture, M2 to M7, from the GDS (ROUTE_IMAGE names the file)
+# The routed picture from the final DEF: macros, keep-out, cells and the clock
+# trees, without the supply grid (ROUTE_IMAGE names the file)
 ROUTE_IMAGE ?= runs/routed.png
+ROUTE_IMAGE_WIDTH ?= 800
+ROUTE_IMAGE_CLOCKS ?= clk_core clk_cap clk_play
 route-image: $(R)/final.gds flow/route_image.py
-	klayout -zz -rd gds_path=$< -rd lyp_path=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image_path=$(ROUTE_IMAGE) \
-	  -r flow/route_image.py
+	klayout -zz -rd def_path=$(R)/final.def -rd image_path=$(ROUTE_IMAGE) -rd image_width=$(ROUTE_IMAGE_WIDTH) \
+	  -rd clock_ports="$(ROUTE_IMAGE_CLOCKS)" -r flow/route_image.py
 
 # CI: through global placement, then the constraint, macro, supply and
-# floorplan checks
+# floorplan checks. They run beside the early sign-off run, so their sessions
+# take fewer threads than the flow's.
+CI_CHECK_THREADS ?= 4
+CI_OPENROAD = nice openroad -no_init -no_splash -exit -threads $(CI_CHECK_THREADS)
 flow-ci: $(R)/5_scan_chains.odb
-	FLOW_MODE=func $(OPENROAD) flow/ci_checks.tcl $(call LOG,ci_func)
-	FLOW_MODE=scan_shift $(OPENROAD) flow/ci_checks.tcl $(call LOG,ci_scan_shift)
-	$(OPENROAD_PY) flow/check_floorplan.py $(R)/5_scan_chains.odb $(call LOG,check_floorplan)
+	FLOW_MODE=func $(CI_OPENROAD) flow/ci_checks.tcl $(call LOG,ci_func)
+	FLOW_MODE=scan_shift $(CI_OPENROAD) flow/ci_checks.tcl $(call LOG,ci_scan_shift)
+	nice openroad -python -no_splash -threads $(CI_CHECK_THREADS) flow/check_floorplan.py $(R)/5_scan_chains.odb \
+	  $(call LOG,check_floorplan)
 
 flow-clean:
 	rm -rf $(B)
@@ -166,7 +173,12 @@ bench:
 early: $(R)/5_scan_chains.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(R)/5_scan_chains.odb --out build/signoff/early
 
-ci: cases-check bench flow-ci early
+# The bench runs beside synthesis and the early stages of the flow, and the
+# flow's checks beside the early run. Each target prints its output whole when
+# it ends; build/flow/logs shows the stages as they run.
+CI_JOBS ?= 3
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target cases-check bench flow-ci early
 
 # ---------------------------------------------------------------- sign-off
 # Everything from a clean checkout to GDS, then the sign-off command and the
