@@ -232,5 +232,6 @@ $(R)/1_synth.odb: $(R)/1_synth.v flow/netlist_db.tcl
 	$(OPENROAD) flow/netlist_db.tcl $(call LOG,1_synth_db)
 
 rtl-synth: $(R)/1_synth.odb
-	signoff run $(SIGNOFF_CONFIG) --only rtl -D final_odb=$(R)/1_synth.odb --out build/signoff/rtl_synth
+	signoff run $(SIGNOFF_CONFIG) --only rtl -D netlist=synth -D final_odb=$(R)/1_synth.odb \
+	  --out build/signoff/rtl_synth
 include flow/handoff.mk

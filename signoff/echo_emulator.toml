@@ -4,8 +4,12 @@ design = "design.json"
 patience = 4
 
 # The rtl check is also run on the synthesized netlist alone (make rtl-synth),
-# with -D final_odb naming that netlist's database.
+# as the variant echo_emulator-synth with -D final_odb naming that netlist's
+# database.
+name = "echo_emulator-$netlist"
+
 [vars]
+netlist = "final"
 final_odb = "build/flow/results/final.odb"
 
 [files]
