@@ -9,3 +9,5 @@ eco-2,first-pass database,post-route hold repair trial (stopped),-12.7,-122.9,-1
 cts-trials-2,RTL at commit bb92557 (frozen),clock tree (scratch trials),,,,,,,two tree-builder settings on the pass-2 placement; neither moves the latest arrival (runs/clock_tree_trials.rst)
 pass-2,RTL at commit bb92557 (frozen),GDS and full sign-off from a clean checkout,-7.1,-7.1,-74.5,0,1,13403,"signoff FAIL only on a stale pending row; open: slack (func setup -7.1 ps at SS on 1 input path, scan_shift hold -74.5 ps on 13 scan_in paths, func hold met), clocks (pin slew at TT), routing (1 marker), rtl (runs/pass_2.rst)"
 eco-3,pass-2 global-route database,in-session post-route repair trial (stopped at the repair),,,-19.0,,,,"detailed route, then scan_shift hold repair on extracted parasitics in the same session; the repair at 20 ps margin hit its 1% buffer limit (RSZ-0060) and the second detailed route never ran; own extraction put scan_in hold at -19.0 ps where sign-off finds -74.5 ps (runs/pass_2.rst)"
+cts-trials-3,RTL of commit ce37b55 on the pass-2 and pass-3 placements,clock tree (scratch trials),,,,,,,"SLVT trees (T4-T6), leaf-sink limit (L30), small gated subtrees rebuilt one level deep (R1, R2): latest clk_core arrival at SS 407.6 to 330.7 ps at the tree stage (runs/closure.rst)"
+pass-3,RTL of commit ce37b55 (flow of 890dd2c),GDS and full sign-off from a clean checkout,-1.9,-1.9,-13.0,0,0,13469,"signoff FAIL on electrical (slew 321.4 ps on 6 pins) and a stale routing row; open: slack (func setup -1.9 ps SS, func hold -4.7 ps FF, scan_shift hold -13.0 ps on play_sync), clocks (TT pin slew 72.2 ps, host port skew 52.4 ps), rtl (tool); clk_core latest arrival 357.3 ps (runs/pass_3.rst)"
