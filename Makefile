@@ -235,3 +235,4 @@ rtl-synth: $(R)/1_synth.odb
 	signoff run $(SIGNOFF_CONFIG) --only rtl -D netlist=synth -D final_odb=$(R)/1_synth.odb \
 	  --out build/signoff/rtl_synth
 include flow/handoff.mk
+include flow/eco.mk

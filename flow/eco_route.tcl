@@ -1,0 +1,43 @@
+# Detailed routing of the ECO
+read_db $::env(FLOW_RESULTS)/9_eco_placed.odb
+set_thread_count $::env(FLOW_THREADS)
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+set rerouted $reports/9_eco_rerouted_nets.txt
+
+# Nets that stopped an earlier try with DRT-1231 lose their wires too, so
+# that the router connects them again from their own guides.
+if {[file exists $rerouted]} {
+  set listing [open $rerouted]
+  foreach name [split [string trim [read $listing]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "wires removed after DRT-1231: $name"
+    }
+  }
+  close $listing
+}
+
+# Detailed routing keeps every net that still has wires in its first
+# passes and routes the rest.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
+set router_log $reports/9_eco_drt.log
+utl::teeFileBegin $router_log
+set failed [catch {detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
+  set log [open $router_log]
+  set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name]
+  close $log
+  if {!$found} {
+    error $message
+  }
+  set net [[$block findITerm $pin_name] getNet]
+  set listing [open $rerouted a]
+  puts $listing [$net getName]
+  close $listing
+  error "DRT-1231 on [$net getName] (pin $pin_name): listed in $rerouted, run the stage again"
+}
+global_connect
+write_db $::env(FLOW_RESULTS)/9_eco.odb
