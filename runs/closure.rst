@@ -16,45 +16,45 @@ carried the first round of fixes.
      - Cause
      - Fix
      - Stage trial
-     - After (pass-3)
+     - After (pass-4)
    * - Setup in ``func``
      - -7.1 ps at SS, 1 endpoint (``host_out_ready`` to ``host.row_wdata_reg[18]``)
      - the ready input, 400 ps into the cycle, steered the enable of the 256-bit staging register
      - RTL: response words sent in place by a word index (design review DR-19)
      - bench 17 of 17
-     - PASS3_SETUP
+     - met: +23.5 ps at SS, +230.3 ps at FF (pass-3: -1.9 ps on an internal path)
    * - Hold in ``scan_shift``
      - -74.5 ps at SS on 13 paths (9 from ``scan_in`` ports, ``play_sync`` and three playback FIFO synchronizers),
        -52.2 ps at FF
      - gated chain heads untimed in the flow's shift session
      - ``scan_en`` free in that session, SDC read after the wire estimate, 40 ps margin on the scan inputs
      - flow view -71.3 ps on pass-2 with the sign-off's parasitics; trial: every ``scan_in`` at +41 ps or more
-     - PASS3_SHIFT
+     - no ``scan_in`` path fails; -7.5 ps at SS on 6 playback FIFO synchronizer paths (pass-3: -13.0 ps)
    * - Clock pin slew at TT
      - 99.3 ps on 38 pins
      - leaf clusters of 40 registers within 80 um
      - clusters of 30 within 60 um, macro chains end at the macro, TT report after the trees
      - worst 52.2 ps (placement parasitics)
-     - PASS3_SLEW
+     - 140.5 ps on 24 pins of one leaf net (pass-3: 72.2 ps on 26 pins): not closed
    * - ``clk_core`` insertion
      - 382.6 ps latest arrival at SS
      - gated subtrees up to four levels deep, balanced by two delay buffers on the ungated tree; LVT buffers;
        macro chains loading the tree nets
      - SLVT clock gates and tree buffers; small gated subtrees rebuilt one level deep; chains start at their point
      - 407.6 to 330.7 ps at the tree stage (placement parasitics)
-     - PASS3_INSERTION
+     - 314.5 ps latest arrival at SS (pass-3: 357.3 ps)
    * - Router marker
      - 1 (M4 spacing between the tracker history RAMs)
      - a read pin 48 nm from the edge of a macro stacked flush on another, where M4 needs 72 nm beside wide metal
      - a 48 nm gap where pins need it; the floorplan check holds the rule
      - the check fails on the pass-2 floorplan and passes on the new one
-     - PASS3_DRT
+     - 0 markers (pass-3 and pass-4)
    * - rtl
      - 2 registers differ, 735 unmatched, 115 undecided
      - a fault of the check: it loses its register pairing once the resizer has edited the netlist
      - the check also runs on the synthesized netlist (make rtl-synth); equiv carries the proof to the final one
      - passes on 1_synth.v, 2_scan and 3_floorplan of pass-2; fails from 5_global_place on
-     - PASS3_RTL
+     - final database: open as a tool fault; synthesized netlist: PASS (pass-4)
 
 Setup on the host ready input
 -----------------------------
@@ -176,3 +176,26 @@ RAM stacked flush below it. The pin's shape starts 48 nm above the macro's botto
 between stacked macros where a pin needs it (48 nm for the history RAMs, on the M4 pitch), and
 ``flow/check_floorplan.py`` checks every pair of stacked macros for it. The check fails on the pass-2 floorplan
 (``pins 0.048 um from the other's edge, at least 0.072``) and passes on the new one.
+
+Post-route ECO
+--------------
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) times the routed database as the sign-off does: it extracts with the
+sign-off's rules and cut resistances, and reads clock-gate views without the condition on the gate's falling arc
+that makes OpenSTA pass no clock while ``scan_en`` holds the test enable at 1. On the pass-2 database its timing
+equalled the sign-off's (scan_shift hold -74.54 ps at SS, -52.23 ps at FF). It placed 15 delay cells with every
+other cell locked, and the incremental global route left the wires of 97,192 of 97,206 nets as they were. The
+detailed route (trial eco-4) did not finish: in its first two passes it routes only the nets without wires, but
+from its third it rips up every net around a violation, and it stopped there with DRT-1231 on an untouched net and
+220 violations left; a second try was killed for memory beside a full route. So a detailed ECO route costs about a
+full route here (35 GB, about 50 minutes) and leaves untouched nets rerouted near violations. The stage stays out
+of the GDS chain until one route has been seen through; the remaining shift-mode hold and slew misses of pass-4
+are its first work.
+
+What is still open
+------------------
+
+- The clock pin slew at TT (three attempts, runs pass-2 to pass-4 and trial C20).
+- The shift-mode hold on six synchronizer paths and one data net over the slew limit, for the ECO.
+- The rtl check on the final database, as a fault of the check, with the check on the synthesized netlist and equiv
+  standing in.

@@ -11,3 +11,5 @@ pass-2,RTL at commit bb92557 (frozen),GDS and full sign-off from a clean checkou
 eco-3,pass-2 global-route database,in-session post-route repair trial (stopped at the repair),,,-19.0,,,,"detailed route, then scan_shift hold repair on extracted parasitics in the same session; the repair at 20 ps margin hit its 1% buffer limit (RSZ-0060) and the second detailed route never ran; own extraction put scan_in hold at -19.0 ps where sign-off finds -74.5 ps (runs/pass_2.rst)"
 cts-trials-3,RTL of commit ce37b55 on the pass-2 and pass-3 placements,clock tree (scratch trials),,,,,,,"SLVT trees (T4-T6), leaf-sink limit (L30), small gated subtrees rebuilt one level deep (R1, R2): latest clk_core arrival at SS 407.6 to 330.7 ps at the tree stage (runs/closure.rst)"
 pass-3,RTL of commit ce37b55 (flow of 890dd2c),GDS and full sign-off from a clean checkout,-1.9,-1.9,-13.0,0,0,13469,"signoff FAIL on electrical (slew 321.4 ps on 6 pins) and a stale routing row; open: slack (func setup -1.9 ps SS, func hold -4.7 ps FF, scan_shift hold -13.0 ps on play_sync), clocks (TT pin slew 72.2 ps, host port skew 52.4 ps), rtl (tool); clk_core latest arrival 357.3 ps (runs/pass_3.rst)"
+eco-4,pass-2 routed database,post-route hold ECO trial (stopped in detailed routing),,,-74.5,,220,,"15 delay cells on the failing scan_shift end pins with the sign-off's own extraction and clock-gate views (-74.54 ps before, +0.8 ps after on unrouted new nets); incremental global route kept 97,192 of 97,206 nets; detailed route stopped in its third pass with DRT-1231 on an untouched net, 220 violations left; a second try was killed for memory (runs/closure.rst)"
+pass-4,RTL of commit ce37b55 (flow of 3bdb417),GDS and full sign-off from a clean checkout,23.5,0,-7.5,0,0,13363,"signoff FAIL on electrical (slew 337.4 ps at FF on 41 pins of one net); open: slack (scan_shift hold -7.5 ps on 6 synchronizer paths; func met at every corner), clocks (TT pin slew 140.5 ps on 24 pins), rtl (tool); clk_core latest arrival 314.5 ps; own scripts pass (runs/pass_4.rst)"

@@ -7,46 +7,54 @@ tester ASIC serve the 16 receive channels. It is one flat level, `echo_emulator`
 (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous clocks (`clk_core`, `clk_cap`, `clk_play`), 4 targets
 and 19 SRAM macros.
 
-<img src="runs/routed_pass_2.png" width="420" alt="Routed layout of run pass-2, M2 to M7">
+<img src="runs/routed_pass_4.png" width="800" alt="Routed layout of run pass-4: macros, keep-out, cells and the three clock trees">
 
 The specification is in [doc/plan.rst](doc/plan.rst) (function, clocks, resets, memories, latency, floorplan and
 clock trees) and [doc/interface.rst](doc/interface.rst) (ports, host packets, registers). The review of the plan is
-in [doc/design_review.rst](doc/design_review.rst).
+in [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) is the guide for
+the chip team that places four instances.
 
-**Status: not signed off.** One `make signoff` from a clean checkout of the frozen RTL (run pass-2,
-runs/pass_2.rst) reached the GDS and a full sign-off run in both modes at every corner. Every check passes but
-slack, clocks, routing and rtl, which are open with their figures in signoff/pending, and the own clock-figures
-script misses the insertion target.
+**Status: not signed off.** One `make signoff` from a clean checkout (run pass-4, commit 3bdb417 for the flow,
+runs/pass_4.rst) reached the GDS and a full sign-off in both modes at every corner. `func` meets setup and hold at
+every corner, the insertion target is met (314.5 ps) and the layout routes with no marker. Open, with figures and
+causes in signoff/pending: hold in `scan_shift` on six synchronizer paths (-7.5 ps at SS), clock pin slew at TT
+on one leaf net (140.5 ps), one data net over the slew limit (337.4 ps at FF), the rtl check on the final database
+(a fault of the check; the check on the synthesized netlist passes) and three runs of the four-instance bench. The
+post-route ECO that should take the first two exists as `make eco` but has not yet finished a detailed route. The
+closure of the pass-2 misses is recorded in runs/closure.rst.
 
-**RTL freeze** is declared at commit bb92557, after the reset handshake change of the
-design review's DR-18. Synthesis gives 85,207 cells (Yosys count; 11,456.6 um2 of standard cells, 12,361.4 um2
-after the scan swap) and 19 macros of 13,715.0 um2. At the 52% starting utilization that gives a die of
-287.442 x 181.440 um (52,153 um2) and a core of 283.122 x 177.120 um, frozen in checks/outline.toml. A later RTL
-change needs a reason from a report, a review or a failing test.
+**RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
+One change followed with a report as its reason: the host response words are sent in place (DR-19, commit
+ce37b55), which added about 440 cells. Synthesis now gives 85,648 cells (Yosys count; 85,629 by the sign-off's)
+and 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting utilization: a die of 287.442 x
+181.440 um (52,153 um2) and a core of 283.122 x 177.120 um (checks/outline.toml), now at 52.08%.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in runs/runs.csv with a record for each. pass-2 is runs/pass_2.rst
-(sign-off figures also in runs/signoff.csv); its mutant, coverage, cycle and latency figures come from the bench
-runs inside that sign-off run.
+Figures come from run pass-4 unless another run is named; each run is in runs/runs.csv with a record, and the
+sign-off's own figures are also in runs/signoff.csv. The mutant, coverage, cycle and latency figures come from the
+bench runs inside that sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup -7.1 ps at SS (1 endpoint, an input path), +156.5 ps at FF | pass-2 |
-| Hold, `func` | 0 | +5.9 ps at SS, +0.5 ps at FF | pass-2 |
-| `scan_shift` | 10 ns | setup +5,414 ps at SS; hold -74.5 ps at SS on 13 `scan_in` paths | pass-2 |
-| Standard cells | about 50,000 (ceiling 100,000) | 85,188 after synthesis at `TARGETS = 4`; 95,098 placed | pass-2 |
-| Starting utilization | 52% | 52.00%; die 287.442 x 181.440 um | pass-2 |
-| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | pass-2, +test=throughput |
-| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | pass-2, +test=latency |
-| `clk_core` insertion | at most 350 ps at SS | 382.6 ps latest arrival, offsets included (missed) | pass-2 |
-| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 43.8 ps at SS, 42.6 ps at FF; offsets -80 and -60 ps | pass-2 |
-| `clk_play` insertion at FF | at least 160 ps | 234.8 ps | pass-2 |
-| Clock pin slew at TT | at most 60 ps | 99.3 ps, 38 pins over (missed) | pass-2 |
-| Hold buffers | under 10% of cell area | 4.82% (645.6 um2) | pass-2 |
-| SLVT share of cells | at most 35% | 18.96% | pass-2 |
-| Static IR drop | 2% per rail | 0.84% (macro power as the specification assumes) | pass-2 |
-| Mutants, coverage | bars of the sign-off command, 90% | 47 of 50 caught; 100% of lines, 99.3% of branches | pass-2 |
+| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup +23.5 ps at SS, +155.3 ps at TT, +230.3 ps at FF | pass-4 |
+| Hold, `func` | 0 | +20.4 ps at SS, +15.7 ps at TT, +2.6 ps at FF | pass-4 |
+| `scan_shift` | 10 ns | setup +5,441 ps at SS; hold -7.5 ps at SS on 6 synchronizer paths (missed) | pass-4 |
+| Standard cells | about 50,000 (ceiling 100,000) | 85,629 after synthesis at `TARGETS = 4`; 94,515 placed | pass-4 |
+| Starting utilization | 52% | 52.08% of the frozen outline; die 287.442 x 181.440 um | pass-4 |
+| Die area | at most 52,154 um2 | 52,153.5 um2 | pass-4 |
+| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | pass-4, +test=throughput |
+| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | pass-4, +test=latency |
+| `clk_core` insertion | at most 350 ps at SS | 314.5 ps latest arrival, offsets included | pass-4 |
+| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 52.8 ps at SS, 59.4 ps at FF; offsets -80 and -60 ps | pass-4 |
+| `clk_play` insertion at FF | at least 160 ps | 234.6 ps | pass-4 |
+| Clock pin slew at TT | at most 60 ps | 140.5 ps, 24 pins over (missed) | pass-4 |
+| Slew | at most 320 ps | 337.4 ps at FF on 41 pins of one net (missed) | pass-4 |
+| Hold buffers | under 10% of cell area | 4.29% (572.7 um2) | pass-4 |
+| SLVT share of cells | at most 35% | 19.60% | pass-4 |
+| Static IR drop | 2% per rail | 0.92% (macro power as the specification assumes) | pass-4 |
+| Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 90% (2 survive); 100% of lines, 99.3% of branches | pass-4 |
+| Four instances on one beat | every channel on the same `clk_play` beat | met after a full restart (`+test=sync`); 3 runs fail after a lone converter reset or a slip (missed) | four-instance bench |
 
 The memory macros have abstract and typical-only views, so every figure that involves them (timing through them,
 power, IR drop) is an estimate.
@@ -57,17 +65,25 @@ The project needs, on PATH: `signoff` (the sign-off command of this machine; onl
 Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`; none of its files are copied here.
 
+One check of the sign-off command can't serve this design as it stands: its rtl check loses its register pairing
+once the resizer has edited the netlist, so on the final database it reports registers that equiv proves equal.
+That item stays open in signoff/pending with a reason that starts with `tool:`, and the same check on the
+synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the final netlist, stands in.
+
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 32 minutes in a clean clone of bb92557): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
+| `make ci` | The test command (19 min 49 s in a clean clone of 3bdb417 with the CI changes): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
 | `make bench` | The testbench, its mutants and coverage on the RTL, through `signoff` |
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make flow` | Synthesis, scan swap, floorplan, power grid, placement, scan stitching and timing reports in build/flow |
 | `make gds` | Also the clock trees, the scan-shift hold repair, routing, fill and the GDS |
-| `make route-image` | The routed picture from the GDS (`ROUTE_IMAGE=runs/NAME.png`) |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run --record` and `make own-checks` (about 2.5 hours on 8 threads in run pass-2) |
+| `make route-image` | The routed picture from the final DEF: macros, keep-out, cells and clock trees (`ROUTE_IMAGE=runs/NAME.png`) |
+| `make handoff` | The hand-off views in build/handoff, each read back, with MANIFEST.tsv |
+| `make eco` | The post-route hold ECO on the routed database (not yet in the GDS chain) |
+| `make rtl-synth` | The rtl check on the synthesized netlist, which stands in for it on the final database |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run --record`, `make rtl-synth` and `make own-checks` (the GDS after 1 hour 44 minutes on 8 threads in run pass-4) |
 | `make own-checks` | The project's own scripts: scan shift and four-state simulations, SLVT share and hold buffers, utilization and outline, clock insertion and schedule, offset table |
 | `make flow-image` | The placement picture |
 
