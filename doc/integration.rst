@@ -7,9 +7,9 @@ and is configured by the host on its south side. You place four instances on the
 four receive channels. The block runs at 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous
 clocks and a 100 MHz scan shift mode.
 
-The block is not signed off yet. Every figure here comes from run pass-2, the routed database of the frozen RTL,
-and will be refreshed from the release run. ``make handoff`` writes the views into build/handoff and lists them
-in its manifest.
+The block is not signed off yet. The figures here come from run pass-4, the routed database of a clean checkout,
+They will be refreshed from the release run.
+``make handoff`` writes the views into build/handoff and lists them in its manifest.
 
 Placing the block
 -----------------
@@ -18,7 +18,7 @@ The abstract is the block outline with its pins on the edges and the obstruction
 on M4 on the west and east edges and on M5 on the south edge, as the table gives them (pin centres, block in R0).
 Nothing is pinned on the north edge.
 
-.. list-table:: Pins by side (run pass-2)
+.. list-table:: Pins by side (run pass-4)
    :header-rows: 1
 
    * - Side
@@ -30,17 +30,17 @@ Nothing is pinned on the north edge.
      - ``clk_cap``, ``rst_cap_n``, ``cap_valid``, ``cap_sync``, ``cap_data[127:0]``
      - 132
      - M4
-     - y 45.7 to 92.9
+     - y 45.8 to 92.8
    * - east
      - ``clk_play``, ``rst_play_n``, ``play_sync``, ``play_valid``, ``play_data[159:0]``
      - 164
      - M4
-     - y 11.7 to 72.3
+     - y 11.8 to 72.3
    * - south
      - ``clk_core``, ``rst_core_n``, ``host_in_*``, ``host_out_*``
      - 70
      - M5
-     - x 139.6 to 151.8
+     - x 139.5 to 151.8
    * - south, west of the host
      - ``scan_en``, ``scan_in[15:0]``
      - 17
@@ -116,7 +116,7 @@ The integrator's constraints state the host budgets as numbers against the ``clk
 the register nearest the mean arrival, at its late arrival for setup and its early arrival for hold, as the
 block's own constraints do with a reference pin.
 
-.. list-table:: Host budgets against the ``clk_core`` pin (ps, run pass-2)
+.. list-table:: Host budgets against the ``clk_core`` pin (ps, run pass-4)
    :header-rows: 1
 
    * - Corner
@@ -127,31 +127,31 @@ block's own constraints do with a reference pin.
      - Output ``-max``
      - Output ``-min``
    * - SS
-     - 314.9
-     - 290.5, 339.4
-     - 739.4
-     - 290.5
-     - 20.6
-     - -290.5
+     - 249.2
+     - 231.2, 267.2
+     - 667.2
+     - 231.2
+     - 92.8
+     - -231.2
    * - TT
-     - 239.0
-     - 220.2, 257.8
-     - 657.8
-     - 220.2
-     - 102.2
-     - -220.2
+     - 196.9
+     - 181.3, 212.5
+     - 612.5
+     - 181.3
+     - 147.5
+     - -181.3
    * - FF
-     - 197.6
-     - 183.3, 211.9
-     - 611.9
-     - 183.3
-     - 148.1
-     - -183.3
+     - 171.8
+     - 158.2, 185.3
+     - 585.3
+     - 158.2
+     - 174.7
+     - -158.2
 
 Clocks
 ------
 
-.. list-table:: Register arrivals by clock, from the clock pin (ps, run pass-2)
+.. list-table:: Register arrivals by clock, from the clock pin (ps, run pass-4)
    :header-rows: 1
 
    * - Clock
@@ -163,35 +163,35 @@ Clocks
      - Range at SS
    * - ``clk_core``
      - 888.9 ps
-     - 12,039
-     - 314.9
-     - 239.0
-     - 197.6
-     - 281.2 to 356.4
+     - 12,042
+     - 249.2
+     - 196.9
+     - 171.8
+     - 217.3 to 291.6
    * - ``clk_cap``
      - 4.0 ns
      - 168
-     - 94.1
-     - 72.4
-     - 61.1
-     - 89.4 to 96.9
+     - 81.2
+     - 63.3
+     - 54.7
+     - 77.5 to 83.8
    * - ``clk_play``
      - 4.0 ns
      - 213
-     - 375.6
-     - 271.1
-     - 213.8
-     - 372.5 to 379.3
+     - 364.8
+     - 265.2
+     - 211.9
+     - 360.7 to 371.0
 
 ``clk_core`` comes from the chip PLL to the south pin, with 27 ps of setup and 8 ps of hold uncertainty. The
-published insertion is its mean register arrival: 314.9 ps at SS, 239.0 ps at TT and 197.6 ps at FF. Balance the
+published insertion is its mean register arrival: 249.2 ps at SS, 196.9 ps at TT and 171.8 ps at FF. Balance the
 registers that drive and take the host ports to that arrival at each corner. The memory macros are clocked up to
 80 ps before the mean by the block's own offsets, which the host ports do not see.
 
 ``clk_cap`` is forwarded with the capture data, so route it beside ``cap_data``: at the block's pins the data
 must change no earlier than 0.4 ns and settle no later than 1.8 ns after the ``clk_cap`` edge. ``clk_play`` comes
 from the playback converter PLL. Its tree inside the block starts with a chain of delay cells, so that the
-playback outputs hold 0.2 ns after the ``clk_play`` edge at the pin (they change from 245.8 ps at FF), and the
+playback outputs hold 0.2 ns after the ``clk_play`` edge at the pin (they change from 241.6 ps at FF), and the
 1.6 ns output budget absorbs that insertion. Give ``clk_cap`` and ``clk_play`` one frequency
 reference, because the FIFOs absorb only a small drift between them. Each slip either drops a beat or stops
 playback until the start fill is reached again, and is counted in the status registers.
@@ -255,7 +255,7 @@ drives the shift clock onto ``clk_core``, ``clk_cap`` and ``clk_play``, holds ``
 high. ``scan_en`` also opens every clock gate. The scan flops have an inverting output, so a chain of odd length
 returns its input inverted.
 
-.. list-table:: Scan chains (run pass-2)
+.. list-table:: Scan chains (run pass-4)
    :header-rows: 1
 
    * - Chains
@@ -270,17 +270,17 @@ returns its input inverted.
      - ``clk_play``
      - 210
      - as shifted in
-   * - 2, 4, 6 to 11, 14, 15
+   * - 2 to 7, 9 to 15
      - ``clk_core``
      - 860 each
      - as shifted in
-   * - 3, 5, 12, 13
+   * - 8
      - ``clk_core``
-     - 859 each
+     - 859
      - inverted
 
 The longest chain takes 860 shift cycles (8.6 us). The scan ports and the functional ports have 4 ns each way
-against the mean shift-clock arrival, which is 313.0 ps at SS, 237.3 ps at TT and 196.0 ps at FF. Reset
+against the mean shift-clock arrival, which is 248.9 ps at SS, 196.3 ps at TT and 170.9 ps at FF. Reset
 synchronizers are not scanned.
 
 Power
@@ -292,9 +292,9 @@ supply pins of every memory macro. The supply pins are the M6 straps: 33 for eac
 the whole core from x 2.16 to 285.282 um. Connect the chip grid to every M6 strap from M7 or above. The M5 and M6
 straps cross the keep-out, while the rails stop at its edge.
 
-The static IR drop inside the block, fed at its M6 pins, was 0.84% (5.9 mV) on ``VDD`` and 0.83% on ``VSS`` in run
-pass-2, against the block's share of 2% per rail. Your grid's drop down to the M6 straps adds to it. That run
-took 143.8 mW at the typical corner from the bench workload, of which 103.9 mW is the memory macros' assumed
+The static IR drop inside the block, fed at its M6 pins, was 0.92% (6.45 mV) on ``VDD`` and 0.89% on ``VSS`` in run
+pass-4, against the block's share of 2% per rail. Your grid's drop down to the M6 straps adds to it. That run
+took 146.7 mW at the typical corner from the bench workload, of which 103.9 mW is the memory macros' assumed
 power (2.5 mW for each 256x64 and 64x256, 1.5 mW for each other).
 
 Views
@@ -340,10 +340,10 @@ the block flat with its netlist and parasitics, which the block's own constraint
 memory macros). The kit has one extraction model, so the three parasitics files hold the same RC.
 
 The writer gives each clock-to-output arc the latest path to its output, so a model's output hold is optimistic,
-by 19.1 to 238.5 ps at SS on the five outputs compared (most on ``host_in_ready``). Time output hold against the
+by 17.0 to 208.7 ps at SS on the five outputs compared (most on ``host_in_ready``). Time output hold against the
 earliest clock-to-output in the table below, or flat.
 
-.. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run pass-2)
+.. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run pass-4)
    :header-rows: 1
 
    * - Outputs
@@ -354,40 +354,40 @@ earliest clock-to-output in the table below, or flat.
    * - ``host_in_ready``, ``host_out_valid``, ``host_out_data``
      - ``clk_core``
      - SS
-     - 421.9
-     - 759.3
+     - 339.7
+     - 647.6
    * - 
      - 
      - TT
-     - 317.4
-     - 539.0
+     - 262.9
+     - 466.4
    * - 
      - 
      - FF
-     - 258.8
-     - 413.9
+     - 222.4
+     - 369.0
    * - ``play_valid``, ``play_data``
      - ``clk_play``
      - SS
-     - 438.8
-     - 570.1
+     - 426.4
+     - 543.3
    * - 
      - 
      - TT
-     - 315.1
-     - 404.5
+     - 307.2
+     - 386.4
    * - 
      - 
      - FF
-     - 245.8
-     - 312.2
+     - 241.6
+     - 301.6
 
 Read back
 ~~~~~~~~~
 
 Each view is read back before the manifest is written, and ``make handoff`` fails on any miss.
 
-.. list-table:: Read-back of the views (run pass-2)
+.. list-table:: Read-back of the views (run pass-4)
    :header-rows: 1
 
    * - View
@@ -410,7 +410,7 @@ Each view is read back before the manifest is written, and ``make handoff`` fail
      - The abstract, the models and both netlists have the same pins, and the models declare the supplies as
        supply pins. Clock-to-output falls from SS to TT to FF. The GDS has one top cell inside the outline and no
        cell or metal below M5 in the keep-out
-     - pass, 35 checks
+     - pass, 36 checks
 
 The unannotated drivers are the 32 unused outputs of one playback FIFO macro, whose nets have no load and no
 wire. The same checks fail on a copy of the views that holds the fast model as the slow one and an abstract
@@ -427,27 +427,34 @@ The memory macros have abstract views and one typical timing view each, so the G
 every figure that involves them (timing through them, power, IR drop) is an estimate. The block's constraints
 derate them by 10% to allow for it.
 
-Run pass-2 is not signed off. These open rows of the sign-off pending list bear on integration:
+Run pass-4 is not signed off. These open rows of the sign-off pending list bear on integration:
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - Figure in run pass-2
+     - Figure
      - What it means for you
    * - slack
-     - ``func`` setup -7.1 ps at SS, from ``host_out_ready``. ``scan_shift`` hold -74.5 ps at SS from ``scan_in``,
-       and -18.6 ps from ``play_sync``
-     - The host budget is short by 7.1 ps at SS, and the shift-mode hold on those inputs by up to 74.5 ps
-   * - clock_figures
-     - ``clk_core`` latest arrival 382.6 ps at SS against 350 ps
-     - The latest arrival misses its target, and its repair can move the published arrivals
+     - ``scan_shift`` hold -7.5 ps at SS on 6 endpoints (-4.9 ps at TT, -2.1 ps at FF), all on the playback
+       FIFO's reset-handshake synchronizers. ``func`` setup and hold are met at every corner (run pass-4)
+     - No port path misses. The repair of these paths adds buffers and wires inside the block, so it can move
+       the published figures a little
    * - clocks
-     - clock pin slew 99.3 ps at TT on 38 pins, against 60 ps
+     - clock pin slew 140.5 ps at TT on 24 pins, against 60 ps, all on one leaf net of the ``clk_core`` register
+       tree (run pass-4)
      - None at the ports, but its repair can move the published arrivals
-   * - routing
-     - one router marker between the two tracker memories
-     - The GDS has one M4 spacing marker inside the block
+   * - electrical
+     - slew 337.4 ps at FF on 41 pins, against 320 ps, all on one internal net of 119 loads (run pass-4)
+     - None at the ports
    * - rtl
-     - 734 registers not shown equal between the RTL and the netlist
-     - The netlist's equivalence to the RTL is not shown in full, while gate-level simulation passes
+     - the check against the RTL loses its register pairing on the resized netlist and lists 726 registers of the
+       final netlist (run pass-4)
+     - The final netlist is proven equal to the synthesized one, and the synthesized one passes the check against
+       the RTL, with 20 of 40,532 points resting on random cycles rather than a proof
+   * - dr14_alignment
+     - the four-instance testbench fails after ``rst_cap_n`` alone, after ``rst_play_n`` alone and after a slip
+       at 1000 ppm drift
+     - The four instances realign only on a start after ``rst_core_n``, or after ``rst_cap_n`` together with
+       ``rst_play_n``. After any other reset or a slip, reset them that way and start them again as in section
+       *Start strobes across the four instances*
