@@ -7,7 +7,7 @@ and is configured by the host on its south side. You place four instances on the
 four receive channels. The block runs at 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous
 clocks and a 100 MHz scan shift mode.
 
-The block is not signed off yet. The figures here come from run pass-4, the routed database of a clean checkout,
+The block is not signed off yet. The figures here come from run pass-4, the routed database of a clean checkout.
 They will be refreshed from the release run.
 ``make handoff`` writes the views into build/handoff and lists them in its manifest.
 
