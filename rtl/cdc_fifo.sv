@@ -10,6 +10,7 @@ module cdc_fifo #(
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
   output logic             write_stopped,
+  output logic [6:0]       write_count,
 
   // read side
   input  logic             read_clk,
@@ -99,6 +100,8 @@ module cdc_fifo #(
       write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
+
+  assign write_count = write_pointer;
 
   // Read pointer
   assign read_empty        = read_stopped || read_gray == write_gray_sync;

@@ -7,13 +7,15 @@ module channel_sum #(
   input  logic                     rst,
 
   input  logic                     product_valid,
+  input  logic                     product_first,
   input  logic [TARGETS-1:0][14:0] product_i0,
   input  logic [TARGETS-1:0][14:0] product_q0,
   input  logic [TARGETS-1:0][14:0] product_i1,
   input  logic [TARGETS-1:0][14:0] product_q1,
 
   output logic                     beat_valid,
-  output logic [159:0]             beat_data
+  output logic [159:0]             beat_data,
+  output logic                     beat_first
 );
 
   localparam int WIDTH = 18;
@@ -35,6 +37,13 @@ module channel_sum #(
     gather[1] <= product_q0;
     gather[2] <= product_i1;
     gather[3] <= product_q1;
+  end
+
+  // Keep the first-beat flag of the beat's channel 0 until the beat is complete
+  logic gather_first;
+
+  always_ff @(posedge clk) begin
+    gather_first <= product_valid && product_first;
   end
 
   // Count the channels of a beat, which arrive in consecutive cycles
@@ -103,6 +112,12 @@ module channel_sum #(
           beat_data[80 + 20*c +: 20] <= {result[2], result[3]};
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_valid && channel == 2'd0) begin
+      beat_first <= gather_first;
     end
   end
 

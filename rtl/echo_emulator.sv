@@ -69,6 +69,9 @@ module echo_emulator #(
   logic         cap_write_full;
   logic         cap_write_stopped;
   logic         cap_drop_toggle;
+  logic [6:0]   cap_write_count;
+  logic         cap_mark_toggle;
+  logic [6:0]   cap_mark_address;
   logic         cap_empty;
   logic         cap_rd_en;
   logic [127:0] cap_rd_data;
@@ -78,6 +81,7 @@ module echo_emulator #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0]   cap_level;
   logic         play_restart;
+  logic [6:0]   play_write_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
   cap_port capture_port (
@@ -90,7 +94,10 @@ module echo_emulator #(
     .write_data    (cap_write_data),
     .write_full    (cap_write_full),
     .write_stopped (cap_write_stopped),
-    .drop_toggle   (cap_drop_toggle)
+    .write_count   (cap_write_count),
+    .drop_toggle   (cap_drop_toggle),
+    .mark_toggle   (cap_mark_toggle),
+    .mark_address  (cap_mark_address)
   );
 
   cdc_fifo #(
@@ -102,6 +109,7 @@ module echo_emulator #(
     .write_data    (cap_write_data),
     .write_full    (cap_write_full),
     .write_stopped (cap_write_stopped),
+    .write_count   (cap_write_count),
     .read_clk      (clk_core),
     .read_rst      (rst_pending),
     .read_request  (cap_rd_en),
@@ -110,6 +118,18 @@ module echo_emulator #(
     .read_stopped  (cap_read_stopped),
     .read_restart  (cap_restart),
     .read_level    (cap_level)
+  );
+
+  // Bring the mark toggle into clk_core; the address it qualifies is held until the next mark
+  logic         mark_toggle;
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) mark_to_core (
+    .clk (clk_core),
+    .rst (1'b0),
+    .d   (cap_mark_toggle),
+    .q   (mark_toggle)
   );
 
   // Front end
@@ -151,6 +171,7 @@ module echo_emulator #(
   logic [3:0]   mon_tag1;
   logic         mon_start0;
   logic         mon_start1;
+  logic         mon_first;
 
   monitor_front front (
     .clk            (clk_core),
@@ -171,6 +192,8 @@ module echo_emulator #(
     .decided_code   (decided_code),
     .locked         (locked),
     .prediction     (prediction),
+    .mark_toggle    (mark_toggle),
+    .mark_address   (cap_mark_address),
     .mon_restart    (mon_restart),
     .mon_valid      (mon_valid),
     .mon_i0         (mon_i0),
@@ -180,7 +203,8 @@ module echo_emulator #(
     .mon_tag0       (mon_tag0),
     .mon_tag1       (mon_tag1),
     .mon_start0     (mon_start0),
-    .mon_start1     (mon_start1)
+    .mon_start1     (mon_start1),
+    .mon_first      (mon_first)
   );
 
   slot_detector detector (
@@ -391,9 +415,21 @@ module echo_emulator #(
 
   assign row_ack = |row_ack_target;
 
+  // Delay the first-beat flag to the first product of its beat
+  logic [5:0]   first_delay;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      first_delay <= '0;
+    end else begin
+      first_delay <= {first_delay[4:0], mon_first};
+    end
+  end
+
   // Channel sum
   logic         beat_valid;
   logic [159:0] beat_data;
+  logic         beat_first;
 
   channel_sum #(
     .TARGETS (TARGETS)
@@ -401,34 +437,63 @@ module echo_emulator #(
     .clk           (clk_core),
     .rst           (rst),
     .product_valid (product_valid[0]),
+    .product_first (first_delay[5]),
     .product_i0    (product_i0),
     .product_q0    (product_q0),
     .product_i1    (product_i1),
     .product_q1    (product_q1),
     .beat_valid    (beat_valid),
-    .beat_data     (beat_data)
+    .beat_data     (beat_data),
+    .beat_first    (beat_first)
   );
 
   // Playback FIFO and port
   logic         play_write_full;
   logic         play_write_stopped;
   logic         play_read_request;
-  logic [159:0] play_read_data;
+  logic [160:0] play_read_data;
   logic         play_read_empty;
   logic         play_read_stopped;
   logic [6:0]   play_level;
   logic         play_underrun_toggle;
   logic [5:0]   play_start_fill;
 
+  // Empty the playback FIFO when a capture FIFO reset begins, so that every reader drops the old
+  // stream's tail and goes idle before the new stream's first beat arrives. The flush is held for the
+  // minimum core reset, so that an acknowledge left over from an earlier handshake cannot end it early.
+  localparam int FLUSH_CYCLES = 24;
+
+  logic       cap_stopped_last;
+  logic [4:0] flush_count;
+  logic       play_flush;
+
+  always_ff @(posedge clk_core) begin
+    cap_stopped_last <= cap_read_stopped;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      flush_count <= '0;
+    end else if (cap_read_stopped && !cap_stopped_last) begin
+      flush_count <= 5'(FLUSH_CYCLES);
+    end else if (flush_count != '0) begin
+      flush_count <= flush_count - 5'd1;
+    end
+  end
+
+  assign play_flush = flush_count != '0;
+
+  // Each beat carries its first-beat flag in a spare bit of the third regfile
   cdc_fifo #(
-    .WIDTH (160)
+    .WIDTH (161)
   ) playback_fifo (
     .write_clk     (clk_core),
-    .write_rst     (rst_pending),
+    .write_rst     (rst_pending || play_flush),
     .write_request (beat_valid),
-    .write_data    (beat_data),
+    .write_data    ({beat_first, beat_data}),
     .write_full    (play_write_full),
     .write_stopped (play_write_stopped),
+    .write_count   (play_write_count),
     .read_clk      (clk_play),
     .read_rst      (play_rst_pending),
     .read_request  (play_read_request),

@@ -19,6 +19,8 @@ module monitor_front (
   input  logic [1:0]   decided_code,
   input  logic         locked,
   input  logic [4:0]   prediction,
+  input  logic         mark_toggle,
+  input  logic [6:0]   mark_address,
   output logic         mon_restart,
   output logic         mon_valid,
   output logic [10:0]  mon_i0,
@@ -28,7 +30,8 @@ module monitor_front (
   output logic [3:0]   mon_tag0,
   output logic [3:0]   mon_tag1,
   output logic         mon_start0,
-  output logic         mon_start1
+  output logic         mon_start1,
+  output logic         mon_first
 );
 
   logic        restart_pending;
@@ -234,6 +237,32 @@ module monitor_front (
     mon_tag1 <= any_start ? start_tag : keep_tag;
     mon_start0 <= beat_valid & chirp_start[0];
     mon_start1 <= beat_valid & chirp_start[1];
+  end
+
+  // Find the first beat of the stream and the marked beat at the broadcast. Beats are counted from the
+  // restart, so the count equals the capture FIFO address that the capture port holds for a mark. The
+  // mark toggle is compared here, two cycles after the earliest read of its beat, because it can pass
+  // its synchronizer one cycle later than the FIFO pointer of the same beat.
+  logic [6:0] mon_index;
+  logic       stream_first;
+  logic       mark_seen;
+  logic       mark_found;
+
+  assign mark_found = mark_toggle != mark_seen && mon_index == mark_address;
+  assign mon_first  = mon_valid & (stream_first | mark_found);
+
+  always_ff @(posedge clk) begin
+    if (rst || mon_restart) begin
+      mon_index <= '0;
+      stream_first <= 1'b1;
+      mark_seen <= mark_toggle;
+    end else if (mon_valid) begin
+      mon_index <= mon_index + 7'd1;
+      stream_first <= 1'b0;
+      if (mark_found) begin
+        mark_seen <= mark_toggle;
+      end
+    end
   end
 
 endmodule

@@ -11,7 +11,7 @@ module play_port (
   output logic [159:0] play_data,
 
   output logic         read_request,
-  input  logic [159:0] read_data,
+  input  logic [160:0] read_data,
   input  logic         read_empty,
   input  logic         read_stopped,
   input  logic [6:0]   read_level,
@@ -21,9 +21,11 @@ module play_port (
   logic       sync;
   logic [5:0] start_fill_sync;
   logic       running;
+  logic       head_valid;
+  logic       skipped;
   logic       start;
+  logic       discard;
   logic       underrun;
-  logic       read_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -43,25 +45,36 @@ module play_port (
     .q   (start_fill_sync)
   );
 
-  // Start on play_sync at the start fill, stop on an empty FIFO
-  assign start    = !running && sync && !read_stopped && !read_empty && read_level >= {1'b0, start_fill_sync};
-  assign underrun = running && read_empty && !read_stopped;
+  // The FIFO's output register holds the head beat, read ahead while the reader is idle, so that its
+  // first-beat flag is known before the beat is played; a running reader always has one. Start on
+  // play_sync at the start fill, the head beat included, and after dropping beats only at a first beat.
+  assign start = !running && sync && head_valid && (read_data[160] || !skipped) && !read_stopped &&
+                 read_level + 7'd1 >= {1'b0, start_fill_sync};
+
+  // Drop beats up to a first beat while idle and play_sync is low
+  assign discard = !running && head_valid && !read_data[160] && !sync;
+
+  assign read_request = running || !head_valid || discard;
+  assign underrun     = running && read_empty && !read_stopped;
 
   always_ff @(posedge clk) begin
-    if (rst || read_stopped || underrun) begin
-      running <= 1'b0;
-    end else if (start) begin
-      running <= 1'b1;
-    end
-  end
-
-  assign read_request = running || start;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
+    if (rst || read_stopped) begin
+      running    <= 1'b0;
+      head_valid <= 1'b0;
+      skipped    <= 1'b0;
     end else begin
-      read_valid <= read_request && !read_empty;
+      if (start) begin
+        running <= 1'b1;
+        skipped <= 1'b0;
+      end else if (underrun) begin
+        running <= 1'b0;
+      end
+      if (discard) begin
+        skipped <= 1'b1;
+      end
+      if (read_request) begin
+        head_valid <= !read_empty;
+      end
     end
   end
 
@@ -71,8 +84,8 @@ module play_port (
       play_valid <= 1'b0;
       play_data  <= '0;
     end else begin
-      play_valid <= read_valid;
-      play_data  <= read_valid ? read_data : '0;
+      play_valid <= running;
+      play_data  <= running ? read_data[159:0] : '0;
     end
   end
 

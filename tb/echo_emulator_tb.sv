@@ -29,6 +29,9 @@ module echo_emulator_tb;
   // Minimum reset lengths of the specification (design plan, Clocks, resets and modes), in cycles of each clock
   localparam real CORE_RESET_MIN = 24.0;
   localparam real CONVERTER_RESET_MIN = 3.0;
+
+  // A sync beat that marks the restart point follows the end of a playback reset by at least 4 clk_play cycles
+  localparam int MARK_AFTER_PLAYBACK_RESET = 4;
   real play_period = 4.0;
   logic clk_core = 1'b0;
   logic clk_cap = 1'b0;
@@ -466,6 +469,9 @@ module echo_emulator_tb;
   int epoch_total = 0;
   bit live_start_pending = 1'b0;
   real live_start_time = 0.0;
+  bit live_mark_pending = 1'b0;
+  real live_mark_time = 0.0;
+  int live_mark_index = 0;
   int live_start_quiet = QUIET_BEATS;
   bit live_sync_noise = 1'b0;
 
@@ -553,6 +559,12 @@ module echo_emulator_tb;
       sync = 1'b1;
     end else if (live_sync_noise && !rst_cap_n && cap_reset_release > $realtime + cap_period) begin
       sync = 1'($urandom_range(1));
+    end else if (live_mark_pending && epoch_total > 0) begin
+      // A sync beat in a running stream marks the beat at which an idle reader starts again
+      live_mark_time = $realtime + cap_period / 2.0;
+      live_mark_index = live_count - epoch_base[epoch_total - 1];
+      live_mark_pending = 1'b0;
+      sync = 1'b1;
     end
     position = (epoch_total > 0) ? 2 * (live_count - epoch_base[epoch_total - 1]) : 0;
     beat = {live_sample(position + 1), live_sample(position)};
@@ -899,6 +911,15 @@ module echo_emulator_tb;
   task automatic play_sync_after(real start_time, real delay_ns, bit expect_start);
     if (start_time + delay_ns > $realtime) #(start_time + delay_ns - $realtime);
     play_sync_pulse(expect_start, 1'b0);
+  endtask
+
+  // Send a sync beat in the running stream; the idle reader must start again exactly at the marked beat
+  task automatic live_mark();
+    live_mark_pending = 1'b1;
+    wait (!live_mark_pending);
+    expect_resync = 1'b0;
+    expect_next = live_mark_index;
+    note($sformatf("%s: sync beat marks stream beat %0d", case_name, live_mark_index));
   endtask
 
   task automatic wait_checked(int count, real limit_ns, string what);
@@ -1663,10 +1684,10 @@ module echo_emulator_tb;
       reset_playback(3.0);
       play_first_access(1'b0);
     join
-    expect_resync = 1'b1;
     resumed = expect_matched;
-    repeat (24) @(negedge clk_play);
-    play_sync_pulse(1'b1, 1'b0);
+    repeat (MARK_AFTER_PLAYBACK_RESET) @(negedge clk_play);
+    live_mark();
+    play_sync_after(live_mark_time, 100.0, 1'b1);
     wait_matched(resumed + 40, "stream after rst_play_n");
 
     // Playback reset with play_sync held high
@@ -1833,9 +1854,10 @@ module echo_emulator_tb;
           end
           default: begin
             reset_playback(3.0);
-            expect_resync = 1'b1;
             resumed = expect_matched;
-            play_sync_after($realtime, 60.0, 1'b1);
+            repeat (MARK_AFTER_PLAYBACK_RESET) @(negedge clk_play);
+            live_mark();
+            play_sync_after(live_mark_time, 100.0, 1'b1);
             wait_matched(resumed + 24, what);
           end
         endcase
@@ -1951,10 +1973,16 @@ module echo_emulator_tb;
     note($sformatf("play_sync: the reader started with about %0d beats in hand", level));
     require(level >= 8, "playback started below the start fill");
 
-    note("play_sync: a pulse before the start fill of 40 is reached leaves the reader idle");
+    note("play_sync: after a playback reset a pulse before the sync beat leaves the reader idle at a start fill of 1");
     reset_playback(4.0);
+    reg_write(REG_PLAY_START_FILL, 1);
+    repeat (24) @(negedge clk_play);
+    play_sync_pulse(1'b0, 1'b1);
+    repeat (3) @(negedge clk_play);
+
+    note("play_sync: a pulse before the start fill of 40 is reached leaves the reader idle");
     reg_write(REG_PLAY_START_FILL, 40);
-    expect_resync = 1'b1;
+    live_mark();
     repeat (3) @(negedge clk_play);
     play_sync_pulse(1'b0, 1'b1);
     repeat (48) @(negedge clk_play);
@@ -1988,7 +2016,9 @@ module echo_emulator_tb;
     reg_write(REG_PLAY_START_FILL, 43);
     resumed = expect_matched;
     live_limit = live_count + 42;
+    live_mark_pending = 1'b1;
     capture_mode = CAPTURE_LIVE;
+    live_mark();
     wait (live_count == live_limit);
     #(200.0);
     play_sync_pulse(1'b0, 1'b1);
@@ -2014,11 +2044,10 @@ module echo_emulator_tb;
       fail($sformatf("%s: LATENCY reads %0d, expected %0d", what, latency, expected));
   endtask
 
-  // Refuse the first output beat of a stream for more than 255 core cycles, first with the playback side in
-  // reset and then with the playback FIFO full, so that LATENCY must stop at 255
+  // Refuse the first output beat of a stream for more than 255 core cycles with the playback side in reset,
+  // so that LATENCY must stop at 255; then restart the capture side over a running and over a full playback FIFO
   task automatic test_latency_refused();
     int epoch;
-    int tail_before;
     real read_time;
     real release_time;
     logic [31:0] drops;
@@ -2048,7 +2077,9 @@ module echo_emulator_tb;
     expect_latency(0, "no write accepted yet, playback side in reset");
     if (release_time > $realtime) #(release_time - $realtime);
     rst_play_n = 1'b1;
-    play_sync_after($realtime, 60.0, 1'b1);
+    repeat (MARK_AFTER_PLAYBACK_RESET) @(negedge clk_play);
+    live_mark();
+    play_sync_after(live_mark_time, 100.0, 1'b1);
     wait_matched(24, "stream after the held playback reset");
     expect_latency(255, "first write accepted after the playback reset");
     reg_expect(REG_PLAY_DROPS, 0, 32'hFFFF, "beats refused in playback reset");
@@ -2064,24 +2095,19 @@ module echo_emulator_tb;
     wait_matched(40, "stream after the capture restart");
     expect_latency(PLAN_LATENCY, "next stream, playback FIFO accepting");
 
-    // Fill the playback FIFO with the reader idle, then restart the capture side
-    note("latency: capture restart with the playback FIFO full and the reader idle for 320 core cycles");
+    // Fill the playback FIFO with the reader idle, then restart the capture side. The restart empties the
+    // FIFO, so the new stream's first beat is taken at once and no beat of the earlier stream comes out.
+    note("latency: capture restart with the playback FIFO full and the reader idle");
     capture_mode = CAPTURE_OFF;
     wait_play_idle();
     reset_capture(3.0);
     live_start(capture_arm_time(), QUIET_BEATS, 1'b0, epoch);
     while (epoch_available(epoch) < 96) @(negedge clk_cap);
     reset_capture(3.0);
-    tail_before = tail_beats;
-    live_start(capture_arm_time(), QUIET_BEATS, 1'b1, epoch);
-    expect_resync = 1'b1;
-    release_time = epoch_sync_time[epoch] + 320.0 * core_period;
-    if (release_time > $realtime) #(release_time - $realtime);
-    play_sync_pulse(1'b1, 1'b0);
+    live_start(capture_arm_time(), QUIET_BEATS, 1'b0, epoch);
+    play_sync_after(epoch_sync_time[epoch], 100.0, 1'b1);
     wait_matched(24, "stream after the full playback FIFO");
-    note($sformatf("latency: %0d beats of the earlier stream came out of the full FIFO first",
-                   tail_beats - tail_before));
-    expect_latency(255, "first write accepted after the full playback FIFO");
+    expect_latency(PLAN_LATENCY, "first write after the full playback FIFO was emptied");
     reg_read(REG_PLAY_DROPS, drops);
     reg_read(REG_STATUS, status);
     if (drops == 0 || !status[STATUS_PLAY_OVERFLOW])
