@@ -17,6 +17,9 @@ module echo_sync_tb;
   localparam real CORE_RESET_MIN = 24.0;
   localparam real CONVERTER_RESET_MIN = 3.0;
 
+  // A sync beat that marks the restart point follows the end of a playback reset by at least 4 clk_play cycles
+  localparam real MARK_AFTER_PLAYBACK_RESET = 4.0;
+
   // Converter clocks of each instance lag the common edge by their own skew. The common inputs change
   // 1.5 ns after the common edge, so each instance sees them 0.5 to 1.5 ns after its own edge, inside the
   // 0.4 to 1.8 ns input budget.
@@ -299,6 +302,9 @@ module echo_sync_tb;
   bit stream_start_pending = 1'b0;
   real resume_time = 0.0;
   bit resume_pending = 1'b0;
+  bit mark_pending = 1'b0;
+  real mark_time = 0.0;
+  int mark_index = 0;
 
   function automatic int magnitude(int value);
     return (value < 0) ? -value : value;
@@ -352,6 +358,14 @@ module echo_sync_tb;
         resume_pending = 1'b0;
       end
       position = log_count - epoch_base[epoch_total - 1];
+
+      // A sync beat in a running stream marks the beat at which the readers start again
+      if (mark_pending) begin
+        mark_time = $realtime - INPUT_DELAY + converter_period;
+        mark_index = position;
+        mark_pending = 1'b0;
+        cap_sync = 1'b1;
+      end
       if (position < QUIET_BEATS) beat = '0;
       else beat = {active_sample(), active_sample()};
       stream_log[log_count] = beat;
@@ -410,7 +424,7 @@ module echo_sync_tb;
   bit seen_start [UNITS][HISTORY];
   int seen_epoch [UNITS][HISTORY];
   int seen_index [UNITS][HISTORY];
-  // A start takes this stream and beat; -1 goes on with the instance's next beat, -2 takes any beat
+  // A start takes this stream and beat; -1 goes on with the instance's next beat
   int start_epoch = 0;
   int start_index = 0;
   bit tail_allowed = 1'b1;
@@ -466,10 +480,6 @@ module echo_sync_tb;
       start_cycle[unit] = cycle;
       unit_epoch[unit] = start_epoch;
       guess = (start_index >= 0) ? start_index : next_index[unit];
-      if (start_index == -2) begin
-        guess = locate(unit, unit_epoch[unit], next_index[unit], data);
-        if (guess < 0) guess = next_index[unit];
-      end
     end else begin
       guess = next_index[unit];
     end
@@ -743,15 +753,20 @@ module echo_sync_tb;
     endcase
     if (kind == 0 || kind == 1 || kind == 5) request_frame(fill);
 
-    // A new stream starts at its sync beat; after a capture pause the stream goes on, and after a playback
-    // reset it resumes at whichever beat the core writes first
+    // A new stream starts at its sync beat. After a capture pause the stream goes on at the resumed beat,
+    // and after a playback reset at a later beat; a sync beat marks either one
     if (kind == 6) begin
-      start_index = -2;
-      sync_and_check($realtime, after);
+      #(MARK_AFTER_PLAYBACK_RESET * converter_period);
+      mark_pending = 1'b1;
+      wait (!mark_pending);
+      start_epoch = epoch_total - 1;
+      start_index = mark_index;
+      sync_and_check(mark_time, after);
     end else if (kind == 4) begin
       wait_idle();
       start_index = -1;
       resume_pending = 1'b1;
+      mark_pending = 1'b1;
       capture_on = 1'b1;
       wait (!resume_pending);
       sync_and_check(resume_time, after);
@@ -814,12 +829,14 @@ module echo_sync_tb;
         end
       end
       "playback_reset": begin
-        // rst_play_n alone in mid-stream, play_sync 100 ns after it ends
+        // rst_play_n alone in mid-stream, a sync beat after it and play_sync 100 ns after that
         run_stream(0, 0, 0.0, 1.0);
         for (int number = 1; number < streams; number++) run_stream(number, 6, 100.0, 1.0);
       end
       "drift_slip": begin
-        // clk_play 1000 ppm faster than clk_cap from a start fill of 2, until every reader has run dry
+        // clk_play 1000 ppm faster than clk_cap from a start fill of 2. The readers run dry one by one, at
+        // edges set by their own core phases, and the first to stop is realigned with the others as the
+        // interface says: rst_play_n in every instance, a sync beat and play_sync
         other_fill = 2;
         run_stream(0, 5, 0.0, 1.0);
         stream_what = "slip";
@@ -827,17 +844,15 @@ module echo_sync_tb;
         play_period = converter_period * (1.0 - 1.0e-3);
         note("slip: clk_play 1000 ppm faster than clk_cap");
         wait (!running[0] || !running[1] || !running[2] || !running[3]);
-        repeat (2) @(posedge play_source);
-        #(1.3);
         tail_allowed = 1'b1;
-        wait_idle();
         line = "";
         for (int unit = 0; unit < UNITS; unit++)
-          line = {line, $sformatf(" unit %0d after beat %0d at edge %0d,", unit, next_index[unit] - 1, stop_cycle[unit])};
-        note({"slip: the readers ran dry:", line});
-        play_period = converter_period;
+          if (!running[unit]) line = {line, $sformatf(" unit %0d after beat %0d at edge %0d,", unit, next_index[unit] - 1, stop_cycle[unit])};
+        note({"slip: first reader ran dry:", line});
         kind_runs[5]++;
         if (stream_reported) kind_misses[5]++;
+        for (int number = 1; number < 4; number++) run_stream(number, 6, 100.0, 1.0);
+        play_period = converter_period;
       end
       "capture_restart": begin
         // rst_cap_n alone in mid-stream, the sync beat at the earliest time and a little later, with
@@ -852,8 +867,7 @@ module echo_sync_tb;
     capture_on = 1'b0;
     wait_idle();
     checking = 1'b0;
-    // An idle reader of the slip run lets its FIFO fill while the others still play
-    if (test_name != "drift_slip") expect_register(REG_PLAY_DROPS, 0, 32'hFFFF, "after the streams");
+    expect_register(REG_PLAY_DROPS, 0, 32'hFFFF, "after the streams");
     expect_register(REG_CAP_DROPS, 0, 32'hFFFF, "after the streams");
     line = "";
     for (int kind = 0; kind < KINDS; kind++)
