@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before any design work, against the requirements and the specification's limits, by working
-concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), and the four-state reset simulation of the first full pass found one
-more (DR-18), and the sign-off timing of the second full pass one more (DR-19). Each row gives
+concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), the four-state
+reset simulation of the first full pass one more (DR-18), the sign-off timing of the second full pass one more
+(DR-19) and the four-instance testbench one more (DR-20). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -108,9 +109,10 @@ requirement was eased.
        every reader once the start fill is reached; both repeat after any reset or slip.
      - Bench run ``+test=play_sync``; the four-instance bench ``echo_sync_tb`` (run ``+test=sync``: own core phases
        and converter skews, 20 streams after each full restart, a capture pause and start fill 16) finds every
-       instance on the same beat at every ``clk_play`` edge. Open: its runs ``+test=capture_restart``,
-       ``+test=playback_reset`` and ``+test=drift_slip`` fail, since a capture reset alone, a playback reset alone or
-       a slip does not realign the instances (design plan, *Playback start*).
+       instance on the same beat at every ``clk_play`` edge. The strobes alone did not realign the instances after
+       a capture reset alone, a playback reset alone or a slip, which its runs ``+test=capture_restart``,
+       ``+test=playback_reset`` and ``+test=drift_slip`` showed. DR-20 closes that, and the four runs pass over
+       seeds 1 to 5.
    * - DR-15
      - high
      - A frame change that altered the delay switched rows when the old (or new) delay's read address reached the
@@ -156,3 +158,20 @@ requirement was eased.
        The other host inputs already load only a register.
      - Bench (17 runs: ``+test=host`` reads registers and table rows back word by word against the model, and
        the drift runs read history words); sign-off timing in ``func`` at SS.
+   * - DR-20
+     - high
+     - With four instances, a capture reset alone let the running readers go on from the old stream's tail into the
+       new stream without ``play_sync``, one instance a beat ahead (7 to 11 of 15 restarts). After a playback reset
+       alone every reader started on the ``play_sync`` edge but at the beat its core happened to write first, one
+       apart (9 to 11 of 15). At 1000 ppm the readers ran dry up to 345 ``clk_play`` edges apart, each at its own
+       beat.
+     - Each stream's first beat and every marked beat (``cap_sync`` high in a running stream) carry a flag through
+       the playback FIFO. A capture FIFO reset empties the playback FIFO, an idle reader drops unflagged beats while
+       ``play_sync`` is low, and after dropping beats it starts only at a flagged one. After a playback reset you
+       send a marked beat and then ``play_sync``, and after a slip you first reset playback in every instance
+       (interface, *Playback port*). No design can make all readers run dry on one edge, because that edge follows
+       each instance's own clock phases, so the bench realigns the instances after the first reader runs dry.
+     - Four-instance bench runs ``+test=capture_restart``, ``+test=playback_reset``, ``+test=drift_slip`` and
+       ``+test=sync`` (a marked beat after each capture pause), seeds 1 to 5. Bench runs ``+test=resets``,
+       ``+test=reset_phases``, ``+test=play_sync`` (a ``play_sync`` pulse before the marked beat at a start fill of
+       1 must leave the reader idle) and ``+test=latency`` (a capture restart over a full playback FIFO).

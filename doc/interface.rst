@@ -163,31 +163,68 @@ Capture port
 
 A beat is taken at a rising edge of ``clk_cap`` with ``cap_valid`` high. After each reset of the capture FIFO
 (either ``rst_cap_n`` or ``rst_core_n``) the capture port is disarmed: it ignores beats until the first beat with
-both ``cap_valid`` and ``cap_sync`` high, which becomes sample pair 0 of the new stream. After that ``cap_sync`` is
-ignored. The capture FIFO's reset handshake crosses the two clocks several times, so the port arms up to 8
-``clk_cap`` cycles after the last of the two resets ends: send the ``cap_sync`` beat at least 8 ``clk_cap``
-cycles (32 ns) after that. A ``cap_sync`` beat sent earlier may be ignored, and the stream then starts at the next
-``cap_sync`` beat. A beat that arrives while the capture FIFO is full is dropped, sets the sticky bit ``CAP_OVERFLOW`` and
-increments ``CAP_DROPS``. Beats are ignored, and not counted, while the capture side is in reset or disarmed.
+both ``cap_valid`` and ``cap_sync`` high, which becomes sample pair 0 of the new stream. The capture FIFO's reset
+handshake crosses the two clocks several times, so the port arms up to 8 ``clk_cap`` cycles after the last of the
+two resets ends: send the ``cap_sync`` beat at least 8 ``clk_cap`` cycles (32 ns) after that. A ``cap_sync`` beat
+sent earlier may be ignored, and the stream then starts at the next ``cap_sync`` beat. A beat that arrives while the
+capture FIFO is full is dropped, sets the sticky bit ``CAP_OVERFLOW`` and increments ``CAP_DROPS``. Beats are
+ignored, and not counted, while the capture side is in reset or disarmed.
 
-Drive ``cap_sync`` from one source for all instances on the chip, so that every instance starts its stream on the
-same beat.
+In a running stream, a beat with ``cap_sync`` high that follows a beat with ``cap_sync`` low is a *marked beat*.
+The stream goes on through it, with no change to the sample index or the stream state, and the playback reader uses
+it as a restart point (see *Playback port*). A ``cap_sync`` held high therefore marks nothing after the stream's
+first beat. A marked beat that is dropped at a full capture FIFO marks nothing. Leave at least 64 beats between
+two marked beats, or the later one can replace the earlier one before the core has found it.
+
+Drive ``cap_sync`` from one source for all instances on the chip, so that every instance starts its stream, and
+marks a beat, on the same beat.
 
 Playback port
 ~~~~~~~~~~~~~
 
-The playback reader starts idle, with ``play_valid`` low. It starts at a rising edge of ``clk_play`` at which
-``play_sync`` is high and the playback FIFO holds at least ``PLAY_START_FILL`` beats. From then on it reads one beat
-every ``clk_play`` cycle and presents it on ``play_data`` with ``play_valid`` high in the next cycle. If it finds
-the FIFO empty, it drives ``play_valid`` low for that cycle, sets ``PLAY_UNDERRUN``, increments ``PLAY_UNDERRUNS``
-and goes idle, to wait for the start fill and ``play_sync`` again. A beat that the core completes while the
-playback FIFO is full is dropped, sets ``PLAY_OVERFLOW`` and increments ``PLAY_DROPS``.
+The first beat of each stream and every marked beat carry a first-beat flag through the playback FIFO. The
+playback reader starts idle, with ``play_valid`` low, and holds the oldest beat of the FIFO as its head beat.
+While ``play_sync`` is low, an idle reader drops every head beat that has no flag, so it waits at the next flagged
+beat with the later beats queued behind it. It starts at a rising edge of ``clk_play`` at which ``play_sync`` is
+high and it holds at least ``PLAY_START_FILL`` beats, the head beat included. A reader that has dropped a beat since
+it last started starts only at a flagged head beat. From then on it reads one beat every ``clk_play`` cycle and
+presents it on ``play_data`` with ``play_valid`` high in the next cycle, and a flagged beat does not stop it. If it
+finds the FIFO empty, it drives ``play_valid`` low for that cycle, sets ``PLAY_UNDERRUN``, increments
+``PLAY_UNDERRUNS`` and goes idle. A beat that the core completes while the playback FIFO is full is dropped, sets
+``PLAY_OVERFLOW`` and increments ``PLAY_DROPS``. An idle reader holds at most 65 beats, 64 in the FIFO and its
+head beat.
 
-Drive ``play_sync`` from one source for all instances, high in one ``clk_play`` cycle at least
-``T_start`` after the ``cap_sync`` beat, where ``T_start`` covers the capture FIFO, the core latency and the start
-fill (the design plan gives its value in section *Playback start*). Every instance then starts on the same edge and
-presents the same sample index on the same cycle. If you tie ``play_sync`` high, each instance starts on its own
-as soon as its start fill is reached.
+When a reset of the capture FIFO begins (``rst_cap_n`` or ``rst_core_n``), the core empties the playback FIFO.
+Every reader goes idle, and the old stream's beats, in the FIFO or still in the core, never reach ``play_data`` and
+are not counted as drops.
+
+Drive ``play_sync`` from one source for all instances. Every instance then starts on the same edge at the same
+flagged beat and presents the same sample index on the same cycle. Pulse ``play_sync`` high for one ``clk_play``
+cycle after each stream start or marked beat, at least ``T_start`` and at most 256 ns (64 beats) after the
+``cap_sync`` beat. ``T_start`` covers the capture FIFO, the core latency and the start fill, and the design plan
+gives its value in section *Playback start*. The upper limit keeps a waiting reader's FIFO from filling, because the
+beats dropped at a full FIFO differ between instances, and it leaves room for a start fill of up to 57 beats. The
+start needs a flagged beat in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Before the next ``play_sync``
+   * - Start after any reset of the capture FIFO (``rst_core_n`` or ``rst_cap_n``, with or without ``rst_play_n``)
+     - The ``cap_sync`` beat that starts the new stream
+   * - ``rst_play_n`` alone
+     - A marked beat at least 4 ``clk_play`` cycles after ``rst_play_n`` has ended in every instance
+   * - A capture pause after which every reader has run dry
+     - A marked beat: ``cap_sync`` high on the first beat after the pause
+   * - A slip in any instance: ``PLAY_UNDERRUN`` or ``PLAY_OVERFLOW`` set, or ``play_valid`` low while another
+       instance plays
+     - ``rst_play_n`` in every instance, then a marked beat as after ``rst_play_n`` alone
+
+If you tie ``play_sync`` high, each instance starts on its own as soon as its start fill is reached and never drops
+a beat while idle. After an underrun or a playback reset it goes on with its next beat at the start fill, so the
+instances are not aligned.
 
 Host packets
 ------------

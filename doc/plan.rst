@@ -54,8 +54,8 @@ never waits for the playback side. Beat slots and capture restarts start at leas
      - Sums every target's products per channel and sample, rounds and saturates to 10-bit I/Q
    * - Playback port
      - ``play_port``
-     - Writes one 160-bit beat into the playback FIFO on ``clk_core``, reads it on ``clk_play``, registers
-       ``play_data``
+     - Writes one 160-bit beat and its first-beat flag into the playback FIFO on ``clk_core``, reads it on
+       ``clk_play``, registers ``play_data``
    * - Host interface
      - ``host_if``
      - Parses host packets, writes rows and registers, returns read data and status
@@ -77,7 +77,7 @@ accumulators, the detector's gap count, references and codes, and the tracker's 
 read-side frame switch that is still outstanding completes at once. The status registers that describe the stream
 (``CHIRPS``, ``LAST_RECORD``, ``CODES``, ``RECORDS``) read zero again. Registers, table rows, the current frame, the
 frame chirp count and a pending frame request are kept. Beats in the core pipeline when the capture FIFO is reset
-may or may not reach the playback FIFO.
+never reach the playback port (section *Playback start*). A marked beat does not restart the stream.
 
 Monitor sum
 ~~~~~~~~~~~
@@ -226,18 +226,47 @@ I and Q. A 14-bit full-scale echo at gain 1 reaches the full 10-bit output.
 Playback start
 ~~~~~~~~~~~~~~
 
+Instances are aligned by a beat that every instance flags and a ``play_sync`` edge that every instance samples.
+The first beat of each stream and every marked beat (a ``cap_sync`` beat in a running stream, interface *Capture
+port*) carry a first-beat flag into the playback FIFO, in a spare bit of its third regfile. The reader reads its
+head beat ahead into the FIFO's output register, so that it sees the flag before it plays the beat. While idle with
+``play_sync`` low it drops unflagged beats, and once it has dropped a beat it starts only at a flagged one. So
+whatever each instance held before, the next ``play_sync`` starts every instance at the same flagged beat.
+
 ``T_start`` for ``play_sync`` is the time from the ``cap_sync`` beat at the capture pins to the playback FIFO
 holding ``PLAY_START_FILL`` beats in every instance: the capture synchronizer (up to 3 core cycles), the core
 latency (``LATENCY`` register), ``PLAY_START_FILL`` beats at 4.0 ns and the playback synchronizer (up to 3
 ``clk_play`` cycles). With the reset values this is under 60 ns; pulse ``play_sync`` 100 ns after ``cap_sync``.
+A waiting reader holds 65 beats (64 in the FIFO and its head) before beats are dropped, and its first beat arrives
+about 20 ns after the ``cap_sync`` beat, so the FIFO fills about 280 ns after it. The latest ``play_sync``, 256 ns
+after the ``cap_sync`` beat, leaves 6 beats of margin. It is later than ``T_start`` for start fills up to 57.
 
-Instances are aligned by a start in which the playback reader is idle and the capture stream is new in every
-instance: after ``rst_core_n``, or after ``rst_cap_n`` and ``rst_play_n`` together, send ``cap_sync`` and then
-``play_sync``. A capture reset alone, a playback reset alone or a slip does not realign them in this design. After a
-capture reset alone the running readers go on from the old stream's tail into the new stream without waiting for
-``play_sync``, and the tails can differ by a beat between instances. After a playback reset alone the readers start
-together but at the beat that each one holds. After an underrun or a dropped beat each instance slips at its own
-time. These cases are open (design review DR-14); restart every instance as above to realign them.
+The flagged beat is common to every instance in each of these cases:
+
+- A capture restart (``rst_cap_n`` or ``rst_core_n``) empties the playback FIFO. When the core sees the capture
+  FIFO's read side stop, it holds the playback FIFO's write side in reset for 24 core cycles, the minimum core
+  reset, so that an acknowledge left over from an earlier handshake cannot end the flush early. Every reader goes
+  idle, and the old stream's tail, in the FIFO or in the core pipeline (14 cycles), is refused. The flush ends at
+  most 42 ns after ``rst_cap_n`` falls (up to 19 ns until the core sees the capture side's request, 24 core cycles
+  and one more for the request to fall), while the new stream's first beat reaches the playback FIFO no earlier
+  than 62 ns after it (3 cycles of reset, 8 cycles of arming, one cycle into the capture FIFO, its synchronizer
+  and 14 core cycles of latency). The first beat of the stream is then the first beat in every FIFO.
+- A playback reset alone empties only the playback FIFO, and the core's writes resume at beats up to two apart in
+  different instances. The marked beat sent after it is the common restart point. It must reach the FIFO after the
+  write side has resumed, at most 20 ns after ``rst_play_n`` rises, and it takes at least 18 ns from the capture
+  pins. The interface asks for 4 ``clk_play`` cycles between the two, which leaves 14 ns of margin.
+- A slip leaves some readers running while others are idle at different beats. A playback reset in every instance
+  stops them all, and the case above follows. A running reader is not stopped by a flagged beat, because it reaches
+  the beat only after the beats queued ahead of it, so every later ``play_sync`` would have to come later than the
+  one before.
+
+A marked beat is found by its capture FIFO address. The capture port holds the address of a marked beat and flips
+a toggle, which reaches ``clk_core`` through a two-flop synchronizer. The front end counts beats from the stream
+start, which gives each beat's capture FIFO address modulo 128, and flags the beat whose count equals the held
+address while the toggle differs from the one it last matched. It compares at the broadcast, two core cycles after
+the earliest read of the beat, because the toggle can pass its synchronizer one cycle later than the FIFO pointer
+that makes the beat readable (a path delay of up to one core period and a metastable first stage). The flag is
+delayed 6 cycles to the beat's first product and kept through the channel sum.
 
 Latency
 -------
@@ -338,10 +367,11 @@ A reset of one domain alone does this:
        are reset through their handshakes, so the capture port is disarmed and the playback reader goes idle.
        Table rows keep their contents
    * - ``rst_cap_n``
-     - Resets the capture port and the capture FIFO. The core sees a capture restart when the FIFO leaves reset
+     - Resets the capture port and the capture FIFO. The core empties the playback FIFO when the capture FIFO's
+       reset begins, so every playback reader goes idle, and sees a capture restart when the FIFO leaves reset
    * - ``rst_play_n``
      - Resets the playback reader and the playback FIFO. Beats that the core completes meanwhile are dropped
-       without being counted
+       without being counted. Unless ``play_sync`` is held high, the reader then waits for a marked beat
 
 Each reset must be long enough for its synchronizer to see it at one edge for certain, and for the FIFO
 handshakes. A handshake sets its request at every edge at which it sees its reset, so the request is known after
@@ -399,7 +429,7 @@ Memories
    * - Playback FIFO
      - ``fakeregfile_64x64``
      - 3, one logical FIFO
-     - 160-bit beat over 64 + 64 + 32 bits
+     - 160-bit beat and its first-beat flag over 64 + 64 + 33 bits
    * - Slot tracker history
      - ``fakeram7_256x32``
      - 2
