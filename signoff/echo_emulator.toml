@@ -80,6 +80,16 @@ reason = "slip events as toggles, turned back into pulses after the synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["capture_port.mark_toggle_reg"]
+reason = "marks of cap_sync beats in a running stream as a toggle into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["capture_port.mark_address_reg"]
+reason = "capture FIFO address of the marked beat, written with the mark toggle and held until the next mark at least 64 beats later; the front end compares it only while the synchronized toggle differs from the last mark it found"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["host.play_start_fill_reg"]
 reason = "start fill setting, written by the host while the playback reader waits and held after"
 
@@ -94,4 +104,4 @@ reason = "each reset pin enters only its own domain's reset synchronizer"
 [[extra_bench]]
 top = "echo_sync_tb"
 files = ["tb/echo_tb_pkg.sv", "tb/echo_sync_tb.sv"]
-plusargs = ["+test=sync"]
+plusargs = ["+test=sync", "+test=capture_restart", "+test=playback_reset", "+test=drift_slip"]
