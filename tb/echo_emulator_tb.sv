@@ -469,6 +469,7 @@ module echo_emulator_tb;
   int epoch_total = 0;
   bit live_start_pending = 1'b0;
   real live_start_time = 0.0;
+  bit live_sync_held = 1'b0;
   bit live_mark_pending = 1'b0;
   real live_mark_time = 0.0;
   int live_mark_index = 0;
@@ -564,6 +565,8 @@ module echo_emulator_tb;
       live_mark_time = $realtime + cap_period / 2.0;
       live_mark_index = live_count - epoch_base[epoch_total - 1];
       live_mark_pending = 1'b0;
+      sync = 1'b1;
+    end else if (live_sync_held) begin
       sync = 1'b1;
     end
     position = (epoch_total > 0) ? 2 * (live_count - epoch_base[epoch_total - 1]) : 0;
@@ -1973,11 +1976,14 @@ module echo_emulator_tb;
     note($sformatf("play_sync: the reader started with about %0d beats in hand", level));
     require(level >= 8, "playback started below the start fill");
 
+    // cap_sync held high through the running stream marks no beat, so the pulse must find none
     note("play_sync: after a playback reset a pulse before the sync beat leaves the reader idle at a start fill of 1");
+    live_sync_held = 1'b1;
     reset_playback(4.0);
     reg_write(REG_PLAY_START_FILL, 1);
     repeat (24) @(negedge clk_play);
     play_sync_pulse(1'b0, 1'b1);
+    live_sync_held = 1'b0;
     repeat (3) @(negedge clk_play);
 
     note("play_sync: a pulse before the start fill of 40 is reached leaves the reader idle");
