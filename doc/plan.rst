@@ -261,12 +261,15 @@ The flagged beat is common to every instance in each of these cases:
   one before.
 
 A marked beat is found by its capture FIFO address. The capture port holds the address of a marked beat and flips
-a toggle, which reaches ``clk_core`` through a two-flop synchronizer. The front end counts beats from the stream
-start, which gives each beat's capture FIFO address modulo 128, and flags the beat whose count equals the held
-address while the toggle differs from the one it last matched. It compares at the broadcast, two core cycles after
-the earliest read of the beat, because the toggle can pass its synchronizer one cycle later than the FIFO pointer
-that makes the beat readable (a path delay of up to one core period and a metastable first stage). The flag is
-delayed 6 cycles to the beat's first product and kept through the channel sum.
+a toggle, which reaches ``clk_core`` through a two-flop synchronizer. The front end takes the address into a
+register in the cycle after the toggle arrives, counts beats from the stream start, which gives each beat's capture
+FIFO address modulo 128, and flags the beat whose count equals the address while the toggle differs from the one it
+last matched. It compares one cycle after the broadcast, three core cycles after the earliest read of the beat. The
+toggle can pass its synchronizer two cycles later than the FIFO pointer that makes the beat readable (a path delay
+of up to one core period and a metastable first stage), and the address register takes one more, which leaves one
+cycle to spare. In simulation, where neither delay occurs, the four-instance bench still passes with three extra
+cycles on the toggle and fails with four. The flag is delayed 5 cycles to the beat's first product and kept through
+the channel sum.
 
 Latency
 -------

@@ -171,7 +171,7 @@ module echo_emulator #(
   logic [3:0]   mon_tag1;
   logic         mon_start0;
   logic         mon_start1;
-  logic         mon_first;
+  logic         first_flag;
 
   monitor_front front (
     .clk            (clk_core),
@@ -204,7 +204,7 @@ module echo_emulator #(
     .mon_tag1       (mon_tag1),
     .mon_start0     (mon_start0),
     .mon_start1     (mon_start1),
-    .mon_first      (mon_first)
+    .first_flag     (first_flag)
   );
 
   slot_detector detector (
@@ -415,14 +415,14 @@ module echo_emulator #(
 
   assign row_ack = |row_ack_target;
 
-  // Delay the first-beat flag to the first product of its beat
-  logic [5:0]   first_delay;
+  // Delay the first-beat flag from the cycle after the broadcast to the first product of its beat
+  logic [4:0]   first_delay;
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
       first_delay <= '0;
     end else begin
-      first_delay <= {first_delay[4:0], mon_first};
+      first_delay <= {first_delay[3:0], first_flag};
     end
   end
 
@@ -437,7 +437,7 @@ module echo_emulator #(
     .clk           (clk_core),
     .rst           (rst),
     .product_valid (product_valid[0]),
-    .product_first (first_delay[5]),
+    .product_first (first_delay[4]),
     .product_i0    (product_i0),
     .product_q0    (product_q0),
     .product_i1    (product_i1),

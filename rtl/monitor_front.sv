@@ -31,7 +31,7 @@ module monitor_front (
   output logic [3:0]   mon_tag1,
   output logic         mon_start0,
   output logic         mon_start1,
-  output logic         mon_first
+  output logic         first_flag
 );
 
   logic        restart_pending;
@@ -239,28 +239,47 @@ module monitor_front (
     mon_start1 <= beat_valid & chirp_start[1];
   end
 
-  // Find the first beat of the stream and the marked beat at the broadcast. Beats are counted from the
-  // restart, so the count equals the capture FIFO address that the capture port holds for a mark. The
-  // mark toggle is compared here, two cycles after the earliest read of its beat, because it can pass
-  // its synchronizer one cycle later than the FIFO pointer of the same beat.
-  logic [6:0] mon_index;
+  // Take the marked beat's address into clk_core once the mark toggle has passed its synchronizer. The
+  // capture port holds the address until the next mark, so it is settled by then.
+  logic [6:0] mark_held;
+  logic       mark_loaded;
+
+  always_ff @(posedge clk) begin
+    if (mark_toggle != mark_loaded) begin
+      mark_held <= mark_address;
+    end
+    mark_loaded <= mark_toggle;
+  end
+
+  // Flag the stream's first beat and the marked beat one cycle after the broadcast. The count then holds
+  // the index of the beat just broadcast, which equals its capture FIFO address. The toggle can pass its
+  // synchronizer two cycles after the FIFO pointer that makes the same beat readable, and the address takes
+  // one more cycle, which leaves one cycle to spare at this stage.
+  logic [6:0] beat_index;
+  logic       beat_counted;
   logic       stream_first;
   logic       mark_seen;
   logic       mark_found;
 
-  assign mark_found = mark_toggle != mark_seen && mon_index == mark_address;
-  assign mon_first  = mon_valid & (stream_first | mark_found);
+  assign mark_found = mark_loaded != mark_seen && beat_index == mark_held;
+  assign first_flag = beat_counted & (stream_first | mark_found);
 
   always_ff @(posedge clk) begin
     if (rst || mon_restart) begin
-      mon_index <= '0;
+      beat_index   <= '1;
+      beat_counted <= 1'b0;
       stream_first <= 1'b1;
-      mark_seen <= mark_toggle;
-    end else if (mon_valid) begin
-      mon_index <= mon_index + 7'd1;
-      stream_first <= 1'b0;
-      if (mark_found) begin
-        mark_seen <= mark_toggle;
+      mark_seen    <= mark_loaded;
+    end else begin
+      beat_counted <= mon_valid;
+      if (mon_valid) begin
+        beat_index <= beat_index + 7'd1;
+      end
+      if (beat_counted) begin
+        stream_first <= 1'b0;
+        if (mark_found) begin
+          mark_seen <= mark_loaded;
+        end
       end
     end
   end

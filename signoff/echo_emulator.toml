@@ -86,7 +86,7 @@ reason = "marks of cap_sync beats in a running stream as a toggle into clk_core"
 [[crossing]]
 scheme = "qualified"
 from = ["capture_port.mark_address_reg"]
-reason = "capture FIFO address of the marked beat, written with the mark toggle and held until the next mark at least 64 beats later; the front end compares it only while the synchronized toggle differs from the last mark it found"
+reason = "capture FIFO address of the marked beat, written with the mark toggle and held until the next mark at least 64 beats later; the front end loads it into front.mark_held_reg in the cycle after the synchronized toggle changes"
 
 [[crossing]]
 scheme = "synchroniser"
