@@ -231,9 +231,9 @@ The first beat of each stream and every marked beat (a ``cap_sync`` beat in a ru
 port*) carry a first-beat flag into the playback FIFO, in a spare bit of its third regfile. The reader reads its
 head beat ahead into the FIFO's output register, so that it sees the flag before it plays the beat. The register
 must hold its word while the read enable is low, for as long as the reader waits, which the macro's model does and
-the kit's abstract views cannot show. While idle with
-``play_sync`` low it drops unflagged beats, and once it has dropped a beat it starts only at a flagged one. So
-whatever each instance held before, the next ``play_sync`` starts every instance at the same flagged beat.
+the kit's abstract views cannot show. While idle with ``play_sync`` low it drops unflagged beats, and once it has
+dropped a beat it starts only at a flagged one. So whatever each instance held before, the next ``play_sync``
+starts every instance at the same flagged beat.
 
 ``T_start`` for ``play_sync`` is the time from the ``cap_sync`` beat at the capture pins to the playback FIFO
 holding ``PLAY_START_FILL`` beats in every instance: the capture synchronizer (up to 3 core cycles), the core
