@@ -110,7 +110,8 @@ $(B)/stamps/route: $(R)/8_global_route.odb FORCE
 $(R)/9_route.odb: $(B)/stamps/route
 	$(OPENROAD) flow/detail_route.tcl $(call LOG,9_route)
 
-$(B)/stamps/fill: $(R)/9_route.odb FORCE
+# The post-route ECO (flow/eco.mk) writes 9_eco.odb from 9_route.odb.
+$(B)/stamps/fill: $(R)/9_eco.odb FORCE
 	$(STAMP) $< flow/fill.tcl $(addprefix var:,FILL_CELLS)
 
 $(R)/final.odb: $(B)/stamps/fill

@@ -7,6 +7,35 @@ export ECO_HOLD_MARGIN ?= 10.0
 export ECO_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
 export ECO_HOLD_CELLS_PER_PATH ?= 4
 
+# On a leaf with a clock pin within this margin of CLOCK_SLEW_LIMIT, a pin
+# moves to a leaf buffer at least ECO_CLOCK_MOVE_GAIN um nearer whose sinks'
+# mean arrival is within the window (ps) of its own and which drives fewer
+# than ECO_CLOCK_LEAF_SINKS pins. Pins over the margin further than
+# ECO_CLOCK_SPLIT_REACH um from their leaf buffer that can't move get a
+# buffer of their own.
+export ECO_CLOCK_SLEW_MARGIN ?= 0.0
+export ECO_CLOCK_ARRIVAL_WINDOW ?= 10.0
+export ECO_CLOCK_MOVE_GAIN ?= 10.0
+export ECO_CLOCK_LEAF_SINKS ?= 34
+export ECO_CLOCK_SPLIT_CELL ?= BUFx4f_ASAP7_75t_SL
+export ECO_CLOCK_SPLIT_REACH ?= 20.0
+
+# Drivers of pins over this slew (ps, 10% under the electrical limit of
+# 320 ps) at any corner are sized up.
+export ECO_SLEW_LIMIT ?= 288.0
+export ECO_SLEW_ROUNDS ?= 6
+export ELECTRICAL_SLEW_LIMIT ?= 320.0
+
+# Nets of cells within this reach (um) of a new or resized cell are routed
+# again.
+export ECO_NEIGHBOUR_REACH ?= 0.3
+
+# 1 keeps the wires of every net that the ECO leaves alone
+export ECO_KEEP_WIRES ?= 0
+
+# tries of the detailed route, each after a DRT-1231 stop
+ECO_ROUTE_TRIES ?= 6
+
 eco: $(R)/9_eco.odb
 
 # The kit's clock gate views put a condition (ENA or SE) on a CLK to GCLK
@@ -17,8 +46,10 @@ eco: $(R)/9_eco.odb
 ECO_LIB_DIR := $(B)/eco/liberty
 eco_view = $(if $(findstring _SEQ_,$(1)),$(ECO_LIB_DIR)/$(notdir $(1)),$(1))
 ECO_SS_LIBS := $(foreach lib,$(SS_LIBS),$(call eco_view,$(lib)))
+ECO_TT_LIBS := $(foreach lib,$(TT_LIBS),$(call eco_view,$(lib)))
 ECO_FF_LIBS := $(foreach lib,$(FF_LIBS),$(call eco_view,$(lib)))
-ECO_VIEWS = SS_LIBS="$(ECO_SS_LIBS)" FF_LIBS="$(ECO_FF_LIBS)"
+ECO_VIEWS = SS_LIBS="$(ECO_SS_LIBS)" TT_LIBS="$(ECO_TT_LIBS)" FF_LIBS="$(ECO_FF_LIBS)"
+export ECO_SS_LIBS ECO_TT_LIBS ECO_FF_LIBS
 
 $(ECO_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	mkdir -p $(@D)
@@ -36,20 +67,32 @@ $(B)/eco/9_route.spef: $(R)/9_route.odb flow/eco_extract.tcl
 $(B)/stamps/eco: $(R)/9_route.odb FORCE
 	$(STAMP) $< flow/platform.tcl flow/eco.tcl flow/eco_extract.tcl constraints/scan_shift.sdc \
 	  $(addprefix var:,DONT_USE_PNR MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_LOW GRT_ADJUST_HIGH \
-	  ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_CELLS_PER_PATH)
+	  ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_CELLS_PER_PATH CLOCK_SLEW_LIMIT ECO_CLOCK_SLEW_MARGIN \
+	  ECO_CLOCK_ARRIVAL_WINDOW ECO_CLOCK_MOVE_GAIN ECO_CLOCK_LEAF_SINKS ECO_CLOCK_SPLIT_CELL \
+	  ECO_CLOCK_SPLIT_REACH ECO_SLEW_LIMIT ECO_SLEW_ROUNDS ECO_NEIGHBOUR_REACH)
 
-$(R)/9_eco_placed.odb: $(B)/stamps/eco $(B)/eco/9_route.spef $(ECO_SS_LIBS) $(ECO_FF_LIBS)
+$(R)/9_eco_placed.odb: $(B)/stamps/eco $(B)/eco/9_route.spef $(ECO_SS_LIBS) $(ECO_TT_LIBS) $(ECO_FF_LIBS)
 	rm -f $(B)/reports/9_eco_rerouted_nets.txt
 	ECO_SPEF=$(B)/eco/9_route.spef $(ECO_VIEWS) $(OPENROAD) flow/eco.tcl $(call LOG,9_eco)
 
 # A stop with DRT-1231 lists the net whose pin lost its access, and the
-# next make removes that net's wires as well and routes again.
-$(R)/9_eco.odb: $(R)/9_eco_placed.odb flow/eco_route.tcl
-	$(OPENROAD) flow/eco_route.tcl $(call LOG,9_eco_route)
+# next try removes that net's wires as well and routes again.
+$(B)/stamps/eco_route: $(R)/9_eco_placed.odb FORCE
+	$(STAMP) $< flow/eco_route.tcl $(addprefix var:,ECO_KEEP_WIRES MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
-# Check: every net but the touched ones keeps its wires, and timing on the
-# ECO's own extraction, one corner a session
-eco-check: eco-wires $(foreach mode,scan_shift func,$(foreach corner,SS FF,$(B)/reports/9_eco_$(mode)_$(corner).summary))
+$(R)/9_eco.odb: $(B)/stamps/eco_route
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  echo "eco route: try $$try"; \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(B)/logs/9_eco_route_$$try.log; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then exit 0; fi; \
+	  grep -q 'listed in .*run the stage again' $(B)/logs/9_eco_route_$$try.log || exit 1; \
+	done; \
+	echo "eco route: DRT-1231 after $(ECO_ROUTE_TRIES) tries"; exit 1
+
+# Check: timing on the ECO's own extraction, one corner a session, and with
+# ECO_KEEP_WIRES = 1, that every net but the touched ones keeps its wires
+eco-check: $(if $(filter 1,$(ECO_KEEP_WIRES)),eco-wires) \
+  $(foreach mode,scan_shift func,$(foreach corner,SS TT FF,$(B)/reports/9_eco_$(mode)_$(corner).summary))
 
 eco-wires: $(R)/9_eco.odb flow/eco_wires.py
 	cat $(B)/reports/9_eco_nets.txt $(wildcard $(B)/reports/9_eco_rerouted_nets.txt) > $(B)/eco/allowed_nets.txt
@@ -60,7 +103,7 @@ $(B)/eco/9_eco.spef: $(R)/9_eco.odb flow/eco_extract.tcl
 	mkdir -p $(@D)
 	ECO_ODB=$< ECO_SPEF=$@ $(OPENROAD) flow/eco_extract.tcl $(call LOG,9_eco_extract)
 
-$(B)/reports/9_eco_%.summary: $(B)/eco/9_eco.spef flow/eco_timing.tcl $(ECO_SS_LIBS) $(ECO_FF_LIBS)
+$(B)/reports/9_eco_%.summary: $(B)/eco/9_eco.spef flow/eco_timing.tcl $(ECO_SS_LIBS) $(ECO_TT_LIBS) $(ECO_FF_LIBS)
 	mode=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*); corner=$(lastword $(subst _, ,$*)); \
 	FLOW_MODE=$$mode ECO_CORNER=$$corner ECO_ODB=$(R)/9_eco.odb ECO_SPEF=$< $(ECO_VIEWS) \
 	  $(OPENROAD) flow/eco_timing.tcl $(call LOG,9_eco_timing_$*)

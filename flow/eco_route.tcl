@@ -5,6 +5,21 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 set rerouted $reports/9_eco_rerouted_nets.txt
 
+# With wires kept, the router's third pass rips up nets around each
+# violation and can stop on a pin without an access point (DRT-1231) after
+# half an hour. By default every signal net loses its wires and is routed
+# again from its global route guide, as in the full route.
+if {!$::env(ECO_KEEP_WIRES)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "wires removed from $cleared nets"
+}
+
 # Nets that stopped an earlier try with DRT-1231 lose their wires too, so
 # that the router connects them again from their own guides.
 if {[file exists $rerouted]} {

@@ -27,6 +27,24 @@ if {$mode eq "scan_shift"} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+
+# clock pin slew at TT and data slew over the electrical limit
+if {$mode eq "func"} {
+  set worst 0.0
+  set over 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+    if {$slew > $::env(CLOCK_SLEW_LIMIT)} {
+      incr over
+    }
+  }
+  puts $summary [format "clock_pin_slew_ps %.1f over_limit %d" $worst $over]
+  set_max_transition $::env(ELECTRICAL_SLEW_LIMIT) [current_design]
+  puts $summary "slew_violators [sta::max_slew_violation_count]"
+}
 close $summary
 puts [exec cat $report.summary]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report.hold.rpt

@@ -1,5 +1,5 @@
 # Fill and the final database
-read_db $::env(FLOW_RESULTS)/9_route.odb
+read_db $::env(FLOW_RESULTS)/9_eco.odb
 
 # fill the empty sites, then join every new supply pin
 filler_placement $::env(FILL_CELLS)
