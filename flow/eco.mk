@@ -23,7 +23,7 @@ export ECO_CLOCK_SPLIT_REACH ?= 20.0
 # Drivers of pins over this slew (ps, 10% under the electrical limit of
 # 320 ps) at any corner are sized up.
 export ECO_SLEW_LIMIT ?= 288.0
-export ECO_SLEW_ROUNDS ?= 6
+export ECO_SLEW_ROUNDS ?= 12
 export ELECTRICAL_SLEW_LIMIT ?= 320.0
 
 # Nets of cells within this reach (um) of a new or resized cell are routed

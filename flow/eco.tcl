@@ -214,6 +214,9 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
   }
 }
 
+set left [dict size [slew_drivers]]
+puts "slew: $resized cells resized, $split nets split, $left drivers still over $slew_limit ps"
+
 # Clock pins over the slew limit at TT. The tree builder clusters leaves on
 # its own wire estimate, and a few registers placed apart from their
 # cluster hang on long M2 to M4 leaf wires. On a leaf with such a pin, each
