@@ -127,7 +127,7 @@ def run_session(database, corner, build, say, schedule=None, slacks=False, threa
     if corner == "ss":
         command.append("--extract")
     if schedule and slacks:
-        command += ["--schedule", schedule, "--slacks", "max" if corner == "ss" else "min"]
+        command += ["--schedule", schedule, "--slacks"]
     say(f"{corner}: openroad session on {database} (log {log_path})")
 
     def echo(line):

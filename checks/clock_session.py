@@ -26,7 +26,7 @@ parser.add_argument("--sdc", required=True)
 parser.add_argument("--spef", required=True)
 parser.add_argument("--extract", action="store_true")
 parser.add_argument("--schedule")
-parser.add_argument("--slacks", choices=("max", "min"))
+parser.add_argument("--slacks", action="store_true")
 args = parser.parse_args()
 started = time.time()
 
@@ -55,25 +55,36 @@ if corners != [args.corner]:
 if not tcl("get_libs *").strip():
     raise SystemExit(f"no Liberty library was read for {args.corner}")
 tcl("set ::clock_tree_built 1")
-tcl(f"read_sdc {args.sdc}")
 
 # Extract parasitics on a routed database, else estimate them from placement.
+# Cut resistances are the kit's via values from setRC.tcl, as in the
+# sign-off's extraction and flow/eco_extract.tcl.
+CUT_OHMS = {"V0": 0.0, "V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8, "V6": 8.2, "V7": 8.2,
+            "V8": 6.3, "V9": 6.3}
 routed = any(net.getWire() is not None for net in block.getNets() if net.getSigType() == "SIGNAL")
 if routed:
     if args.extract:
+        for layer, ohms in CUT_OHMS.items():
+            tcl(f"[[ord::get_db_tech] findLayer {layer}] setResistance {ohms}")
         rules = os.path.join(os.environ["PLATFORM_DIR"], "rcx_patterns.rules")
         tcl("define_process_corner -ext_model_index 0 X")
         tcl(f"extract_parasitics -ext_model_file {rules}")
         tcl(f"write_spef {args.spef}")
     if not os.path.isfile(args.spef):
         raise SystemExit(f"no parasitics file {args.spef}")
-    tcl(f"read_spef {args.spef}")
+    load_parasitics = f"read_spef {args.spef}"
     parasitics = "extracted"
 else:
     # The clock trees route on M5 and M6, so their wires are estimated on M5.
     tcl("set_wire_rc -clock -layer M5")
-    tcl("estimate_parasitics -placement")
+    load_parasitics = "estimate_parasitics -placement"
     parasitics = "estimated"
+
+# Read the wires again once the SDC has measured the mean clock arrival that
+# the port budgets refer to, as the sign-off does.
+tcl(load_parasitics)
+tcl(f"read_sdc {args.sdc}")
+tcl(load_parasitics)
 say(f"{args.corner} loaded in {time.time() - started:.0f} s, parasitics {parasitics}")
 
 output = open(args.output + ".part", "w")
@@ -186,11 +197,11 @@ if args.slacks:
             members[assigned[record["pin"]]].append(record["raw"])
         elif record["kind"] == "register":
             members[clock_common.REFERENCE].append(record["raw"])
-    check = "setup" if args.slacks == "max" else "hold"
-    for name, pins in members.items():
-        worst = tcl(f"group_worst_slack {{{' '.join(pins)}}} {args.slacks}").strip() if pins else "none"
-        output.write(f"slack\t{name}\t{check}\t{worst}\n")
-        say(f"group {name}: {len(pins)} pins, worst {check} slack {worst}")
+    for delay, check in (("max", "setup"), ("min", "hold")):
+        for name, pins in members.items():
+            worst = tcl(f"group_worst_slack {{{' '.join(pins)}}} {delay}").strip() if pins else "none"
+            output.write(f"slack\t{name}\t{check}\t{worst}\n")
+            say(f"group {name}: {len(pins)} pins, worst {check} slack {worst}")
 
 output.write("end\n")
 output.close()
