@@ -7,8 +7,9 @@ and is configured by the host on its south side. You place four instances on the
 four receive channels. The block runs at 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous
 clocks and a 100 MHz scan shift mode.
 
-The block is not signed off yet. The figures here come from run pass-4, the routed database of a clean checkout.
-They will be refreshed from the release run.
+The figures here come from run release-1.0, the routed database of a clean checkout. That run passes every check
+of the sign-off command but the check against the RTL, which stays open as a fault of the check itself (section
+*Limitations*). Its verdict is ``SIGNOFF OPEN``, so the block is not signed off.
 ``make handoff`` writes the views into build/handoff and lists them in its manifest.
 
 Placing the block
@@ -18,7 +19,7 @@ The abstract is the block outline with its pins on the edges and the obstruction
 on M4 on the west and east edges and on M5 on the south edge, as the table gives them (pin centres, block in R0).
 Nothing is pinned on the north edge.
 
-.. list-table:: Pins by side (run pass-4)
+.. list-table:: Pins by side (run release-1.0)
    :header-rows: 1
 
    * - Side
@@ -116,7 +117,7 @@ The integrator's constraints state the host budgets as numbers against the ``clk
 the register nearest the mean arrival, at its late arrival for setup and its early arrival for hold, as the
 block's own constraints do with a reference pin.
 
-.. list-table:: Host budgets against the ``clk_core`` pin (ps, run pass-4)
+.. list-table:: Host budgets against the ``clk_core`` pin (ps, run release-1.0)
    :header-rows: 1
 
    * - Corner
@@ -127,31 +128,31 @@ block's own constraints do with a reference pin.
      - Output ``-max``
      - Output ``-min``
    * - SS
-     - 249.2
-     - 231.2, 267.2
-     - 667.2
-     - 231.2
-     - 92.8
-     - -231.2
+     - 239.8
+     - 221.5, 258.2
+     - 658.2
+     - 221.5
+     - 101.8
+     - -221.5
    * - TT
-     - 196.9
-     - 181.3, 212.5
-     - 612.5
-     - 181.3
-     - 147.5
-     - -181.3
+     - 188.8
+     - 174.4, 203.1
+     - 603.1
+     - 174.4
+     - 156.9
+     - -174.4
    * - FF
-     - 171.8
-     - 158.2, 185.3
-     - 585.3
-     - 158.2
-     - 174.7
-     - -158.2
+     - 164.4
+     - 151.6, 177.1
+     - 577.1
+     - 151.6
+     - 182.9
+     - -151.6
 
 Clocks
 ------
 
-.. list-table:: Register arrivals by clock, from the clock pin (ps, run pass-4)
+.. list-table:: Register arrivals by clock, from the clock pin (ps, run release-1.0)
    :header-rows: 1
 
    * - Clock
@@ -164,34 +165,34 @@ Clocks
    * - ``clk_core``
      - 888.9 ps
      - 12,042
-     - 249.2
-     - 196.9
-     - 171.8
-     - 217.3 to 291.6
+     - 239.8
+     - 188.8
+     - 164.4
+     - 210.8 to 289.2
    * - ``clk_cap``
      - 4.0 ns
      - 168
-     - 81.2
+     - 81.0
      - 63.3
-     - 54.7
-     - 77.5 to 83.8
+     - 55.0
+     - 77.3 to 84.1
    * - ``clk_play``
      - 4.0 ns
      - 213
-     - 364.8
-     - 265.2
-     - 211.9
-     - 360.7 to 371.0
+     - 363.1
+     - 263.8
+     - 210.7
+     - 356.5 to 368.5
 
 ``clk_core`` comes from the chip PLL to the south pin, with 27 ps of setup and 8 ps of hold uncertainty. The
-published insertion is its mean register arrival: 249.2 ps at SS, 196.9 ps at TT and 171.8 ps at FF. Balance the
+published insertion is its mean register arrival: 239.8 ps at SS, 188.8 ps at TT and 164.4 ps at FF. Balance the
 registers that drive and take the host ports to that arrival at each corner. The memory macros are clocked up to
 80 ps before the mean by the block's own offsets, which the host ports do not see.
 
 ``clk_cap`` is forwarded with the capture data, so route it beside ``cap_data``: at the block's pins the data
 must change no earlier than 0.4 ns and settle no later than 1.8 ns after the ``clk_cap`` edge. ``clk_play`` comes
 from the playback converter PLL. Its tree inside the block starts with a chain of delay cells, so that the
-playback outputs hold 0.2 ns after the ``clk_play`` edge at the pin (they change from 241.6 ps at FF), and the
+playback outputs hold 0.2 ns after the ``clk_play`` edge at the pin (they change from 240.0 ps at FF), and the
 1.6 ns output budget absorbs that insertion. Give ``clk_cap`` and ``clk_play`` one frequency
 reference, because the FIFOs absorb only a small drift between them. Each slip either drops a beat or stops
 playback until the start fill is reached again, and is counted in the status registers.
@@ -255,7 +256,7 @@ drives the shift clock onto ``clk_core``, ``clk_cap`` and ``clk_play``, holds ``
 high. ``scan_en`` also opens every clock gate. The scan flops have an inverting output, so a chain of odd length
 returns its input inverted.
 
-.. list-table:: Scan chains (run pass-4)
+.. list-table:: Scan chains (run release-1.0)
    :header-rows: 1
 
    * - Chains
@@ -280,7 +281,7 @@ returns its input inverted.
      - inverted
 
 The longest chain takes 860 shift cycles (8.6 us). The scan ports and the functional ports have 4 ns each way
-against the mean shift-clock arrival, which is 248.9 ps at SS, 196.3 ps at TT and 170.9 ps at FF. Reset
+against the mean shift-clock arrival, which is 239.8 ps at SS, 188.4 ps at TT and 163.7 ps at FF. Reset
 synchronizers are not scanned.
 
 Power
@@ -292,16 +293,19 @@ supply pins of every memory macro. The supply pins are the M6 straps: 33 for eac
 the whole core from x 2.16 to 285.282 um. Connect the chip grid to every M6 strap from M7 or above. The M5 and M6
 straps cross the keep-out, while the rails stop at its edge.
 
-The static IR drop inside the block, fed at its M6 pins, was 0.92% (6.45 mV) on ``VDD`` and 0.89% on ``VSS`` in run
-pass-4, against the block's share of 2% per rail. Your grid's drop down to the M6 straps adds to it. That run
-took 146.7 mW at the typical corner from the bench workload, of which 103.9 mW is the memory macros' assumed
-power (2.5 mW for each 256x64 and 64x256, 1.5 mW for each other).
+The static IR drop inside the block, fed at its M6 pins, was 0.86% (6.02 mV) on ``VDD`` and 1.06% (7.44 mV) on
+``VSS`` in run release-1.0, against the block's share of 2% per rail. Your grid's drop down to the M6 straps adds
+to it. That run took 146.7 mW at the typical corner from the bench workload, of which 103.9 mW is the memory
+macros' assumed power (2.5 mW for each 256x64 and 64x256, 1.5 mW for each other).
 
 Views
 -----
 
 ``make handoff`` writes every view from the final database into build/handoff, reads each one back and then
-writes MANIFEST.tsv with the file, view, corner, mode, size and the command that wrote it.
+writes MANIFEST.tsv with the file, view, corner, mode, size and the command that wrote it. The final database
+includes the flow's post-route ECO on the routed database, and so does every view. In run release-1.0 it added
+126 delay cells for hold, resized 6 cells and split 1 net for slew, and split 4 leaf nets of the ``clk_core``
+register tree and moved 1 clock pin for clock pin slew.
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +344,10 @@ the block flat with its netlist and parasitics, which the block's own constraint
 memory macros). The kit has one extraction model, so the three parasitics files hold the same RC.
 
 The writer gives each clock-to-output arc the latest path to its output, so a model's output hold is optimistic,
-by 17.0 to 208.7 ps at SS on the five outputs compared (most on ``host_in_ready``). Time output hold against the
+by 16.8 to 103.6 ps at SS on the five outputs compared (most on ``host_in_ready``). Time output hold against the
 earliest clock-to-output in the table below, or flat.
 
-.. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run pass-4)
+.. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run release-1.0)
    :header-rows: 1
 
    * - Outputs
@@ -354,40 +358,40 @@ earliest clock-to-output in the table below, or flat.
    * - ``host_in_ready``, ``host_out_valid``, ``host_out_data``
      - ``clk_core``
      - SS
-     - 339.7
-     - 647.6
+     - 327.2
+     - 574.0
    * - 
      - 
      - TT
-     - 262.9
-     - 466.4
+     - 250.7
+     - 422.7
    * - 
      - 
      - FF
-     - 222.4
-     - 369.0
+     - 209.5
+     - 341.3
    * - ``play_valid``, ``play_data``
      - ``clk_play``
      - SS
-     - 426.4
-     - 543.3
+     - 424.5
+     - 559.0
    * - 
      - 
      - TT
-     - 307.2
-     - 386.4
+     - 305.5
+     - 396.8
    * - 
      - 
      - FF
-     - 241.6
-     - 301.6
+     - 240.0
+     - 307.6
 
 Read back
 ~~~~~~~~~
 
 Each view is read back before the manifest is written, and ``make handoff`` fails on any miss.
 
-.. list-table:: Read-back of the views (run pass-4)
+.. list-table:: Read-back of the views (run release-1.0)
    :header-rows: 1
 
    * - View
@@ -427,7 +431,9 @@ The memory macros have abstract views and one typical timing view each, so the G
 every figure that involves them (timing through them, power, IR drop) is an estimate. The block's constraints
 derate them by 10% to allow for it.
 
-Run pass-4 is not signed off. These open rows of the sign-off pending list bear on integration:
+The sign-off of run release-1.0 ends with ``SIGNOFF OPEN`` (not signed off), because the check against the RTL
+stays open. The other 26 checks of the sign-off command pass, and 7 do not apply to this block. The check on the
+synthesized netlist stands in for the open one. These open rows of the sign-off pending list bear on integration:
 
 .. list-table::
    :header-rows: 1
@@ -435,23 +441,12 @@ Run pass-4 is not signed off. These open rows of the sign-off pending list bear 
    * - Row
      - Figure
      - What it means for you
-   * - slack
-     - ``scan_shift`` hold -7.5 ps at SS on 6 endpoints (-4.9 ps at TT, -2.1 ps at FF), all on the playback
-       FIFO's reset-handshake synchronizers. ``func`` setup and hold are met at every corner (run pass-4)
-     - No port path misses. The repair of these paths adds buffers and wires inside the block, so it can move
-       the published figures a little
-   * - clocks
-     - clock pin slew 140.5 ps at TT on 24 pins, against 60 ps, all on one leaf net of the ``clk_core`` register
-       tree (run pass-4)
-     - None at the ports, but its repair can move the published arrivals
-   * - electrical
-     - slew 337.4 ps at FF on 41 pins, against 320 ps, all on one internal net of 119 loads (run pass-4)
-     - None at the ports
    * - rtl
-     - the check against the RTL loses its register pairing on the resized netlist and lists 726 registers of the
-       final netlist (run pass-4)
+     - the check against the RTL loses its register pairing on the resized netlist and lists 730 registers of the
+       final netlist (run release-1.0). The row lists this as a fault of the check, not of the design
      - The final netlist is proven equal to the synthesized one, and the synthesized one passes the check against
-       the RTL, with 20 of 40,532 points resting on random cycles rather than a proof
+       the RTL (7 of 7 items in run release-1.0), with 20 of 40,532 points resting on random cycles rather than
+       a proof
    * - dr14_alignment
      - the four-instance testbench fails after ``rst_cap_n`` alone, after ``rst_play_n`` alone and after a slip
        at 1000 ppm drift

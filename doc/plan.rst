@@ -417,6 +417,65 @@ Each macro is instantiated through a wrapper, and the project has its own behavi
 of its LEF. Each two-clock FIFO has one pointer pair, one set of Gray-code synchronizers and one reset handshake,
 so a beat is never split across its regfiles.
 
+Size
+----
+
+The block was planned at about 50,000 cells. Synthesis at ``TARGETS = 4``, the only setting that gives the 19
+macros, maps it to about 85,700 cells for 11,510 um2, macros excluded. The count per unit comes from the
+synthesis report of the release run:
+
+.. list-table:: Cells by unit after synthesis (run release-1.0)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells each
+     - Flops each
+     - Cells in all
+     - Planned
+   * - Echo synthesis (rotators, sine and cosine tables, phase and Doppler)
+     - 4
+     - 9,480 to 9,670
+     - 1,057
+     - 38,285
+     - 29,000 with the scalers
+   * - Delay line (control, interpolation and amplitude scalers)
+     - 4
+     - 6,080 to 6,150
+     - 620
+     - 24,410
+     - in the 7,000 above
+   * - Slot detector and tracker
+     - 1 each
+     - 8,296 and 1,284
+     - 2,730 and 301
+     - 9,580
+     - 8,000
+   * - Host interface and staging register
+     - 1
+     - 3,332
+     - 549
+     - 3,332
+     - 3,000
+   * - Target tables (parameter registers)
+     - 4
+     - 677
+     - 272
+     - 2,708
+     - 2,000 with frame sequencing
+   * - Monitor front end, channel sum, ports, FIFOs, frames, resets, top level
+     - 
+     - 
+     - 
+     - 7,418
+     - 3,000
+
+The echo synthesis and the delay lines take most of the difference. Synthesis maps for delay at 888.9 ps, with
+Booth multipliers, Kogge-Stone carry chains and no full-adder cells, so the multipliers and adders of the rotators
+and scalers come out larger than the plan's per-multiplier figure, and each target holds about 1,950 flops (echo synthesis, delay
+line and table). At 3 targets the count would still be about 68,000, with 16 macros. No
+function was cut and nothing was added to reach a size, and the ceiling of 100,000 stands.
+
 Floorplan
 ---------
 

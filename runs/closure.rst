@@ -5,8 +5,9 @@ Run pass-2 (``make signoff`` from a clean checkout of the frozen RTL, commit bb9
 slack, clocks, routing and rtl open, and the own clock-figures script missed the insertion target. Each class
 below was traced to its cause in the reports, fixed there, and judged at the stage where it shows (clock trees or
 floorplan) on the pass-2 and pass-3 databases before the next full run. The figures after the fix come from run
-pass-4 (``make signoff`` from a clean checkout of commit 3bdb417, runs/pass_4.rst); run pass-3 (commit 890dd2c)
-carried the first round of fixes.
+pass-4 (``make signoff`` from a clean checkout of commit 3bdb417, runs/pass_4.rst) for the classes closed before
+routing, and from run release-1.0 (runs/release_1_0.rst) for those that the post-route ECO closed; run pass-3
+(commit 890dd2c) carried the first round of fixes.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ carried the first round of fixes.
      - Cause
      - Fix
      - Stage trial
-     - After (pass-4)
+     - After
    * - Setup in ``func``
      - -7.1 ps at SS, 1 endpoint (``host_out_ready`` to ``host.row_wdata_reg[18]``)
      - the ready input, 400 ps into the cycle, steered the enable of the 256-bit staging register
@@ -29,20 +30,22 @@ carried the first round of fixes.
      - gated chain heads untimed in the flow's shift session
      - ``scan_en`` free in that session, SDC read after the wire estimate, 40 ps margin on the scan inputs
      - flow view -71.3 ps on pass-2 with the sign-off's parasitics; trial: every ``scan_in`` at +41 ps or more
-     - no ``scan_in`` path fails; -7.5 ps at SS on 6 playback FIFO synchronizer paths (pass-3: -13.0 ps)
+     - pass-4: no ``scan_in`` path fails, -7.5 ps at SS on 6 playback FIFO synchronizer paths (pass-3: -13.0 ps);
+       release-1.0 after the post-route ECO's delay cells: met, +9.0 / +12.0 / +3.8 ps at SS / TT / FF
    * - Clock pin slew at TT
      - 99.3 ps on 38 pins
      - leaf clusters of 40 registers within 80 um
      - clusters of 30 within 60 um, macro chains end at the macro, TT report after the trees
      - worst 52.2 ps (placement parasitics)
-     - 140.5 ps on 24 pins of one leaf net (pass-3: 72.2 ps on 26 pins): not closed
+     - pass-4: 140.5 ps on 24 pins of one leaf net (pass-3: 72.2 ps on 26 pins); release-1.0 after the
+       post-route ECO moved or buffered the far registers of four leaves: met, 58.0 ps, none over
    * - ``clk_core`` insertion
      - 382.6 ps latest arrival at SS
      - gated subtrees up to four levels deep, balanced by two delay buffers on the ungated tree; LVT buffers;
        macro chains loading the tree nets
      - SLVT clock gates and tree buffers; small gated subtrees rebuilt one level deep; chains start at their point
      - 407.6 to 330.7 ps at the tree stage (placement parasitics)
-     - 314.5 ps latest arrival at SS (pass-3: 357.3 ps)
+     - 314.5 ps latest arrival at SS in pass-4 (pass-3: 357.3 ps), 312.1 ps in release-1.0
    * - Router marker
      - 1 (M4 spacing between the tracker history RAMs)
      - a read pin 48 nm from the edge of a macro stacked flush on another, where M4 needs 72 nm beside wide metal
@@ -54,7 +57,14 @@ carried the first round of fixes.
      - a fault of the check: it loses its register pairing once the resizer has edited the netlist
      - the check also runs on the synthesized netlist (make rtl-synth); equiv carries the proof to the final one
      - passes on 1_synth.v, 2_scan and 3_floorplan of pass-2; fails from 5_global_place on
-     - final database: open as a tool fault; synthesized netlist: PASS (pass-4)
+     - final database: open as a tool fault; synthesized netlist: PASS (pass-4 and release-1.0)
+   * - Slew (new in pass-4)
+     - pass-3: 321.4 ps on 6 pins; pass-4: 337.4 ps at FF on 41 pins of one net
+     - a BUFx10 driving 119 loads, where the slew comes from the wire and the loads, so even a BUFx24 leaves
+       325 ps at FF
+     - post-route ECO: drivers sized up a step at a time, then the far half of the loads behind a second buffer
+     - on pass-4's routed database: net6453 sized to BUFx24 and split, 0 drivers over 288 ps (placement step)
+     - met in release-1.0: worst 275.7 ps at SS
 
 Setup on the host ready input
 -----------------------------
@@ -167,6 +177,45 @@ raised the latest arrival to 375.6 ps. The flow keeps clusters of 30 within 60 u
 than the placement estimate: in pass-3 the worst TT clock pin slew rose from 59.4 ps at the tree stage to 72.2 ps
 at sign-off.
 
+The pass-4 miss was traced on its routed database with the sign-off's TT parasitics. Four leaf nets of the
+ungated ``clk_core`` tree have pins over 60 ps, and each has a few registers far from the rest of its cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf net
+     - Far registers
+     - Distance from the leaf buffer
+     - Routed wire
+     - Worst pin at TT
+   * - ``clknet_leaf_208_clk_core_regs``
+     - 3 echo-synthesis registers of target 3
+     - 45 um
+     - 41 um M2, 73 um M3, 33 um M4
+     - 140.5 ps (the 27 near pins 45 to 66 ps)
+   * - ``clknet_leaf_224_clk_core_regs``
+     - ``host.row_wdata_reg[5]``, ``[7]``
+     - 50 um
+     - 38 um M2, 69 um M3, 31 um M4, 28 um M5 and M6
+     - 132.7 ps
+   * - ``clknet_leaf_222_clk_core_regs``
+     - 9 bits of ``host.row_wdata``
+     - 42 to 50 um
+     - 15 um M2, 62 um M3, 58 um M4
+     - 113.4 ps
+   * - ``clknet_leaf_209_clk_core_regs``
+     - 7 host control registers
+     - 35 to 39 um
+     - 49 um M2, 43 um M3, 28 um M4
+     - 59.2 ps
+
+The flow gives the clock nets M5 and M6, and in the routed database the trunk nets use them (4.2 of the 5.1 mm of
+the 84 trunk nets). The leaf nets, which reach an M1 pin on every register, run on M2 and M3 (3.4 of 3.6 mm on
+the first 100 leaves), while the tree stage estimates every clock wire on M5. On
+leaf 208 the far registers' clock arrives 47 ps after the leaf buffer's output (303.1 ps against 256.1 ps at SS),
+and the estimate at the tree stage gave the same pins 62.8 ps. The fix is in the post-route ECO below, which sees
+the routed slews. The flow's TT report after the trees still uses the M5 estimate and so reads low on leaves.
+
 Router marker
 -------------
 
@@ -180,22 +229,42 @@ between stacked macros where a pin needs it (48 nm for the history RAMs, on the 
 Post-route ECO
 --------------
 
-The ECO stage (``make eco``, ``flow/eco.tcl``) times the routed database as the sign-off does: it extracts with the
-sign-off's rules and cut resistances, and reads clock-gate views without the condition on the gate's falling arc
-that makes OpenSTA pass no clock while ``scan_en`` holds the test enable at 1. On the pass-2 database its timing
-equalled the sign-off's (scan_shift hold -74.54 ps at SS, -52.23 ps at FF). It placed 15 delay cells with every
-other cell locked, and the incremental global route left the wires of 97,192 of 97,206 nets as they were. The
-detailed route (trial eco-4) did not finish: in its first two passes it routes only the nets without wires, but
-from its third it rips up every net around a violation, and it stopped there with DRT-1231 on an untouched net and
-220 violations left; a second try was killed for memory beside a full route. So a detailed ECO route costs about a
-full route here (35 GB, about 50 minutes) and leaves untouched nets rerouted near violations. The stage stays out
-of the GDS chain until one route has been seen through; the remaining shift-mode hold and slew misses of pass-4
-are its first work.
+The ECO stage (``flow/eco.tcl``, ``make eco``) times the routed database as the sign-off does: it extracts with the
+sign-off's rules and cut resistances, loads SS, TT and FF, and reads clock-gate views without the condition on the
+gate's falling arc that makes OpenSTA pass no clock while ``scan_en`` holds the test enable at 1. On the pass-2
+database its timing equalled the sign-off's (``scan_shift`` hold -74.54 ps at SS, -52.23 ps at FF). In one session
+it then makes three kinds of change, with every other cell locked:
+
+- Slew. The driver of each net with a pin over 288 ps (10% under the limit) at any corner is sized up one step at a
+  time. On pass-4's net6453 even a BUFx24 left 325 ps at FF, since the slew there comes from the wire and the 119
+  loads, so a net whose driver is already the strongest of its kind gives the far half of its loads a second
+  buffer.
+- Clock pin slew. On each leaf with a pin over 60 ps (read over all corners, which is the SS figure), a pin moves to
+  a leaf of the same tree at least 10 um nearer whose sinks arrive within 10 ps of it, so no path gains or loses
+  more than that. Pins over the limit more than 20 um from their leaf buffer that can't move get a BUFx4f SLVT
+  buffer of their own at their centre.
+- Hold in ``scan_shift``. Delay cells go ahead of every end pin under 10 ps, up to four a pin.
+
+Two trials on pass-4's routed database kept the wires of every net the ECO had not touched, as eco-4 had on
+pass-2. Trial eco-5 (an earlier draft of the clock move, 35 pins moved, 21 delay cells, 496 nets without wires)
+routed 14 minutes for each of the router's first two passes (1,642 and 228 violations, 32.2 GB) and stopped at
+the start of the third with DRT-1231 on ``gen_target[2].synth.phases_a_reg[39]/D``, a pin of a net it had not
+touched, after 32 minutes. The stage's retry removes that net's wires and starts again, which costs the same half
+hour for each such stop, and the retry was stopped. The router reads the kept wires as its own and rips them up near each violation
+from its third pass, so keeping them saves little here. The detailed route of the ECO now removes every signal
+wire and routes the whole block again from the global route guides, updated for the changed nets by the
+incremental global route. That is a full detailed route (about 50 minutes, 34 GB). With ``ECO_KEEP_WIRES=1`` the
+stage still keeps them and retries after each DRT-1231 stop.
+
+In run release-1.0 the stage found ``scan_shift`` hold at -18.0 ps at SS and -12.0 ps at FF on that run's routed
+database, sized 6 cells and split one net for slew, moved 1 clock pin and put the far registers of 4 leaves (35
+pins) behind their own buffers, and added 126 delay cells. Its detailed route took 45 min 45 s at a 32.8 GB peak
+and ended with no violation. The sign-off then passed slack, clocks and electrical (runs/release_1_0.rst).
 
 What is still open
 ------------------
 
-- The clock pin slew at TT (three attempts, runs pass-2 to pass-4 and trial C20).
-- The shift-mode hold on six synchronizer paths and one data net over the slew limit, for the ECO.
-- The rtl check on the final database, as a fault of the check, with the check on the synthesized netlist and equiv
-  standing in.
+Run release-1.0 closed every class above but one. The rtl check on the final database stays open as a fault of
+the check, with the check on the synthesized netlist and equiv standing in (signoff/pending). The flow's TT clock
+pin slew report after the trees still estimates leaf wires on M5, so it reads low on leaves; the ECO repairs what
+routing shows.

@@ -13,3 +13,5 @@ cts-trials-3,RTL of commit ce37b55 on the pass-2 and pass-3 placements,clock tre
 pass-3,RTL of commit ce37b55 (flow of 890dd2c),GDS and full sign-off from a clean checkout,-1.9,-1.9,-13.0,0,0,13469,"signoff FAIL on electrical (slew 321.4 ps on 6 pins) and a stale routing row; open: slack (func setup -1.9 ps SS, func hold -4.7 ps FF, scan_shift hold -13.0 ps on play_sync), clocks (TT pin slew 72.2 ps, host port skew 52.4 ps), rtl (tool); clk_core latest arrival 357.3 ps (runs/pass_3.rst)"
 eco-4,pass-2 routed database,post-route hold ECO trial (stopped in detailed routing),,,-74.5,,220,,"15 delay cells on the failing scan_shift end pins with the sign-off's own extraction and clock-gate views (-74.54 ps before, +0.8 ps after on unrouted new nets); incremental global route kept 97,192 of 97,206 nets; detailed route stopped in its third pass with DRT-1231 on an untouched net, 220 violations left; a second try was killed for memory (runs/closure.rst)"
 pass-4,RTL of commit ce37b55 (flow of 3bdb417),GDS and full sign-off from a clean checkout,23.5,0,-7.5,0,0,13363,"signoff FAIL on electrical (slew 337.4 ps at FF on 41 pins of one net); open: slack (scan_shift hold -7.5 ps on 6 synchronizer paths; func met at every corner), clocks (TT pin slew 140.5 ps on 24 pins), rtl (tool); clk_core latest arrival 314.5 ps; own scripts pass (runs/pass_4.rst)"
+eco-5,pass-4 routed database,post-route ECO trial (stopped in detailed routing),,,-7.5,,228,,"wires of untouched nets kept: 35 clock pins moved, net6453 sized and split, 21 delay cells, 496 nets without wires; router passes of 14 min each (1,642 then 228 violations, 32.2 GB), then DRT-1231 on an untouched net after 32 minutes; the retry was stopped and the ECO route now starts from the guides with every wire removed (runs/closure.rst)"
+release-1.0,RTL of commit ce37b55 (flow of 81aa476),GDS and full sign-off from a clean checkout with the post-route ECO,11.3,0,3.8,0,0,13395.8,"SIGNOFF OPEN: 26 checks pass, rtl open (tool); scan_shift hold +9.0 ps at SS, clock pin slew 58.0 ps at TT, worst slew 275.7 ps; ECO: 6 cells sized, 1 net split, 1 clock pin moved, 4 leaves split, 126 delay cells, detailed route 45 min; clk_core latest arrival 312.1 ps; own scripts pass after the offset table rewrite (runs/release_1_0.rst)"

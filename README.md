@@ -7,21 +7,21 @@ tester ASIC serve the 16 receive channels. It is one flat level, `echo_emulator`
 (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous clocks (`clk_core`, `clk_cap`, `clk_play`), 4 targets
 and 19 SRAM macros.
 
-<img src="runs/routed_pass_4.png" width="800" alt="Routed layout of run pass-4: macros, keep-out, cells and the three clock trees">
+<img src="runs/routed_release_1_0.png" width="800" alt="Routed layout of run release-1.0: macros, keep-out, cells and the three clock trees">
 
 The specification is in [doc/plan.rst](doc/plan.rst) (function, clocks, resets, memories, latency, floorplan and
 clock trees) and [doc/interface.rst](doc/interface.rst) (ports, host packets, registers). The review of the plan is
 in [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) is the guide for
 the chip team that places four instances.
 
-**Status: not signed off.** One `make signoff` from a clean checkout (run pass-4, commit 3bdb417 for the flow,
-runs/pass_4.rst) reached the GDS and a full sign-off in both modes at every corner. `func` meets setup and hold at
-every corner, the insertion target is met (314.5 ps) and the layout routes with no marker. Open, with figures and
-causes in signoff/pending: hold in `scan_shift` on six synchronizer paths (-7.5 ps at SS), clock pin slew at TT
-on one leaf net (140.5 ps), one data net over the slew limit (337.4 ps at FF), the rtl check on the final database
-(a fault of the check; the check on the synthesized netlist passes) and three runs of the four-instance bench. The
-post-route ECO that should take the first two exists as `make eco` but has not yet finished a detailed route. The
-closure of the pass-2 misses is recorded in runs/closure.rst.
+**Status: release 1.0, not signed off on one check.** One `make signoff` from a clean checkout (run release-1.0,
+flow of commit 81aa476, runs/release_1_0.rst) passed every check of the sign-off command but rtl, at SS, TT and FF
+in both modes, and every own script. The rtl check stays open as a fault of the check: on the final database it
+loses its register pairing after the resizer's edits, while the same check passes on the synthesized netlist
+and equiv proves the final netlist equal to that one (signoff/pending). Because of that item the verdict is not
+`SIGNOFF PASS`. Also open in signoff/pending: two control mutants that survive the bench and three runs of the
+four-instance bench that fail after a lone converter reset or a slip. The closure of the pass-2 misses is
+recorded in runs/closure.rst.
 
 **RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
 One change followed with a report as its reason: the host response words are sent in place (DR-19, commit
@@ -31,33 +31,49 @@ and 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting 
 
 ## Targets and results
 
-Figures come from run pass-4 unless another run is named; each run is in runs/runs.csv with a record, and the
+Figures come from run release-1.0 unless another run is named; each run is in runs/runs.csv with a record, and the
 sign-off's own figures are also in runs/signoff.csv. The mutant, coverage, cycle and latency figures come from the
 bench runs inside that sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup +23.5 ps at SS, +155.3 ps at TT, +230.3 ps at FF | pass-4 |
-| Hold, `func` | 0 | +20.4 ps at SS, +15.7 ps at TT, +2.6 ps at FF | pass-4 |
-| `scan_shift` | 10 ns | setup +5,441 ps at SS; hold -7.5 ps at SS on 6 synchronizer paths (missed) | pass-4 |
-| Standard cells | about 50,000 (ceiling 100,000) | 85,629 after synthesis at `TARGETS = 4`; 94,515 placed | pass-4 |
-| Starting utilization | 52% | 52.08% of the frozen outline; die 287.442 x 181.440 um | pass-4 |
-| Die area | at most 52,154 um2 | 52,153.5 um2 | pass-4 |
-| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | pass-4, +test=throughput |
-| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | pass-4, +test=latency |
-| `clk_core` insertion | at most 350 ps at SS | 314.5 ps latest arrival, offsets included | pass-4 |
-| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 52.8 ps at SS, 59.4 ps at FF; offsets -80 and -60 ps | pass-4 |
-| `clk_play` insertion at FF | at least 160 ps | 234.6 ps | pass-4 |
-| Clock pin slew at TT | at most 60 ps | 140.5 ps, 24 pins over (missed) | pass-4 |
-| Slew | at most 320 ps | 337.4 ps at FF on 41 pins of one net (missed) | pass-4 |
-| Hold buffers | under 10% of cell area | 4.29% (572.7 um2) | pass-4 |
-| SLVT share of cells | at most 35% | 19.60% | pass-4 |
-| Static IR drop | 2% per rail | 0.92% (macro power as the specification assumes) | pass-4 |
-| Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 90% (2 survive); 100% of lines, 99.3% of branches | pass-4 |
+| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup +11.3 ps at SS, +144.7 ps at TT, +218.2 ps at FF | release-1.0 |
+| Hold, `func` | 0 | +17.0 ps at SS, +13.6 ps at TT, +3.8 ps at FF | release-1.0 |
+| `scan_shift` | 10 ns | setup +5,430 ps at SS; hold +9.0 ps at SS, +12.0 ps at TT, +3.8 ps at FF | release-1.0 |
+| Standard cells | about 50,000 (ceiling 100,000) | 85,629 after synthesis at `TARGETS = 4` (doc/plan.rst, *Size*); 94,917 placed | release-1.0 |
+| Starting utilization | 52% | 52.08% of the frozen outline; die 287.442 x 181.440 um | release-1.0 |
+| Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.0 |
+| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.0, +test=throughput |
+| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.0, +test=latency |
+| `clk_core` insertion | at most 350 ps at SS | 312.1 ps latest arrival, offsets included | release-1.0 |
+| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 53.9 ps at SS, 59.9 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst) | release-1.0 |
+| `clk_play` insertion at FF | at least 160 ps | 232.6 ps | release-1.0 |
+| Clock pin slew at TT | at most 60 ps | 58.0 ps, none over | release-1.0 |
+| Host port skew | the sign-off's bar | 12.3 ps at SS (at most 44.4) | release-1.0 |
+| Slew, capacitance | at most 320 ps | 275.7 ps at SS; 21.3 fF at FF (at most 23.0) | release-1.0 |
+| Routing | no marker | 0 violations, opens and shorts on 97,025 nets | release-1.0 |
+| Hold buffers | under 10% of cell area | 4.42% (592.3 um2) | release-1.0 |
+| SLVT share of cells | at most 35% | 19.51% | release-1.0 |
+| Static IR drop | 2% per rail | 0.86% on VDD, 1.06% on VSS (macro power as the specification assumes) | release-1.0 |
+| Power at TT | estimate | 146.7 mW on the bench workload | release-1.0 |
+| Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 90% (2 survive); 100% of lines, 99.34% of branches | release-1.0 |
 | Four instances on one beat | every channel on the same `clk_play` beat | met after a full restart (`+test=sync`); 3 runs fail after a lone converter reset or a slip (missed) | four-instance bench |
 
 The memory macros have abstract and typical-only views, so every figure that involves them (timing through them,
 power, IR drop) is an estimate.
+
+## Release 1.0
+
+Release 1.0 is the layout of run release-1.0: the frozen RTL with the DR-19 change, the flow of commit 81aa476
+and a clean checkout, recorded in runs/release_1_0.rst. The chip team receives the views that `make handoff`
+writes into build/handoff (GDS with the memory macros as abstracts, LEF abstract, Liberty models at SS, TT and FF
+for `func`, the netlist with and without physical-only cells, SPEF at each corner and the integrator's SDC of both
+modes), each read back before its manifest is written, and doc/integration.rst, the guide for placing four
+instances. The offset table in doc/clock_offsets.rst matches the routed database of that run.
+
+The release is not signed off: the sign-off command's rtl check stays open as a fault of the check, with the same
+check on the synthesized netlist and equiv standing in. The four instances realign only after a full restart;
+after a lone converter reset or a slip they must be reset together (doc/integration.rst, *Limitations*).
 
 ## Tools
 
@@ -78,12 +94,12 @@ synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the f
 | `make bench` | The testbench, its mutants and coverage on the RTL, through `signoff` |
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make flow` | Synthesis, scan swap, floorplan, power grid, placement, scan stitching and timing reports in build/flow |
-| `make gds` | Also the clock trees, the scan-shift hold repair, routing, fill and the GDS |
+| `make gds` | Also the clock trees, the scan-shift hold repair, routing, the post-route ECO, fill and the GDS |
 | `make route-image` | The routed picture from the final DEF: macros, keep-out, cells and clock trees (`ROUTE_IMAGE=runs/NAME.png`) |
 | `make handoff` | The hand-off views in build/handoff, each read back, with MANIFEST.tsv |
-| `make eco` | The post-route hold ECO on the routed database (not yet in the GDS chain) |
+| `make eco` | The post-route ECO alone: slew, clock pin slew and `scan_shift` hold on the routed database, then a detailed route (`make eco-check` times its result at each corner) |
 | `make rtl-synth` | The rtl check on the synthesized netlist, which stands in for it on the final database |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run --record`, `make rtl-synth` and `make own-checks` (the GDS after 1 hour 44 minutes on 8 threads in run pass-4) |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run --record`, `make rtl-synth` and `make own-checks` (the GDS after about 2 hours 20 minutes on 8 threads in run release-1.0, two detailed routes of 45 minutes each among them) |
 | `make own-checks` | The project's own scripts: scan shift and four-state simulations, SLVT share and hold buffers, utilization and outline, clock insertion and schedule, offset table |
 | `make flow-image` | The placement picture |
 
