@@ -90,7 +90,7 @@ synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the f
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (19 min 49 s in a clean clone of 3bdb417 with the CI changes on a quiet machine, 26 min 41 s for commit b6185c7 beside other runs; the aim is 20): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
+| `make ci` | The test command (18 min 38 s for `.ci/run` in a clean clone of commit fea00ee; 26 min 41 s for commit b6185c7 beside other runs; the aim is 20): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
 | `make bench` | The testbench, its mutants and coverage on the RTL, through `signoff` |
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make flow` | Synthesis, scan swap, floorplan, power grid, placement, scan stitching and timing reports in build/flow |
