@@ -120,6 +120,31 @@ module echo_emulator #(
     .read_level    (cap_level)
   );
 
+  // Empty the playback FIFO when a capture FIFO reset begins, so that every reader drops the old
+  // stream's tail and goes idle. The flush is held for the minimum core reset, so that an acknowledge left
+  // over from an earlier handshake cannot end it early.
+  localparam int FLUSH_CYCLES = 24;
+
+  logic       cap_stopped_last;
+  logic [4:0] flush_count;
+  logic       play_flush;
+
+  always_ff @(posedge clk_core) begin
+    cap_stopped_last <= cap_read_stopped;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      flush_count <= '0;
+    end else if (cap_read_stopped && !cap_stopped_last) begin
+      flush_count <= 5'(FLUSH_CYCLES);
+    end else if (flush_count != '0) begin
+      flush_count <= flush_count - 5'd1;
+    end
+  end
+
+  assign play_flush = flush_count != '0;
+
   // Bring the mark toggle into clk_core; the address it qualifies is held until the next mark
   logic         mark_toggle;
 
@@ -172,11 +197,16 @@ module echo_emulator #(
   logic         mon_start0;
   logic         mon_start1;
   logic         first_flag;
+  logic         front_cap_empty;
+
+  // Show the capture FIFO as empty while the flush runs. No beat of the new stream can then reach the
+  // playback FIFO before it accepts writes again, however early the capture port was armed.
+  assign front_cap_empty = cap_empty || play_flush;
 
   monitor_front front (
     .clk            (clk_core),
     .rst            (rst),
-    .cap_empty      (cap_empty),
+    .cap_empty      (front_cap_empty),
     .cap_rd_en      (cap_rd_en),
     .cap_rd_data    (cap_rd_data),
     .cap_restart    (cap_restart),
@@ -457,31 +487,6 @@ module echo_emulator #(
   logic [6:0]   play_level;
   logic         play_underrun_toggle;
   logic [5:0]   play_start_fill;
-
-  // Empty the playback FIFO when a capture FIFO reset begins, so that every reader drops the old
-  // stream's tail and goes idle before the new stream's first beat arrives. The flush is held for the
-  // minimum core reset, so that an acknowledge left over from an earlier handshake cannot end it early.
-  localparam int FLUSH_CYCLES = 24;
-
-  logic       cap_stopped_last;
-  logic [4:0] flush_count;
-  logic       play_flush;
-
-  always_ff @(posedge clk_core) begin
-    cap_stopped_last <= cap_read_stopped;
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (rst) begin
-      flush_count <= '0;
-    end else if (cap_read_stopped && !cap_stopped_last) begin
-      flush_count <= 5'(FLUSH_CYCLES);
-    end else if (flush_count != '0) begin
-      flush_count <= flush_count - 5'd1;
-    end
-  end
-
-  assign play_flush = flush_count != '0;
 
   // Each beat carries its first-beat flag in a spare bit of the third regfile
   cdc_fifo #(
