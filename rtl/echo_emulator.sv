@@ -445,14 +445,14 @@ module echo_emulator #(
 
   assign row_ack = |row_ack_target;
 
-  // Delay the first-beat flag from the cycle after the broadcast to the first product of its beat
-  logic [4:0]   first_delay;
+  // Delay the first-beat flag from two cycles after the broadcast to the first product of its beat
+  logic [3:0]   first_delay;
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
       first_delay <= '0;
     end else begin
-      first_delay <= {first_delay[3:0], first_flag};
+      first_delay <= {first_delay[2:0], first_flag};
     end
   end
 
@@ -467,7 +467,7 @@ module echo_emulator #(
     .clk           (clk_core),
     .rst           (rst),
     .product_valid (product_valid[0]),
-    .product_first (first_delay[4]),
+    .product_first (first_delay[3]),
     .product_i0    (product_i0),
     .product_q0    (product_q0),
     .product_i1    (product_i1),

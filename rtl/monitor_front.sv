@@ -251,11 +251,12 @@ module monitor_front (
     mark_loaded <= mark_toggle;
   end
 
-  // Flag the stream's first beat and the marked beat one cycle after the broadcast. The count then holds
-  // the index of the beat just broadcast, which equals its capture FIFO address. The toggle can pass its
-  // synchronizer two cycles after the FIFO pointer that makes the same beat readable, and the address takes
-  // one more cycle, which leaves one cycle to spare at this stage.
+  // Flag the stream's first beat and the marked beat two cycles after the broadcast. The count then holds
+  // the index of that beat, which equals its capture FIFO address. The toggle can pass its synchronizer
+  // two cycles after the FIFO pointer that makes the same beat readable, and the address takes one more,
+  // so the held address is ready two cycles before this compare.
   logic [6:0] beat_index;
+  logic       broadcast_valid;
   logic       beat_counted;
   logic       stream_first;
   logic       mark_seen;
@@ -266,13 +267,15 @@ module monitor_front (
 
   always_ff @(posedge clk) begin
     if (rst || mon_restart) begin
-      beat_index   <= '1;
-      beat_counted <= 1'b0;
-      stream_first <= 1'b1;
-      mark_seen    <= mark_loaded;
+      beat_index      <= '1;
+      broadcast_valid <= 1'b0;
+      beat_counted    <= 1'b0;
+      stream_first    <= 1'b1;
+      mark_seen       <= mark_loaded;
     end else begin
-      beat_counted <= mon_valid;
-      if (mon_valid) begin
+      broadcast_valid <= mon_valid;
+      beat_counted    <= broadcast_valid;
+      if (broadcast_valid) begin
         beat_index <= beat_index + 7'd1;
       end
       if (beat_counted) begin
