@@ -165,16 +165,18 @@ A beat is taken at a rising edge of ``clk_cap`` with ``cap_valid`` high. After e
 (either ``rst_cap_n`` or ``rst_core_n``) the capture port is disarmed: it ignores beats until the first beat with
 both ``cap_valid`` and ``cap_sync`` high, which becomes sample pair 0 of the new stream. The capture FIFO's reset
 handshake crosses the two clocks several times, so the port arms up to 8 ``clk_cap`` cycles after the last of the
-two resets ends: send the ``cap_sync`` beat at least 8 ``clk_cap`` cycles (32 ns) after that. A ``cap_sync`` beat
-sent earlier may be ignored, and the stream then starts at the next ``cap_sync`` beat. A beat that arrives while the
-capture FIFO is full is dropped, sets the sticky bit ``CAP_OVERFLOW`` and increments ``CAP_DROPS``. Beats are
-ignored, and not counted, while the capture side is in reset or disarmed.
+two resets ends. Send the ``cap_sync`` beat at least 8 ``clk_cap`` cycles (32 ns) after the last of the resets ends,
+``rst_play_n`` included, because the stream's first beat must also find the playback FIFO out of reset. A
+``cap_sync`` beat sent earlier than 8 cycles after the capture resets may be ignored, and the stream then starts at
+the next ``cap_sync`` beat. A beat that arrives while the capture FIFO is full is dropped, sets the sticky bit
+``CAP_OVERFLOW`` and increments ``CAP_DROPS``. Beats are ignored, and not counted, while the capture side is in reset
+or disarmed.
 
 In a running stream, a beat with ``cap_sync`` high that follows a beat with ``cap_sync`` low is a *marked beat*.
 The stream goes on through it, with no change to the sample index or the stream state, and the playback reader uses
 it as a restart point (see *Playback port*). A ``cap_sync`` held high therefore marks nothing after the stream's
 first beat. A marked beat that is dropped at a full capture FIFO marks nothing. Leave at least 64 beats between
-two marked beats, or the later one can replace the earlier one before the core has found it.
+two marked beats. Two marked beats that are nearer can cancel each other, so that neither is flagged.
 
 Drive ``cap_sync`` from one source for all instances on the chip, so that every instance starts its stream, and
 marks a beat, on the same beat.
@@ -194,9 +196,12 @@ finds the FIFO empty, it drives ``play_valid`` low for that cycle, sets ``PLAY_U
 ``PLAY_OVERFLOW`` and increments ``PLAY_DROPS``. An idle reader holds at most 65 beats, 64 in the FIFO and its
 head beat.
 
-When a reset of the capture FIFO begins (``rst_cap_n`` or ``rst_core_n``), the core empties the playback FIFO.
-Every reader goes idle, and the old stream's beats, in the FIFO or still in the core, never reach ``play_data`` and
-are not counted as drops.
+When a reset of the capture FIFO begins (``rst_cap_n`` or ``rst_core_n``), the core empties the playback FIFO and
+every reader goes idle. A running reader can still present beats of the old stream for up to 10 ``clk_play`` cycles
+after ``rst_cap_n`` falls, or up to 6 after ``rst_core_n`` falls, and the number can differ between instances.
+After that ``play_valid`` stays low until the reader starts at the new stream's first beat, so no later beat of the
+old stream reaches ``play_data``. The beats emptied from the FIFO or refused on their way to it are not counted as
+drops.
 
 Drive ``play_sync`` from one source for all instances. Every instance then starts on the same edge at the same
 flagged beat and presents the same sample index on the same cycle. Pulse ``play_sync`` high for one ``clk_play``
@@ -213,7 +218,10 @@ start needs a flagged beat in these cases:
    * - Event
      - Before the next ``play_sync``
    * - Start after any reset of the capture FIFO (``rst_core_n`` or ``rst_cap_n``, with or without ``rst_play_n``)
-     - The ``cap_sync`` beat that starts the new stream
+     - The ``cap_sync`` beat that starts the new stream, sent as *Capture port* asks
+   * - A ``cap_sync`` beat sent less than 8 ``clk_cap`` cycles after ``rst_play_n`` ended, which some instances can
+       refuse while others wait at it
+     - ``rst_play_n`` in every instance, then a marked beat as after ``rst_play_n`` alone
    * - ``rst_play_n`` alone
      - A marked beat at least 4 ``clk_play`` cycles after ``rst_play_n`` has ended in every instance
    * - A capture pause after which every reader has run dry
@@ -401,8 +409,8 @@ Unused bits read as zero. Writes to unused bits are ignored.
      - RO
      - 0
      - ``[7:0]`` core cycles from the capture FIFO read of the stream's first beat to the first playback FIFO
-       write that is accepted after it; 0 until measured. If no write is accepted within 255 cycles (playback
-       FIFO full or the playback side in reset), the count stops at 255 and the register reads 255 once a write
+       write that is accepted after it; 0 until measured. If no write is accepted within 255 cycles (``rst_play_n``
+       holding the playback FIFO in reset), the count stops at 255 and the register reads 255 once a write
        is accepted
    * - ``0x19``
      - ``BEATS``

@@ -76,8 +76,9 @@ start (a *capture restart*) clears the stream state: the sample index, every del
 accumulators, the detector's gap count, references and codes, and the tracker's records, counters and lock. A
 read-side frame switch that is still outstanding completes at once. The status registers that describe the stream
 (``CHIRPS``, ``LAST_RECORD``, ``CODES``, ``RECORDS``) read zero again. Registers, table rows, the current frame, the
-frame chirp count and a pending frame request are kept. Beats in the core pipeline when the capture FIFO is reset
-never reach the playback port (section *Playback start*). A marked beat does not restart the stream.
+frame chirp count and a pending frame request are kept. The beats still in the core pipeline when the core sees the
+capture FIFO stop are refused by the playback FIFO (section *Playback start*). A marked beat does not restart the
+stream.
 
 Monitor sum
 ~~~~~~~~~~~
@@ -247,31 +248,94 @@ The flagged beat is common to every instance in each of these cases:
 
 - A capture restart (``rst_cap_n`` or ``rst_core_n``) empties the playback FIFO. When the core sees the capture
   FIFO's read side stop, it holds the playback FIFO's write side in reset for 24 core cycles, the minimum core
-  reset, so that an acknowledge left over from an earlier handshake cannot end the flush early. Every reader goes
-  idle, and the old stream's tail, in the FIFO or in the core pipeline (14 cycles), is refused. The flush ends at
-  most 42 ns after ``rst_cap_n`` falls (up to 19 ns until the core sees the capture side's request, 24 core cycles
-  and one more for the request to fall), while the new stream's first beat reaches the playback FIFO no earlier
-  than 62 ns after it (3 cycles of reset, 8 cycles of arming, one cycle into the capture FIFO, its synchronizer
-  and 14 core cycles of latency). The first beat of the stream is then the first beat in every FIFO.
+  reset, so that an acknowledge left over from an earlier handshake cannot end the flush early. While the flush
+  runs, the front end sees the capture FIFO as empty, so no beat of the new stream enters the core pipeline before
+  the flush ends, however early the capture port armed. Every reader goes idle, and the first beat of the new stream
+  is the first beat in every FIFO.
 - A playback reset alone empties only the playback FIFO, and the core's writes resume at beats up to two apart in
   different instances. The marked beat sent after it is the common restart point. It must reach the FIFO after the
-  write side has resumed, at most 20 ns after ``rst_play_n`` rises, and it takes at least 18 ns from the capture
-  pins. The interface asks for 4 ``clk_play`` cycles between the two, which leaves 14 ns of margin.
+  write side has resumed, at most 21.3 ns after ``rst_play_n`` rises, and its write comes at least 17.3 ns after
+  the ``clk_cap`` edge that takes it at the pins. The interface asks for 4 ``clk_play`` cycles between the two, which
+  leaves 12.0 ns of margin.
+- A playback reset held with a capture reset leaves the playback FIFO's write side stopped until 21.3 ns after
+  ``rst_play_n`` rises, and the stream's first beat must arrive after that. The interface therefore counts the 8
+  ``clk_cap`` cycles before the ``cap_sync`` beat from the last of the resets, ``rst_play_n`` included, which leaves
+  32 + 17.3 - 21.3 = 28.0 ns of margin. An earlier ``cap_sync`` beat can be refused in some instances and kept in
+  others, and a reader that holds it waits at it, so only a playback reset in every instance and a marked beat
+  realign them. The core could instead hold the first beat until the playback FIFO accepts writes, but ``play_sync``
+  would then have to wait for the later of the two events, which is the same rule in another place, so the block
+  keeps the rule and adds no logic.
 - A slip leaves some readers running while others are idle at different beats. A playback reset in every instance
-  stops them all, and the case above follows. A running reader is not stopped by a flagged beat, because it reaches
-  the beat only after the beats queued ahead of it, so every later ``play_sync`` would have to come later than the
-  one before.
+  stops them all, and the playback reset case follows. A running reader is not stopped by a flagged beat, because it
+  reaches the beat only after the beats queued ahead of it, so every later ``play_sync`` would have to come later
+  than the one before.
 
-A marked beat is found by its capture FIFO address. The capture port holds the address of a marked beat and flips
-a toggle, which reaches ``clk_core`` through a two-flop synchronizer. The front end takes the address into a
-register in the cycle after the toggle arrives, counts beats from the stream start, which gives each beat's capture
-FIFO address modulo 128, and flags the beat whose count equals the address while the toggle differs from the one it
-last matched. It compares one cycle after the broadcast, three core cycles after the earliest read of the beat. The
-toggle can pass its synchronizer two cycles later than the FIFO pointer that makes the beat readable (a path delay
-of up to one core period and a metastable first stage), and the address register takes one more, which leaves one
-cycle to spare. In simulation, where neither delay occurs, the four-instance bench still passes with three extra
-cycles on the toggle and fails with four. The flag is delayed 5 cycles to the beat's first product and kept through
-the channel sum.
+The figures above add up the path of at most one core period into each synchronizer (the ``set_max_delay`` of every
+crossing and reset input) and a metastable first stage in each. The flush starts at most 21.3 ns after ``rst_cap_n``
+falls: the capture reset synchronizer and the handshake request take up to 16.9 ns, the request synchronizer in
+``clk_core`` up to 3.6 ns, and loading the flush count one core cycle. After ``rst_play_n`` rises, the playback
+FIFO's write side resumes at most 21.3 ns later in the same way: 16.9 ns until the ``clk_play`` side drops its
+request, 3.6 ns through the synchronizer and one core cycle for the acknowledge register. Old beats in the core
+pipeline were read in the cycle before the flush starts at the latest, so they reach the playback FIFO within its
+first 13 cycles and are refused. The first beat of the new stream is read in the cycle after the flush at the
+earliest and written 14 cycles later. By then the write side has resumed, because its request rose one cycle into
+the flush and the acknowledge returns within 20.4 ns (23 core cycles), so the request falls in the first cycle after
+the flush. Holding the reads changes nothing else. Beat slots and restarts still start at least four cycles apart,
+marked beats are counted in read order, and the capture FIFO keeps the at most six beats that arrive in 24 core
+cycles. A ``cap_sync`` beat sent as the interface asks is read no earlier than 49.8 ns after ``rst_cap_n`` falls (3
+cycles of reset, 8 of arming, one into the FIFO and its synchronizer), while the flush has ended by 42.7 ns, so only
+a beat taken before the 8-cycle point waits for the flush.
+
+A running reader plays on until the flush reaches ``clk_play``. The write side raises its handshake request one cycle
+after the flush starts, 10.7 to 23.1 ns after ``rst_cap_n`` falls with the path into the ``clk_play`` synchronizer.
+The reader sees it at the second or third ``clk_play`` edge after it arrives and presents its last beat at the edge
+after that. This gives 5 to 10 ``clk_play`` edges after the fall at which ``play_valid`` can still be high with an
+old beat, fewer if the FIFO runs dry. After ``rst_core_n`` the core reset raises the request itself, 1.8 to 5.3 ns
+after the fall, which gives 3 to 6 edges. Each instance counts its own edges, so the number differs between them.
+
+A marked beat is found by its capture FIFO address. The capture port holds the address of a marked beat and flips a
+toggle at the ``clk_cap`` edge that writes the beat, and the toggle reaches ``clk_core`` through a two-flop
+synchronizer. The front end takes the address into a register in the cycle after the toggle arrives, counts beats
+from the stream start, which gives each beat's capture FIFO address modulo 128, and flags the beat whose count equals
+the address while the toggle differs from the one it last matched. The write pointer and the toggle leave ``clk_cap``
+at the same edge, and the timing in ``clk_core`` edges is as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Marked beat, earliest
+     - Mark toggle, latest
+   * - C0
+     - write pointer caught by the first synchronizer stage
+     - just missed, with a path delay of up to one core period
+   * - C1
+     - pointer at the synchronizer output, read enabled
+     - first stage metastable, resolves to the old value
+   * - C2
+     - beat read
+     - caught by the first stage
+   * - C3
+     - monitor sum
+     - at the synchronizer output
+   * - C4
+     - beat broadcast to the target columns
+     - address register loaded
+   * - C6
+     - count compared with the address
+     -
+
+The address is therefore ready two cycles before the compare. The flag then waits 4 cycles for the beat's first
+product and is kept through the channel sum, which gives it the beat's latency. In simulation, where neither delay
+occurs, the four-instance bench still passes with four extra cycles on the toggle and fails with five.
+
+A second marked beat must not change the address or the toggle before the first one is compared. A beat can wait
+in the capture FIFO behind up to 63 others, but the beat 64 places after it can only be written once the read
+pointer past it has reached ``clk_cap``, at least two ``clk_cap`` cycles (8 ns, 9 core cycles) after the read. Its
+toggle needs two more core cycles, while the first beat is compared four cycles after its read, so marked beats 64
+apart are both found. Nearer ones can meet in the toggle. Two changes of the toggle before the first beat is
+compared restore its value, and neither beat is flagged, which is why the interface asks for 64 beats between them.
 
 Latency
 -------
