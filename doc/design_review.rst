@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work, against the requirements and the specification's limits, by working
 concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), the four-state
 reset simulation of the first full pass one more (DR-18), the sign-off timing of the second full pass one more
-(DR-19) and the four-instance testbench one more (DR-20). Each row gives
+(DR-19) and the four-instance testbench one more (DR-20). A review of the realignment of DR-14 and DR-20 found
+four more (DR-21 to DR-24). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -105,8 +106,9 @@ requirement was eased.
      - high
      - Each instance started its playback reader when its own synchronized pointer showed the start fill, so two
        instances could start one ``clk_play`` edge apart and stay two samples apart with no status bit set.
-     - Two strobes common to all instances: ``cap_sync`` selects the first accepted beat and ``play_sync`` starts
-       every reader once the start fill is reached; both repeat after any reset or slip.
+     - Two strobes common to all instances: ``cap_sync`` selects each stream's first beat, and ``play_sync`` starts
+       every idle reader at the same flagged beat once its start fill is reached. The flagged beats and the restarts
+       after a capture reset, a playback reset or a slip are in DR-20.
      - Bench run ``+test=play_sync``; the four-instance bench ``echo_sync_tb`` (run ``+test=sync``: own core phases
        and converter skews, 20 streams after each full restart, a capture pause and start fill 16) finds every
        instance on the same beat at every ``clk_play`` edge. The strobes alone did not realign the instances after
@@ -175,3 +177,41 @@ requirement was eased.
        ``+test=sync`` (a marked beat after each capture pause), seeds 1 to 5. Bench runs ``+test=resets``,
        ``+test=reset_phases``, ``+test=play_sync`` (a ``play_sync`` pulse before the marked beat at a start fill of
        1 must leave the reader idle) and ``+test=latency`` (a capture restart over a full playback FIFO).
+   * - DR-21
+     - high
+     - ``rst_cap_n`` and ``rst_play_n`` held together, with ``rst_play_n`` released after the new stream's
+       ``cap_sync`` beat. The flagged first beat reached the playback FIFO while its write side was still stopped,
+       so it was lost and every reader stayed idle until a marked beat. In simulation this happened once
+       ``rst_play_n`` rose about 7 ns after the beat.
+     - The ``cap_sync`` beat must come at least 8 ``clk_cap`` cycles after the last of the resets ends,
+       ``rst_play_n`` included, which leaves 28.0 ns of margin. A beat sent earlier is recovered by a playback reset
+       in every instance and a marked beat. Holding the first beat in the core was not chosen, because ``play_sync``
+       would then need the same rule.
+     - Four-instance bench run ``+test=sync`` (both resets released together, the ``cap_sync`` beat about 38 ns
+       later), seeds 1 to 5.
+   * - DR-22
+     - medium
+     - A ``cap_sync`` beat taken as soon as the capture port armed, before the 8-cycle point, could reach the
+       playback FIFO while the flush still refused writes (about 10 ns apart in simulation, about none at the worst
+       synchronizer delays). Its flag was lost and the readers waited for a marked beat.
+     - The front end sees the capture FIFO as empty while the flush runs, so the new stream's first write comes 14
+       cycles after the write side has resumed, however early the beat came.
+     - Four-instance bench runs ``+test=capture_restart`` and ``+test=sync``, seeds 1 to 5. No run sends a beat
+       before the 8-cycle point, so the early case rests on the derivation in the plan.
+   * - DR-23
+     - medium
+     - The marked beat was compared one cycle after the broadcast. The mark toggle can pass its synchronizer two
+       cycles after the write pointer that makes the beat readable (a path delay of one core period and a
+       metastable first stage), so at most one cycle was left, for a crossing that the plan did not set out edge by
+       edge.
+     - The compare is two cycles after the broadcast and the flag's delay one cycle shorter, at the same latency.
+       The held address is ready two cycles before the compare in the worst case.
+     - Four-instance bench runs ``+test=sync``, ``+test=playback_reset`` and ``+test=drift_slip``, seeds 1 to 5.
+   * - DR-24
+     - low
+     - The interface said that no beat of the old stream reaches ``play_data`` once a capture reset begins, but a
+       running reader plays on until the flush reaches ``clk_play``, and the number of beats differs between
+       instances.
+     - The interface gives the bound, up to 10 ``clk_play`` cycles after ``rst_cap_n`` falls and up to 6 after
+       ``rst_core_n`` falls, and the plan derives it.
+     - No bench run counts these beats. The four-instance bench allows a tail after each reset without a bound.
