@@ -232,21 +232,41 @@ low, and a packet in progress is lost without a response.
 Start strobes across the four instances
 ---------------------------------------
 
-``cap_sync`` and ``play_sync`` start every instance's stream on the same beat, so that the four instances present
-the same sample index on the same ``clk_play`` cycle. Drive each from one source and fan it out to the four
-instances as you route ``cap_data`` and ``play_data``: ``cap_sync`` is sampled on ``clk_cap`` and ``play_sync``
-on ``clk_play``, each within the 0.4 to 1.8 ns window at every instance.
+``cap_sync`` and ``play_sync`` align the four instances, so that they present the same sample index on the same
+``clk_play`` cycle. Drive each from one source and fan it out to the four instances as you route ``cap_data`` and
+``play_data``: ``cap_sync`` is sampled on ``clk_cap`` and ``play_sync`` on ``clk_play``, each within the 0.4 to
+1.8 ns window at every instance.
 
-1. Release the resets, then wait until the last of ``rst_core_n`` and ``rst_cap_n`` has been high for 8
-   ``clk_cap`` cycles (32 ns) in every instance. The capture port arms only then.
+1. Release the resets, then wait until the last of ``rst_core_n``, ``rst_cap_n`` and ``rst_play_n`` has been high
+   for 8 ``clk_cap`` cycles (32 ns) in every instance.
 2. Send the first beat of the stream with ``cap_valid`` and ``cap_sync`` high, in the same ``clk_cap`` cycle at
-   all four instances. Later ``cap_sync`` pulses are ignored until the next ``rst_cap_n`` or ``rst_core_n``.
-3. Pulse ``play_sync`` high for one ``clk_play`` cycle at least 100 ns after that beat. Each instance starts
-   playback at that edge if its FIFO then holds ``PLAY_START_FILL`` beats, which at the reset values takes under
-   60 ns from the ``cap_sync`` beat.
+   all four instances. Every instance flags that beat.
+3. Pulse ``play_sync`` high for one ``clk_play`` cycle between 100 ns and 256 ns after that beat. Every instance
+   starts playback at that edge at the flagged beat. At the reset values the start fill takes under 60 ns from
+   the ``cap_sync`` beat.
 
-A ``cap_sync`` beat sent before the port is armed may be ignored, in which case that instance starts on the next
-one. If you tie ``play_sync`` high, each instance starts on its own and the four are no longer aligned.
+To realign the instances later, send a marked beat: ``cap_sync`` high on one beat after a beat with ``cap_sync``
+low, at least 64 beats after the previous one, and pulse ``play_sync`` in the same window after it. An idle reader
+waits at the marked beat, and a running reader plays on through it. The events that need a new start are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What to send
+   * - ``rst_core_n`` or ``rst_cap_n``, with or without ``rst_play_n``
+     - Steps 1 to 3. The readers stop within 10 ``clk_play`` cycles of the capture reset and play nothing of the
+       old stream after that
+   * - ``rst_play_n`` alone
+     - A marked beat at least 4 ``clk_play`` cycles after ``rst_play_n`` has ended in every instance, then
+       ``play_sync``
+   * - A capture pause after which every reader has run dry
+     - A marked beat on the first beat after the pause, then ``play_sync``
+   * - A slip: ``PLAY_UNDERRUN`` or ``PLAY_OVERFLOW`` in any instance, or ``play_valid`` low in one instance while
+       another plays
+     - ``rst_play_n`` in every instance, then as after ``rst_play_n`` alone
+
+If you tie ``play_sync`` high, each instance starts on its own and the four are no longer aligned.
 
 Scan
 ----
@@ -433,7 +453,7 @@ derate them by 10% to allow for it.
 
 The sign-off of run release-1.0 ends with ``SIGNOFF OPEN`` (not signed off), because the check against the RTL
 stays open. The other 26 checks of the sign-off command pass, and 7 do not apply to this block. The check on the
-synthesized netlist stands in for the open one. These open rows of the sign-off pending list bear on integration:
+synthesized netlist stands in for the open one. This open row of the sign-off pending list bears on integration:
 
 .. list-table::
    :header-rows: 1
@@ -447,9 +467,3 @@ synthesized netlist stands in for the open one. These open rows of the sign-off 
      - The final netlist is proven equal to the synthesized one, and the synthesized one passes the check against
        the RTL (7 of 7 items in run release-1.0), with 20 of 40,532 points resting on random cycles rather than
        a proof
-   * - dr14_alignment
-     - the four-instance testbench fails after ``rst_cap_n`` alone, after ``rst_play_n`` alone and after a slip
-       at 1000 ppm drift
-     - The four instances realign only on a start after ``rst_core_n``, or after ``rst_cap_n`` together with
-       ``rst_play_n``. After any other reset or a slip, reset them that way and start them again as in section
-       *Start strobes across the four instances*
