@@ -5,7 +5,7 @@ The plan was reviewed before any design work, against the requirements and the s
 concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), the four-state
 reset simulation of the first full pass one more (DR-18), the sign-off timing of the second full pass one more
 (DR-19) and the four-instance testbench one more (DR-20). A review of the realignment of DR-14 and DR-20 found
-four more (DR-21 to DR-24). Each row gives
+four more (DR-21 to DR-24), and a second review of that change two more (DR-25, DR-26). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -215,3 +215,20 @@ requirement was eased.
      - The interface gives the bound, up to 10 ``clk_play`` cycles after ``rst_cap_n`` falls and up to 6 after
        ``rst_core_n`` falls, and the plan derives it.
      - No bench run counts these beats. The four-instance bench allows a tail after each reset without a bound.
+   * - DR-25
+     - medium
+     - A reader that waits for a marked beat drops one beat per ``clk_play`` cycle. With ``clk_play`` slower than
+       ``clk_cap`` its FIFO fills (12.8 ms after a playback reset at 20 ppm), sets ``PLAY_OVERFLOW`` and can drop
+       the marked beat in one instance only, and the interface set no latest time for the marked beat.
+     - The interface asks for the marked beat well within 64 / (250 MHz x difference) of the wait's start, and
+       the plan derives it. A reset of one instance alone is recovered as a slip.
+     - A throw-away four-instance bench with ``clk_play`` 2% slow showed ``PLAY_DROPS`` from 12.8 us after the
+       playback reset. No bench run of the project covers it.
+   * - DR-26
+     - low
+     - The core ignores underrun events while the playback FIFO's write side is stopped, which now includes the
+       flush after a capture reset, so an underrun in the last ``clk_play`` cycles before the flush reaches
+       ``clk_play`` can go uncounted, and ``PLAY_UNDERRUNS`` can differ between instances.
+     - The interface says so in *Playback port* and *Registers*. The stream is being restarted, and no start
+       depends on the count.
+     - None. The window needs a path delay and a metastable stage that simulation does not produce.

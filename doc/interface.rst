@@ -201,7 +201,8 @@ every reader goes idle. A running reader can still present beats of the old stre
 after ``rst_cap_n`` falls, or up to 6 after ``rst_core_n`` falls, and the number can differ between instances.
 After that ``play_valid`` stays low until the reader starts at the new stream's first beat, so no later beat of the
 old stream reaches ``play_data``. The beats emptied from the FIFO or refused on their way to it are not counted as
-drops.
+drops. An underrun in those last cycles can go uncounted, because the core ignores underrun events while it
+empties the FIFO, so ``PLAY_UNDERRUNS`` can differ between instances after a capture reset.
 
 Drive ``play_sync`` from one source for all instances. Every instance then starts on the same edge at the same
 flagged beat and presents the same sample index on the same cycle. Pulse ``play_sync`` high for one ``clk_play``
@@ -218,17 +219,27 @@ start needs a flagged beat in these cases:
    * - Event
      - Before the next ``play_sync``
    * - Start after any reset of the capture FIFO (``rst_core_n`` or ``rst_cap_n``, with or without ``rst_play_n``)
+       in every instance
      - The ``cap_sync`` beat that starts the new stream, sent as *Capture port* asks
    * - A ``cap_sync`` beat sent less than 8 ``clk_cap`` cycles after ``rst_play_n`` ended, which some instances can
        refuse while others wait at it
      - ``rst_play_n`` in every instance, then a marked beat as after ``rst_play_n`` alone
-   * - ``rst_play_n`` alone
-     - A marked beat at least 4 ``clk_play`` cycles after ``rst_play_n`` has ended in every instance
+   * - ``rst_play_n`` alone, in every instance
+     - A marked beat at least 4 ``clk_play`` cycles after ``rst_play_n`` has ended in every instance, and soon
+       enough that a waiting FIFO does not fill (below)
    * - A capture pause after which every reader has run dry
-     - A marked beat: ``cap_sync`` high on the first beat after the pause
+     - A marked beat: ``cap_sync`` high on the first beat after the pause. The pause sets ``PLAY_UNDERRUN`` in
+       every instance, as a slip does, so if you cannot tell the two apart, recover as after a slip
    * - A slip in any instance: ``PLAY_UNDERRUN`` or ``PLAY_OVERFLOW`` set, or ``play_valid`` low while another
        instance plays
      - ``rst_play_n`` in every instance, then a marked beat as after ``rst_play_n`` alone
+
+A reset of one instance alone leaves the others running, so it needs the recovery of a slip.
+
+A waiting reader drops at most one beat per ``clk_play`` cycle. If ``clk_play`` runs slower than ``clk_cap``, its
+FIFO gains beats at the difference of the two rates and fills 64 / (250 MHz x difference) after the reader started
+to wait, 12.8 ms at 20 ppm. A full FIFO drops beats, sets ``PLAY_OVERFLOW`` and can drop the marked beat in one
+instance only, so send the marked beat well within that time.
 
 If you tie ``play_sync`` high, each instance starts on its own as soon as its start fill is reached and never drops
 a beat while idle. After an underrun or a playback reset it goes on with its next beat at the start fill, so the
@@ -425,7 +436,8 @@ Unused bits read as zero. Writes to unused bits are ignored.
 
 The sticky bits and counters whose events happen in ``clk_cap`` or ``clk_play`` are kept in ``clk_core``: each
 event crosses as a toggle through a synchronizer, and events come at most once per converter cycle, so none is
-lost. A core reset clears every register. A reset of ``clk_cap`` or ``clk_play`` alone clears no register.
+lost. The exception is an underrun in the few ``clk_play`` cycles before a capture reset empties the playback FIFO
+(see *Playback port*). A core reset clears every register. A reset of ``clk_cap`` or ``clk_play`` alone clears no register.
 
 History record
 ~~~~~~~~~~~~~~

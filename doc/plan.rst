@@ -240,9 +240,16 @@ starts every instance at the same flagged beat.
 holding ``PLAY_START_FILL`` beats in every instance: the capture synchronizer (up to 3 core cycles), the core
 latency (``LATENCY`` register), ``PLAY_START_FILL`` beats at 4.0 ns and the playback synchronizer (up to 3
 ``clk_play`` cycles). With the reset values this is under 60 ns; pulse ``play_sync`` 100 ns after ``cap_sync``.
-A waiting reader holds 65 beats (64 in the FIFO and its head) before beats are dropped, and its first beat arrives
-about 20 ns after the ``cap_sync`` beat, so the FIFO fills about 280 ns after it. The latest ``play_sync``, 256 ns
-after the ``cap_sync`` beat, leaves 6 beats of margin. It is later than ``T_start`` for start fills up to 57.
+A waiting reader holds 65 beats (64 in the FIFO and its head) before beats are dropped. The first beat is written
+at least 17.3 ns after the ``cap_sync`` beat, so the 66th is written no earlier than about 277 ns after it. A
+``play_sync`` at the latest point, 256 ns after the ``cap_sync`` beat, frees the first place about 11.6 ns later
+(the ``play_sync`` register, the reader's start, its first read and the read pointer's synchronizer), which leaves
+about 2 beats of margin. The latest point is later than ``T_start`` for start fills up to 57.
+
+A reader that waits for a marked beat, after a playback reset or a slip, drops one beat per ``clk_play`` cycle at
+most. With ``clk_play`` slower than ``clk_cap`` its FIFO gains beats at the difference of the two rates, 5,000 beats
+per second at 20 ppm, so the 64 places fill 12.8 ms after it began to wait. The interface asks for the marked beat
+well within that time.
 
 The flagged beat is common to every instance in each of these cases:
 
