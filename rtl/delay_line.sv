@@ -239,7 +239,33 @@ module delay_line (
       .write_data (write_data),
       .read_data  (bank_data[bank])
     );
+
+    // Access rules of the beat slot
+    // Cycle 0 reads only the bank that holds sample 0, cycle 1 only the bank that holds sample 1, cycle 2
+    // writes only the word's bank, and no other cycle touches a bank. With slots at least four cycles apart
+    // a bank sees at most two reads and one write per slot, and a read never meets the write.
+    sample0_read: assert property (@(posedge clk) disable iff (rst)
+      beat && !slot[1] && !slot[2]
+      |-> bank_enable[bank] == (plan_read[0] && plan_read_bank[0] == bank[0]) && !bank_write[bank]);
+
+    sample1_read: assert property (@(posedge clk) disable iff (rst)
+      slot[1] && !beat && !slot[2]
+      |-> bank_enable[bank] == (plan_read[1] && plan_read_bank[1] == bank[0]) && !bank_write[bank]);
+
+    word_write: assert property (@(posedge clk) disable iff (rst)
+      slot[2] && !beat && !slot[1]
+      |-> bank_enable[bank] == (write_bank == bank[0]) && bank_write[bank] == bank_enable[bank]);
+
+    no_access: assert property (@(posedge clk) disable iff (rst)
+      !beat && !slot[1] && !slot[2] |-> !bank_enable[bank]);
   end
+
+  // Beat slots and restarts at least four cycles apart
+  beat_spacing: assert property (@(posedge clk) disable iff (rst)
+    beat |-> slot == 3'b000 && !$past(mon_restart, 1) && !$past(mon_restart, 2) && !$past(mon_restart, 3));
+
+  restart_spacing: assert property (@(posedge clk) disable iff (rst)
+    mon_restart |-> slot == 3'b000 && !$past(mon_restart, 1) && !$past(mon_restart, 2) && !$past(mon_restart, 3));
 
   // Register each sample's word, or the bypass, or zero
   logic [63:0] read_word0;
