@@ -104,4 +104,4 @@ reason = "each reset pin enters only its own domain's reset synchronizer"
 [[extra_bench]]
 top = "echo_sync_tb"
 files = ["tb/echo_tb_pkg.sv", "tb/echo_sync_tb.sv"]
-plusargs = ["+test=sync", "+test=capture_restart", "+test=playback_reset", "+test=drift_slip"]
+plusargs = ["+test=sync", "+test=capture_restart", "+test=playback_reset", "+test=drift_slip", "+test=late_playback"]

@@ -34,6 +34,22 @@ module echo_sync_tb;
   // Latency of the plan's latency section, which enters the playback start time
   localparam int PLAN_LATENCY = 14;
 
+  // Interface rules that every stream of the bench obeys: the sync beat that starts a stream at least 32 ns
+  // after the last reset ends (rst_play_n included), a marked beat after rst_play_n alone at least 4 clk_play
+  // cycles after it ends, at least 64 beats between two sync beats, and play_sync at most 256 ns after the
+  // sync beat
+  localparam real SYNC_AFTER_RESET = 32.0;
+  localparam int SYNC_SPACING = 64;
+  localparam real PLAY_SYNC_LATEST = 256.0;
+
+  // Old beats that a reader may still present once a capture FIFO reset begins: up to 19 ns until the core
+  // sees the capture side stop, a core cycle to start the flush, 4 clk_play cycles until the reader sees the
+  // playback FIFO stop, and the output register
+  localparam int OLD_BEATS_MAX = 10;
+
+  // A start follows the clk_play edge that samples play_sync within this many edges
+  localparam int START_EDGES = 4;
+
   real core_period = 0.8889;
   real converter_period = 4.0;
   real play_period = 4.0;
@@ -305,6 +321,7 @@ module echo_sync_tb;
   bit mark_pending = 1'b0;
   real mark_time = 0.0;
   int mark_index = 0;
+  int last_sync_count = -SYNC_SPACING - 1;
 
   function automatic int magnitude(int value);
     return (value < 0) ? -value : value;
@@ -334,6 +351,7 @@ module echo_sync_tb;
   // Drive the common capture inputs after each common clk_cap edge; the next edge takes them
   always @(posedge cap_source) begin
     int position;
+    bit resuming;
     logic [127:0] beat;
     #(INPUT_DELAY);
     if (!capture_on) begin
@@ -351,19 +369,24 @@ module echo_sync_tb;
         epoch_sync_time[epoch_total] = $realtime - INPUT_DELAY + converter_period;
         epoch_total++;
         stream_start_pending = 1'b0;
+        last_sync_count = log_count;
         cap_sync = 1'b1;
       end
+      resuming = resume_pending;
       if (resume_pending) begin
         resume_time = $realtime - INPUT_DELAY + converter_period;
         resume_pending = 1'b0;
       end
       position = log_count - epoch_base[epoch_total - 1];
 
-      // A sync beat in a running stream marks the beat at which the readers start again
-      if (mark_pending) begin
+      // A sync beat in a running stream marks the beat at which the readers start again. It waits until 64
+      // beats have passed since the last sync beat, except on the first beat after a pause, which the
+      // interface asks for.
+      if (mark_pending && (resuming || log_count - last_sync_count > SYNC_SPACING)) begin
         mark_time = $realtime - INPUT_DELAY + converter_period;
         mark_index = position;
         mark_pending = 1'b0;
+        last_sync_count = log_count;
         cap_sync = 1'b1;
       end
       if (position < QUIET_BEATS) beat = '0;
@@ -410,6 +433,43 @@ module echo_sync_tb;
     return echo_output(sums_i, sums_q, present, amplitudes, phases, 4);
   endfunction
 
+  // ------------------------------------------------------------------ interface rules
+
+  // The bench holds itself to the rules of the capture and playback ports. Each instance takes the common
+  // inputs up to 1 ns after the common edge, which the limits below allow for.
+  real last_reset_end = 0.0;
+  real last_play_reset_end = 0.0;
+  bit capture_was_reset = 1'b1;
+  real last_sync_beat = -1.0e6;
+  int beats_between = SYNC_SPACING;
+  bit sync_before = 1'b0;
+
+  function automatic void rule_broken(string message);
+    fail({"the bench breaks the interface rule: ", message});
+  endfunction
+
+  always @(posedge cap_source) begin
+    if (cap_valid && cap_sync && !sync_before) begin
+      if (capture_was_reset && $realtime - last_reset_end < SYNC_AFTER_RESET)
+        rule_broken($sformatf("stream start %0.1f ns after the last reset ended", $realtime - last_reset_end));
+      if (!capture_was_reset && $realtime - last_play_reset_end < MARK_AFTER_PLAYBACK_RESET * converter_period)
+        rule_broken($sformatf("marked beat %0.1f ns after rst_play_n ended", $realtime - last_play_reset_end));
+      if (beats_between < SYNC_SPACING)
+        rule_broken($sformatf("sync beat %0d beats after the one before", beats_between));
+      last_sync_beat = $realtime;
+      beats_between = 0;
+      capture_was_reset = 1'b0;
+    end else if (cap_valid) begin
+      beats_between++;
+    end
+    if (cap_valid) sync_before = cap_sync;
+  end
+
+  always @(posedge play_source) begin
+    if (play_sync && $realtime - last_sync_beat + 1.0 > PLAY_SYNC_LATEST)
+      rule_broken($sformatf("play_sync %0.1f ns after the sync beat", $realtime - last_sync_beat));
+  end
+
   // ------------------------------------------------------------------ playback check
 
   // Each instance's beats are identified by stream and beat index. At every clk_play edge the instances that
@@ -432,6 +492,18 @@ module echo_sync_tb;
   int start_cycle [UNITS];
   int stop_cycle [UNITS];
   int beats_checked = 0;
+
+  // Edge of the last play_sync pulse, and readers that ran dry while no reset was in progress
+  int last_sync_edge = -1000;
+  bit counting_dry = 1'b0;
+  int dry_events [UNITS] = '{0, 0, 0, 0};
+
+  // Old beats presented since a capture FIFO reset began, counted until each reader goes idle
+  bit tail_counting [UNITS] = '{0, 0, 0, 0};
+  bit tail_idle [UNITS] = '{1, 1, 1, 1};
+  int tail_count [UNITS] = '{0, 0, 0, 0};
+  int tail_first_edge [UNITS];
+  int tail_most = 0;
   string stream_what = "start-up";
   bit stream_reported = 1'b0;
   int stream_more = 0;
@@ -465,16 +537,32 @@ module echo_sync_tb;
     slot = cycle % HISTORY;
     seen_valid[unit][slot] = valid;
     seen_start[unit][slot] = 1'b0;
+
+    // The beat sampled at the first edge after the reset began was already on play_data
+    if (tail_counting[unit] && cycle > tail_first_edge[unit]) begin
+      if (valid) begin
+        tail_count[unit]++;
+      end else begin
+        tail_counting[unit] = 1'b0;
+        tail_idle[unit] = 1'b1;
+      end
+    end
     if (!checking) return;
     if (!valid) begin
       if (data != '0) mismatch($sformatf("unit %0d: play_data is not zero while play_valid is low", unit));
-      if (running[unit]) stop_cycle[unit] = cycle;
+      if (running[unit]) begin
+        stop_cycle[unit] = cycle;
+        if (counting_dry) dry_events[unit]++;
+      end
       running[unit] = 1'b0;
       return;
     end
 
     // A start takes the stream and beat that the test expects; a running reader goes on with the next beat
     if (!running[unit]) begin
+      if (cycle - last_sync_edge > START_EDGES)
+        mismatch($sformatf("unit %0d started at clk_play edge %0d, %0d edges after the last play_sync", unit, cycle,
+                           cycle - last_sync_edge));
       running[unit] = 1'b1;
       seen_start[unit][slot] = 1'b1;
       start_cycle[unit] = cycle;
@@ -563,6 +651,7 @@ module echo_sync_tb;
       play_sync = 1'b1;
       sync_armed = 1'b0;
       sync_edge = play_source_edges + 1;
+      last_sync_edge = sync_edge;
       sync_edge_time = edge_time + converter_period;
     end else begin
       play_sync = 1'b0;
@@ -584,7 +673,7 @@ module echo_sync_tb;
     return margin;
   endfunction
 
-  int ran_on = 0;
+  bit tail_check = 1'b0;
 
   // A play_sync earlier than the plan allows, to see the check fail
   real sync_early = 0.0;
@@ -596,7 +685,6 @@ module echo_sync_tb;
   task automatic sync_and_check(real reference, real after);
     int expected_edge;
     int started;
-    int carried;
     string line;
     sync_after = reference + after + skew_margin() - sync_early;
     sync_edge = -1;
@@ -607,17 +695,31 @@ module echo_sync_tb;
     // Tails of the previous stream may differ until the edge that samples play_sync
     while (play_source_edges < expected_edge) @(posedge play_source);
     tail_allowed = 1'b0;
+
+    // After a capture FIFO reset every reader has gone idle, a few old beats at most after the reset began
+    if (tail_check) begin
+      line = "";
+      for (int unit = 0; unit < UNITS; unit++) begin
+        line = {line, $sformatf(" %0d", tail_count[unit])};
+        if (tail_count[unit] > tail_most) tail_most = tail_count[unit];
+      end
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (!tail_idle[unit])
+          mismatch($sformatf("unit %0d never went idle between the capture FIFO reset and play_sync", unit));
+        else if (tail_count[unit] > OLD_BEATS_MAX)
+          mismatch($sformatf("old beats after the capture FIFO reset began:%s, more than %0d", line, OLD_BEATS_MAX));
+      end
+      tail_check = 1'b0;
+    end
     while (play_source_edges < expected_edge + 5) @(posedge play_source);
     #(1.3);
     started = 0;
-    carried = 0;
     line = "";
     for (int unit = 0; unit < UNITS; unit++) begin
       if (running[unit] && start_cycle[unit] > expected_edge) begin
         started++;
         line = {line, $sformatf(" unit %0d started %0d edges after it,", unit, start_cycle[unit] - expected_edge)};
       end else if (running[unit]) begin
-        carried++;
         line = {line, $sformatf(" unit %0d running since edge %0d,", unit, start_cycle[unit])};
       end else begin
         line = {line, $sformatf(" unit %0d idle,", unit)};
@@ -626,10 +728,6 @@ module echo_sync_tb;
     if (started == UNITS) begin
       note($sformatf("%s: play_sync sampled %0.1f ns after the reference, every unit started %0d edges after it",
                      stream_what, sync_edge_time - reference, start_cycle[0] - expected_edge));
-    end else if (carried == UNITS) begin
-      ran_on++;
-      note($sformatf("%s: play_sync sampled %0.1f ns after the reference, every unit had run on into the stream",
-                     stream_what, sync_edge_time - reference));
     end else begin
       mismatch($sformatf("play_sync sampled at edge %0d, %0.1f ns after the reference:%s", expected_edge,
                          sync_edge_time - reference, line));
@@ -650,9 +748,61 @@ module echo_sync_tb;
     if (quiet < 4) fail("the playback readers never went idle");
   endtask
 
-  // ------------------------------------------------------------------ resets and streams
+  // ------------------------------------------------------------------ slips
 
-  real capture_release = 0.0;
+  localparam int SLIP_PPM = 4000;
+  localparam int SLIPS = 2;
+
+  // Clear the sticky bits and slip counters while every reader runs, then count dry readers from zero
+  task automatic clear_slips();
+    host_register_write(REG_STATUS_CLEAR, 1);
+    host_send();
+    for (int unit = 0; unit < UNITS; unit++) dry_events[unit] = 0;
+    counting_dry = 1'b1;
+  endtask
+
+  task automatic wait_first_dry();
+    int cycles;
+    cycles = 0;
+    while (running[0] && running[1] && running[2] && running[3] && cycles < 8000) begin
+      @(posedge play_source);
+      cycles++;
+    end
+    if (cycles >= 8000) fail($sformatf("%s: no reader ran dry in 8000 clk_play cycles", stream_what));
+  endtask
+
+  // Every reader that ran dry has counted its underrun and set PLAY_UNDERRUN; the others have not. A reader
+  // can run dry during the reads, so each count lies between the dry readers seen before and after them.
+  task automatic check_slips(string what);
+    int dry_before [UNITS];
+    logic [31:0] underruns [UNITS];
+    logic [31:0] status;
+    dry_before = dry_events;
+
+    // Leave the last event time to cross into clk_core
+    repeat (8) @(negedge g_unit[0].clk_core);
+    host_register_read(REG_PLAY_UNDERRUNS);
+    host_send();
+    underruns = host_value;
+    host_register_read(REG_STATUS);
+    host_send();
+    for (int unit = 0; unit < UNITS; unit++) begin
+      status = host_value[unit];
+      if (int'(underruns[unit][15:0]) < dry_before[unit] || int'(underruns[unit][15:0]) > dry_events[unit])
+        fail($sformatf("%s: unit %0d PLAY_UNDERRUNS reads %0d, its port ran dry %0d times before the read and %0d after",
+                       what, unit, underruns[unit][15:0], dry_before[unit], dry_events[unit]));
+      if ((underruns[unit][15:0] != 0 && !status[STATUS_PLAY_UNDERRUN]) ||
+          (status[STATUS_PLAY_UNDERRUN] && dry_events[unit] == 0))
+        fail($sformatf("%s: unit %0d STATUS %08h does not match %0d underruns", what, unit, status,
+                       underruns[unit][15:0]));
+      if (status[STATUS_PLAY_OVERFLOW] || status[STATUS_CAP_OVERFLOW])
+        fail($sformatf("%s: unit %0d STATUS %08h shows an overflow", what, unit, status));
+    end
+    note($sformatf("%s: PLAY_UNDERRUNS %0d %0d %0d %0d, each within the dry readers seen at the port", what,
+                   underruns[0][15:0], underruns[1][15:0], underruns[2][15:0], underruns[3][15:0]));
+  endtask
+
+  // ------------------------------------------------------------------ resets and streams
 
   // Move each core clock by a random part of its period, and clk_play against clk_cap
   function automatic void new_phases();
@@ -660,30 +810,53 @@ module echo_sync_tb;
     play_stretch = converter_period * $urandom_range(999) / 1000.0;
   endfunction
 
+  // Count each reader's old beats from the start of a capture FIFO reset
+  function automatic void capture_reset_begins();
+    for (int unit = 0; unit < UNITS; unit++) begin
+      tail_counting[unit] = running[unit];
+      tail_idle[unit] = !running[unit];
+      tail_count[unit] = 0;
+      tail_first_edge[unit] = play_edges[unit] + 1;
+    end
+    beats_between = SYNC_SPACING;
+    capture_was_reset = 1'b1;
+    sync_before = 1'b0;
+  endfunction
+
+  function automatic void reset_ends();
+    if ($realtime > last_reset_end) last_reset_end = $realtime;
+  endfunction
+
   task automatic reset_core();
     rst_core_n = 1'b0;
+    capture_reset_begins();
     #((CORE_RESET_MIN + 2.0) * core_period);
     rst_core_n = 1'b1;
-    capture_release = $realtime;
+    reset_ends();
   endtask
 
   task automatic reset_capture();
     rst_cap_n = 1'b0;
+    capture_reset_begins();
     #((CONVERTER_RESET_MIN + 0.5) * converter_period);
     rst_cap_n = 1'b1;
-    capture_release = $realtime;
+    reset_ends();
   endtask
 
-  task automatic reset_playback();
+  // A longer playback reset ends a time after the converter minimum
+  task automatic reset_playback(real extra = 0.0);
     rst_play_n = 1'b0;
-    #((CONVERTER_RESET_MIN + 0.5) * converter_period);
+    #((CONVERTER_RESET_MIN + 0.5) * converter_period + extra);
     rst_play_n = 1'b1;
+    last_play_reset_end = $realtime;
+    reset_ends();
   endtask
 
-  // Start a stream with its sync beat a delay after the capture ports have armed
+  // Start a stream with its sync beat a delay after the capture ports have armed, 8 clk_cap cycles after the
+  // last reset, rst_play_n included
   task automatic start_stream(real delay, output int epoch);
     real arm_time;
-    arm_time = capture_release + 8.0 * converter_period + delay;
+    arm_time = last_reset_end + 8.0 * converter_period + delay;
     if (arm_time > $realtime) #(arm_time - $realtime);
     stream_start_pending = 1'b1;
     capture_on = 1'b1;
@@ -702,22 +875,26 @@ module echo_sync_tb;
     end
   endtask
 
-  localparam int KINDS = 7;
+  localparam int KINDS = 8;
   string kind_names [KINDS] = '{"all resets", "rst_core_n", "rst_cap_n", "rst_cap_n and rst_play_n",
-                                "capture pause", "rst_core_n and a start fill", "rst_play_n"};
-  int kind_runs [KINDS] = '{0, 0, 0, 0, 0, 0, 0};
-  int kind_misses [KINDS] = '{0, 0, 0, 0, 0, 0, 0};
+                                "capture pause", "rst_core_n and a start fill", "rst_play_n",
+                                "rst_cap_n and a later rst_play_n"};
+  int kind_runs [KINDS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int kind_misses [KINDS] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int other_fill = 16;
 
-  task automatic run_stream(int number, int kind, real after, real sync_delay);
+  // Each stream starts after one kind of event. A late playback reset ends this long after rst_cap_n.
+  task automatic run_stream(int number, int kind, real after, real sync_delay, real play_late = 0.0);
     int epoch;
     int fill;
     stream_what = $sformatf("stream %0d (%s)", number, kind_names[kind]);
+    if (kind == 7) stream_what = $sformatf("stream %0d (rst_cap_n, rst_play_n %0.1f ns later)", number, play_late);
     stream_reported = 1'b0;
     stream_more = 0;
     fill = (kind == 5) ? other_fill : 8;
     if (after <= 0.0) after = start_time(fill);
     tail_allowed = 1'b1;
+    tail_check = (kind != 4 && kind != 6);
 
     // Reset at a random phase, and move the clocks while the resets are held
     #(0.05 + 0.001 * $urandom_range(3999));
@@ -743,6 +920,11 @@ module echo_sync_tb;
          join
       6: fork
            reset_playback();
+           new_phases();
+         join
+      7: fork
+           reset_capture();
+           reset_playback(play_late);
            new_phases();
          join
       default: begin
@@ -791,7 +973,7 @@ module echo_sync_tb;
     string line;
     test_name = "sync";
     void'($value$plusargs("test=%s", test_name));
-    streams = (test_name == "sync") ? 20 : 16;
+    streams = (test_name == "sync") ? 20 : (test_name == "late_playback") ? 12 : 16;
     void'($value$plusargs("streams=%d", streams));
     void'($value$plusargs("period_ns=%f", core_period));
     note($sformatf("test %s: %0d instances, clk_core %0.4f ns, %0d streams", test_name, UNITS, core_period, streams));
@@ -806,7 +988,7 @@ module echo_sync_tb;
     rst_core_n = 1'b1;
     rst_cap_n = 1'b1;
     rst_play_n = 1'b1;
-    capture_release = $realtime;
+    reset_ends();
     repeat (4) @(negedge g_unit[0].clk_core);
     host_register_read(REG_ID);
     host_send();
@@ -834,25 +1016,41 @@ module echo_sync_tb;
         for (int number = 1; number < streams; number++) run_stream(number, 6, 100.0, 1.0);
       end
       "drift_slip": begin
-        // clk_play 1000 ppm faster than clk_cap from a start fill of 2. The readers run dry one by one, at
-        // edges set by their own core phases, and the first to stop is realigned with the others as the
-        // interface says: rst_play_n in every instance, a sync beat and play_sync
+        // clk_play 4000 ppm faster than clk_cap from a start fill of 2. The readers run dry one by one, at
+        // edges set by their own core phases, so only what follows each slip is checked: the reader that ran
+        // dry stays idle with its underrun counted, the others present one common beat, and rst_play_n in
+        // every instance, a sync beat and play_sync line them up again.
         other_fill = 2;
         run_stream(0, 5, 0.0, 1.0);
-        stream_what = "slip";
-        stream_reported = 1'b0;
-        play_period = converter_period * (1.0 - 1.0e-3);
-        note("slip: clk_play 1000 ppm faster than clk_cap");
-        wait (!running[0] || !running[1] || !running[2] || !running[3]);
-        tail_allowed = 1'b1;
-        line = "";
-        for (int unit = 0; unit < UNITS; unit++)
-          if (!running[unit]) line = {line, $sformatf(" unit %0d after beat %0d at edge %0d,", unit, next_index[unit] - 1, stop_cycle[unit])};
-        note({"slip: first reader ran dry:", line});
-        kind_runs[5]++;
-        if (stream_reported) kind_misses[5]++;
-        for (int number = 1; number < 4; number++) run_stream(number, 6, 100.0, 1.0);
+        play_period = converter_period * (1.0 - SLIP_PPM * 1.0e-6);
+        note($sformatf("slip: clk_play %0d ppm faster than clk_cap", SLIP_PPM));
+        for (int slip = 0; slip < SLIPS; slip++) begin
+          clear_slips();
+          stream_what = $sformatf("slip %0d", slip);
+          stream_reported = 1'b0;
+          stream_more = 0;
+          tail_allowed = 1'b1;
+          wait_first_dry();
+          line = "";
+          for (int unit = 0; unit < UNITS; unit++)
+            if (!running[unit]) line = {line, $sformatf(" unit %0d after beat %0d at edge %0d,", unit, next_index[unit] - 1,
+                                                        stop_cycle[unit])};
+          note({stream_what, ": first reader ran dry:", line});
+
+          // Give the idle readers time to show a start without play_sync
+          repeat (64) @(posedge play_source);
+          check_slips(stream_what);
+          counting_dry = 1'b0;
+          run_stream(slip + 1, 6, start_time(other_fill), 1.0);
+        end
         play_period = converter_period;
+      end
+      "late_playback": begin
+        // rst_cap_n with rst_play_n released 0 to 100 ns after it, and the sync beat 8 clk_cap cycles after
+        // rst_play_n ends, with play_sync at the plan's start time and at 100 ns in turn
+        run_stream(0, 0, 0.0, 1.0);
+        for (int number = 1; number < streams; number++)
+          run_stream(number, 7, (number % 2 == 0) ? 100.0 : 0.0, 1.0, 100.0 * (number - 1) / (streams - 2));
       end
       "capture_restart": begin
         // rst_cap_n alone in mid-stream, the sync beat at the earliest time and a little later, with
@@ -872,8 +1070,8 @@ module echo_sync_tb;
     line = "";
     for (int kind = 0; kind < KINDS; kind++)
       if (kind_runs[kind] > 0) line = {line, $sformatf(" %s %0d of %0d,", kind_names[kind], kind_misses[kind], kind_runs[kind])};
-    note($sformatf("%s: %0d beats checked over %0d instances; misaligned streams:%s %0d with every unit run on", test_name,
-                   beats_checked, UNITS, line, ran_on));
+    note($sformatf("%s: %0d beats checked over %0d instances; misaligned streams:%s at most %0d old beats after a capture FIFO reset",
+                   test_name, beats_checked, UNITS, line, tail_most));
     if (errors == 0) begin
       note($sformatf("test %s passed", test_name));
       $display("BENCH PASS");
