@@ -32,6 +32,13 @@ module echo_emulator_tb;
 
   // A sync beat that marks the restart point follows the end of a playback reset by at least 4 clk_play cycles
   localparam int MARK_AFTER_PLAYBACK_RESET = 4;
+
+  // Interface rules: the sync beat that starts a stream at least 8 clk_cap cycles after the last reset ends
+  // (rst_play_n included), at least 64 beats between two sync beats, and play_sync at most 256 ns after the
+  // sync beat
+  localparam real SYNC_AFTER_RESET = 32.0;
+  localparam int SYNC_SPACING = 64;
+  localparam real PLAY_SYNC_LATEST = 256.0;
   real play_period = 4.0;
   logic clk_core = 1'b0;
   logic clk_cap = 1'b0;
@@ -475,6 +482,9 @@ module echo_emulator_tb;
   int live_mark_index = 0;
   int live_start_quiet = QUIET_BEATS;
   bit live_sync_noise = 1'b0;
+  int live_sync_count = -SYNC_SPACING - 1;
+  int live_mark_spacing = SYNC_SPACING;
+  bit live_sync_last = 1'b0;
 
   // A second chirp starts after a quiet gap at this beat of the stream, on an odd sample, and repeats the
   // first window so that it decides transmitter 0 with code 0; -1 for a single chirp
@@ -557,18 +567,23 @@ module echo_emulator_tb;
       live_snapshot(epoch_total);
       epoch_total++;
       live_start_pending = 1'b0;
+      live_sync_count = live_count;
       sync = 1'b1;
     end else if (live_sync_noise && !rst_cap_n && cap_reset_release > $realtime + cap_period) begin
       sync = 1'($urandom_range(1));
-    end else if (live_mark_pending && epoch_total > 0) begin
-      // A sync beat in a running stream marks the beat at which an idle reader starts again
+    end else if (live_mark_pending && epoch_total > 0 && live_count - live_sync_count > live_mark_spacing) begin
+      // A sync beat in a running stream marks the beat at which an idle reader starts again. It waits until
+      // 64 beats have passed since the last sync beat.
       live_mark_time = $realtime + cap_period / 2.0;
       live_mark_index = live_count - epoch_base[epoch_total - 1];
       live_mark_pending = 1'b0;
+      live_sync_count = live_count;
       sync = 1'b1;
     end else if (live_sync_held) begin
       sync = 1'b1;
+      if (!live_sync_last) live_sync_count = live_count;
     end
+    live_sync_last = sync;
     position = (epoch_total > 0) ? 2 * (live_count - epoch_base[epoch_total - 1]) : 0;
     beat = {live_sample(position + 1), live_sample(position)};
     live_log[live_count] = beat;
@@ -625,6 +640,73 @@ module echo_emulator_tb;
         cap_data = '0;
       end
     endcase
+  end
+
+  // ------------------------------------------------------------------ interface rules
+
+  // The bench holds itself to the rules of the capture and playback ports. A step that breaks one on purpose
+  // names itself in rule_exception and checks only what the interface says for that case. The reset tasks
+  // also note their release times at once, so that a stream started right after them sees them.
+  bit rules_on = 1'b0;
+  string rule_exception = "";
+  string exception_noted = "";
+  bit play_sync_tied = 1'b0;
+  real last_reset_end = 0.0;
+  real last_play_reset_end = 0.0;
+  bit capture_was_reset = 1'b1;
+  real last_sync_beat = -1.0e6;
+  int beats_between = SYNC_SPACING;
+  bit sync_before = 1'b0;
+  bit play_sync_before = 1'b0;
+
+  function automatic void rule_broken(string message);
+    if (rule_exception == "") begin
+      fail({"the bench breaks the interface rule: ", message});
+    end else if (exception_noted != rule_exception) begin
+      note($sformatf("%s breaks a rule on purpose: %s", rule_exception, message));
+      exception_noted = rule_exception;
+    end
+  endfunction
+
+  always @(posedge rst_core_n or posedge rst_cap_n or posedge rst_play_n) last_reset_end = $realtime;
+  always @(posedge rst_play_n) last_play_reset_end = $realtime;
+
+  always @(negedge rst_core_n or negedge rst_cap_n) begin
+    capture_was_reset = 1'b1;
+    beats_between = SYNC_SPACING;
+    sync_before = 1'b0;
+  end
+
+  // The capture port ignores beats while the capture FIFO is reset, so they count for no rule but this one
+  always @(posedge clk_cap) begin
+    if (rules_on && cap_valid && cap_sync && !sync_before) begin
+      if (!rst_core_n || !rst_cap_n) begin
+        rule_broken("sync beat while the capture FIFO is reset");
+      end else begin
+        if (!rst_play_n)
+          rule_broken("sync beat while rst_play_n is held");
+        else if (capture_was_reset && $realtime - last_reset_end < SYNC_AFTER_RESET)
+          rule_broken($sformatf("stream start %0.1f ns after the last reset ended", $realtime - last_reset_end));
+        if (!capture_was_reset && $realtime - last_play_reset_end < MARK_AFTER_PLAYBACK_RESET * play_period)
+          rule_broken($sformatf("marked beat %0.1f ns after rst_play_n ended", $realtime - last_play_reset_end));
+        if (beats_between < SYNC_SPACING)
+          rule_broken($sformatf("sync beat %0d beats after the one before", beats_between));
+        last_sync_beat = $realtime;
+        beats_between = 0;
+        capture_was_reset = 1'b0;
+      end
+    end else if (rules_on && cap_valid) begin
+      beats_between++;
+    end
+    if (cap_valid && rst_core_n && rst_cap_n) sync_before = cap_sync;
+  end
+
+  // A rising play_sync asks for a start, unless the bench ties play_sync high
+  always @(posedge clk_play) begin
+    if (rules_on && play_sync && !play_sync_before && !play_sync_tied &&
+        $realtime - last_sync_beat > PLAY_SYNC_LATEST)
+      rule_broken($sformatf("play_sync %0.1f ns after the sync beat", $realtime - last_sync_beat));
+    play_sync_before = play_sync;
   end
 
   // ------------------------------------------------------------------ expected generated beats
@@ -735,6 +817,8 @@ module echo_emulator_tb;
   bit play_idle_expected = 1'b0;
   bit play_sync_no_start = 1'b0;
   int core_fall_play_edges = -1;
+  bit expect_start_exact = 1'b0;
+  int play_rises = 0;
 
   function automatic logic [159:0] expected_beat(int index);
     if (expect_source == EXPECT_CASE) return case_expect[index];
@@ -827,6 +911,11 @@ module echo_emulator_tb;
         fail("playback reader started while it must stay idle (no play_sync, or below the start fill)");
       if (play_was_valid && !play_valid) play_falls++;
       if (!play_was_valid && play_valid) begin
+        play_rises++;
+        if (expect_start_exact && !stream_matches(expect_next, play_data, 1'b0))
+          fail($sformatf("%s: the reader started at a beat other than the marked beat %0d:%s", case_name, expect_next,
+                         describe_beat(play_data)));
+        expect_start_exact = 1'b0;
         restart_cycles.push_back(core_cycles);
         restart_beats.push_back(expect_matched);
         if (expect_source == EXPECT_LIVE) restart_available = epoch_available(expect_epoch);
@@ -911,9 +1000,9 @@ module echo_emulator_tb;
     end
   endtask
 
-  task automatic play_sync_after(real start_time, real delay_ns, bit expect_start);
+  task automatic play_sync_after(real start_time, real delay_ns, bit expect_start, bit no_start = 1'b0);
     if (start_time + delay_ns > $realtime) #(start_time + delay_ns - $realtime);
-    play_sync_pulse(expect_start, 1'b0);
+    play_sync_pulse(expect_start, no_start);
   endtask
 
   // Send a sync beat in the running stream; the idle reader must start again exactly at the marked beat
@@ -953,20 +1042,16 @@ module echo_emulator_tb;
 
   // ------------------------------------------------------------------ resets
 
-  real core_release_time = 0.0;
-
-  // The capture port arms up to 8 clk_cap cycles after the last capture FIFO reset ends
+  // The capture port arms up to 8 clk_cap cycles after the last reset ends, rst_play_n included
   function automatic real capture_arm_time();
-    real latest;
-    latest = (core_release_time > cap_reset_release) ? core_release_time : cap_reset_release;
-    return latest + 8.0 * cap_period + 0.5;
+    return last_reset_end + 8.0 * cap_period + 0.5;
   endfunction
 
   task automatic reset_core(real cycles);
-    core_release_time = $realtime + cycles * core_period;
     rst_core_n = 1'b0;
     #(cycles * core_period);
     rst_core_n = 1'b1;
+    last_reset_end = $realtime;
   endtask
 
   task automatic reset_capture(real cycles);
@@ -974,12 +1059,15 @@ module echo_emulator_tb;
     rst_cap_n = 1'b0;
     #(cycles * cap_period);
     rst_cap_n = 1'b1;
+    last_reset_end = $realtime;
   endtask
 
   task automatic reset_playback(real cycles);
     rst_play_n = 1'b0;
     #(cycles * play_period);
     rst_play_n = 1'b1;
+    last_reset_end = $realtime;
+    last_play_reset_end = $realtime;
   endtask
 
   task automatic reset_all(real core_cycles_low, real cap_cycles_low, real play_cycles_low);
@@ -1012,6 +1100,7 @@ module echo_emulator_tb;
     play_falls = 0;
     restart_cycles = {};
     restart_beats = {};
+    rules_on = 1'b1;
   endtask
 
   // ------------------------------------------------------------------ case runs
@@ -1281,6 +1370,7 @@ module echo_emulator_tb;
 
     // Both converters at 3.2 ns, faster than the core can serve
     note($sformatf("throughput: %0d beats at %0.1f ns on both converter clocks", beats, cap_period));
+    play_sync_tied = 1'b1;
     play_sync = 1'b1;
     expect_subsequence = 1'b1;
     expect_max_skip = 64;
@@ -1292,6 +1382,7 @@ module echo_emulator_tb;
     capture_mode = CAPTURE_OFF;
     wait_play_idle();
     play_sync = 1'b0;
+    play_sync_tied = 1'b0;
     note($sformatf("throughput: %0d beats sent, %0d came out in order, %0d missing", beats, expect_matched,
                    expect_skipped + beats - expect_next));
 
@@ -1349,6 +1440,51 @@ module echo_emulator_tb;
     $display("FIGURE cycles_per_sample %0.3f", cycles_per_sample);
     if ($rtoi(cycles_per_sample * 1000.0 + 0.5) > 2000)
       fail($sformatf("throughput: %0.4f core cycles per sample, over 2.0", cycles_per_sample));
+  endtask
+
+  // Sync beats while the capture FIFO overflows. A marked beat dropped at the full FIFO marks nothing, so the
+  // idle reader starts at exactly the marked beat or, when that beat was dropped, not at all. A kept beat
+  // waits behind 64 others in the capture FIFO, about 230 ns, so play_sync comes 350 ns after the sync beat,
+  // later than the interface asks, and the sync beats are 128 beats apart.
+  localparam real FULL_FIFO_START = 350.0;
+
+  task automatic test_dropped_marks();
+    int tries;
+    int dropped;
+    int started;
+    int rises;
+    note("throughput: sync beats in a running stream while the capture FIFO overflows");
+    rule_exception = "a sync beat that waits in the full capture FIFO";
+    live_mark_spacing = 2 * SYNC_SPACING;
+    dropped = 0;
+    started = 0;
+    expect_subsequence = 1'b1;
+    expect_max_skip = 64;
+    capture_mode = CAPTURE_LIVE;
+    for (tries = 0; tries < 60 && dropped < 2; tries++) begin
+      live_mark();
+      expect_start_exact = 1'b1;
+      rises = play_rises;
+      play_sync_after(live_mark_time, FULL_FIFO_START, 1'b0);
+      repeat (8) @(negedge clk_play);
+      expect_start_exact = 1'b0;
+      if (play_rises == rises) begin
+        dropped++;
+        note($sformatf("throughput: no start at the sync beat on stream beat %0d, which the full FIFO dropped",
+                       live_mark_index));
+      end else begin
+        started++;
+        reset_playback(3.0);
+      end
+    end
+    capture_mode = CAPTURE_OFF;
+    wait_play_idle();
+    rule_exception = "";
+    live_mark_spacing = SYNC_SPACING;
+    note($sformatf("throughput: %0d sync beats, %0d started the reader at the marked beat, %0d dropped", tries,
+                   started, dropped));
+    if (dropped == 0) fail($sformatf("throughput: none of %0d sync beats met a full capture FIFO", tries));
+    if (started == 0) fail("throughput: no sync beat started the reader");
   endtask
 
   // Poll record 1 and the chirp count while the second chirp is decided and recorded: each read gives the old
@@ -1418,6 +1554,7 @@ module echo_emulator_tb;
     note($sformatf("drift: clk_play %0d ppm %s than clk_cap (%0.4f ns), start fill %0d, %0d beats", ppm,
                    faster ? "faster" : "slower", play_period, fill, beats));
 
+    play_sync_tied = 1'b1;
     play_sync = 1'b1;
     live_second_beat = 600;
     live_start($realtime, QUIET_BEATS, 1'b0, epoch);
@@ -1428,6 +1565,7 @@ module echo_emulator_tb;
     capture_mode = CAPTURE_OFF;
     wait_play_idle();
     play_sync = 1'b0;
+    play_sync_tied = 1'b0;
     note($sformatf("drift: %0d beats out, %0d missing, %0d underruns at the port", expect_matched,
                    beats - expect_matched, play_falls));
 
@@ -1589,9 +1727,9 @@ module echo_emulator_tb;
     play_sync_after(epoch_sync_time[epoch], 100.0, 1'b0);
     repeat (12) @(negedge clk_play);
     if (expect_epoch == epoch && expect_matched > 0) begin
-      note($sformatf("%s: the sync beat of the first capture cycle after the reset was taken", what));
+      note($sformatf("%s: the sync beat was taken", what));
     end else begin
-      note($sformatf("%s: the sync beat of the first capture cycle after the reset was ignored", what));
+      note($sformatf("%s: the sync beat was ignored", what));
       live_start($realtime + 8.0, QUIET_BEATS, 1'b0, epoch);
       play_sync_after(epoch_sync_time[epoch], 100.0, 1'b1);
     end
@@ -1623,6 +1761,7 @@ module echo_emulator_tb;
 
     // Core reset alone, with a host word, a sync beat and play_sync in the first cycle after it
     note("resets: rst_core_n alone for 4 cycles in mid-traffic");
+    rule_exception = "the first cycle after rst_core_n";
     @(posedge clk_core);
     #(0.213);
     fork
@@ -1632,6 +1771,7 @@ module echo_emulator_tb;
       live_start($realtime + 4.0 * core_period, 40, 1'b1, epoch);
     join
     settle_first_cycle_stream(epoch, "rst_core_n");
+    rule_exception = "";
     wait_matched(560, "stream after rst_core_n at delay 1000");
     check_live_status("after rst_core_n");
     note($sformatf("resets: %0d output beats after rst_core_n, none stale at delay 1000", expect_matched));
@@ -1663,6 +1803,7 @@ module echo_emulator_tb;
     // Capture reset alone, with sync beats while it is asserted
     note("resets: rst_cap_n alone for 3 cycles in mid-traffic");
     reg_read(REG_BEATS, beats_before);
+    rule_exception = "the first cycle after rst_cap_n";
     @(posedge clk_cap);
     #(1.117);
     live_sync_noise = 1'b1;
@@ -1672,6 +1813,7 @@ module echo_emulator_tb;
     join
     live_sync_noise = 1'b0;
     settle_first_cycle_stream(epoch, "rst_cap_n");
+    rule_exception = "";
     wait_matched(60, "stream after rst_cap_n");
     check_live_status("after rst_cap_n");
     reg_expect(REG_DET_THRESHOLD, 60, 32'h7FF, "after rst_cap_n");
@@ -1679,14 +1821,33 @@ module echo_emulator_tb;
     if (beats_after < beats_before + 60) fail($sformatf("BEATS went from %0d to %0d over rst_cap_n", beats_before,
                                                        beats_after));
 
+    // Send the sync beat 1 to 9 clk_cap cycles after rst_cap_n ends, before the port has surely armed. Such a
+    // beat either starts the stream or is ignored, and the stream then starts at the next sync beat; a stream
+    // that starts at it and loses its first beat fails here.
+    note("resets: rst_cap_n with the sync beat 1 to 9 clk_cap cycles after it ends");
+    for (int early = 1; early <= 9; early++) begin
+      rule_exception = $sformatf("the sync beat %0d clk_cap cycles after rst_cap_n", early);
+      @(posedge clk_cap);
+      #(1.117);
+      fork
+        reset_capture(3.0);
+        live_start($realtime + (3.0 + early) * cap_period - 1.0, QUIET_BEATS, 1'b1, epoch);
+      join
+      settle_first_cycle_stream(epoch, rule_exception);
+      rule_exception = "";
+      wait_matched(60, "stream after an early sync beat");
+    end
+
     // Playback reset alone, with play_sync in the first cycle after it
     note("resets: rst_play_n alone for 3 cycles in mid-traffic");
+    rule_exception = "play_sync in the first cycle after rst_play_n";
     @(posedge clk_play);
     #(0.731);
     fork
       reset_playback(3.0);
       play_first_access(1'b0);
     join
+    rule_exception = "";
     resumed = expect_matched;
     repeat (MARK_AFTER_PLAYBACK_RESET) @(negedge clk_play);
     live_mark();
@@ -1695,6 +1856,7 @@ module echo_emulator_tb;
 
     // Playback reset with play_sync held high
     note("resets: rst_play_n for 3 cycles with play_sync held high");
+    play_sync_tied = 1'b1;
     play_sync = 1'b1;
     @(posedge clk_play);
     #(2.3);
@@ -1703,6 +1865,7 @@ module echo_emulator_tb;
     resumed = expect_matched;
     wait_matched(resumed + 40, "stream after rst_play_n with play_sync high");
     play_sync = 1'b0;
+    play_sync_tied = 1'b0;
     reg_expect(REG_DET_THRESHOLD, 60, 32'h7FF, "after rst_play_n");
     reg_expect(REG_CAP_DROPS, 0, 32'hFFFF, "after the converter resets");
     reg_expect(REG_PLAY_DROPS, 0, 32'hFFFF, "after the converter resets");
@@ -1710,6 +1873,7 @@ module echo_emulator_tb;
 
     // Every reset together at its minimum length
     note("resets: all three resets together at their minimum lengths in mid-traffic");
+    rule_exception = "the first cycle after all resets";
     @(posedge clk_cap);
     #(0.577);
     fork
@@ -1718,6 +1882,7 @@ module echo_emulator_tb;
       live_start($realtime + 3.0 * cap_period, 40, 1'b1, epoch);
     join
     settle_first_cycle_stream(epoch, "all resets");
+    rule_exception = "";
     wait_matched(80, "stream after all resets");
     check_live_status("after all resets");
     traffic_stop();
@@ -1959,6 +2124,7 @@ module echo_emulator_tb;
     int epoch;
     int resumed;
     int level;
+    int held;
     int delays[4];
     int amplitudes[4];
     delays = '{2, 3, 10, 64};
@@ -1976,13 +2142,20 @@ module echo_emulator_tb;
     note($sformatf("play_sync: the reader started with about %0d beats in hand", level));
     require(level >= 8, "playback started below the start fill");
 
-    // cap_sync held high through the running stream marks no beat, so the pulse must find none
-    note("play_sync: after a playback reset a pulse before the sync beat leaves the reader idle at a start fill of 1");
+    // cap_sync raised in the running stream marks one beat, which the running reader plays through. Held
+    // high after that it marks nothing, so after a playback reset no beat is flagged and a pulse must leave
+    // the reader idle.
+    note("play_sync: after a playback reset, with cap_sync held high since a beat already played, a pulse leaves the reader idle");
     live_sync_held = 1'b1;
+    wait (live_sync_last);
+    held = live_count - epoch_base[epoch] - 1;
+    while (expect_next <= held + 2) @(negedge clk_play);
     reset_playback(4.0);
     reg_write(REG_PLAY_START_FILL, 1);
     repeat (24) @(negedge clk_play);
+    rule_exception = "a play_sync pulse with no sync beat before it";
     play_sync_pulse(1'b0, 1'b1);
+    rule_exception = "";
     live_sync_held = 1'b0;
     repeat (3) @(negedge clk_play);
 
@@ -1993,7 +2166,7 @@ module echo_emulator_tb;
     play_sync_pulse(1'b0, 1'b1);
     repeat (48) @(negedge clk_play);
 
-    note("play_sync: held high after the fill is reached starts the reader at once");
+    note("play_sync: raised after the fill is reached starts the reader at once");
     resumed = expect_matched;
     @(negedge clk_play);
     play_sync = 1'b1;
@@ -2002,7 +2175,8 @@ module echo_emulator_tb;
     play_sync = 1'b0;
     wait_matched(resumed + 40, "stream after the late play_sync");
 
-    note("play_sync: held high through a playback reset starts the reader at the start fill");
+    note("play_sync: tied high through a playback reset starts the reader at the start fill");
+    play_sync_tied = 1'b1;
     play_sync = 1'b1;
     reset_playback(4.0);
     expect_resync = 1'b1;
@@ -2013,27 +2187,24 @@ module echo_emulator_tb;
     if (level < 40 || level > 56) fail($sformatf("playback started with about %0d beats, not at the start fill of 40",
                                                  level));
     play_sync = 1'b0;
+    play_sync_tied = 1'b0;
     capture_mode = CAPTURE_OFF;
     wait_play_idle();
 
-    // The drained FIFO leaves the reader idle; fill it to one beat short of the start fill, then to it
-    note("play_sync: the reader starts at exactly the start fill of 43");
+    // The drained FIFO leaves the reader idle. After the pause a sync beat opens 35 beats, one short of the
+    // start fill, and a pulse about 180 ns after it must not start the reader; one more beat and a pulse
+    // about 230 ns after the sync beat must.
+    note("play_sync: the reader starts at exactly the start fill of 36");
     play_idle_expected = 1'b1;
-    reg_write(REG_PLAY_START_FILL, 43);
+    reg_write(REG_PLAY_START_FILL, 36);
     resumed = expect_matched;
-    live_limit = live_count + 42;
-    live_mark_pending = 1'b1;
+    live_limit = live_count + 35;
     capture_mode = CAPTURE_LIVE;
     live_mark();
-    wait (live_count == live_limit);
-    #(200.0);
-    play_sync_pulse(1'b0, 1'b1);
-    repeat (8) @(negedge clk_play);
+    play_sync_after(live_mark_time, 4.0 * 35 + 36.0, 1'b0, 1'b1);
     live_limit = live_count + 1;
-    wait (live_count == live_limit);
-    #(200.0);
-    play_sync_pulse(1'b1, 1'b0);
-    wait_matched(resumed + 43, "stream at the start fill of 43");
+    play_sync_after(live_mark_time, 4.0 * 36 + 80.0, 1'b1);
+    wait_matched(resumed + 36, "stream at the start fill of 36");
     capture_mode = CAPTURE_OFF;
     live_limit = LIVE_BEATS;
     wait_play_idle();
@@ -2072,8 +2243,11 @@ module echo_emulator_tb;
     live_program(0);
     expect_latency(0, "after rst_core_n");
 
-    // Hold rst_play_n low from before the sync beat until 320 core cycles after it
+    // Hold rst_play_n low from before the sync beat until 320 core cycles after it. The stream then starts
+    // while a reset is held, against the capture port rule, and the reader recovers as after rst_play_n alone,
+    // at a marked beat.
     note("latency: rst_play_n held low for 320 core cycles after the sync beat");
+    rule_exception = "the stream start under a held rst_play_n";
     rst_play_n = 1'b0;
     live_start(capture_arm_time(), QUIET_BEATS, 1'b0, epoch);
     expect_resync = 1'b1;
@@ -2083,6 +2257,9 @@ module echo_emulator_tb;
     expect_latency(0, "no write accepted yet, playback side in reset");
     if (release_time > $realtime) #(release_time - $realtime);
     rst_play_n = 1'b1;
+    last_reset_end = $realtime;
+    last_play_reset_end = $realtime;
+    rule_exception = "";
     repeat (MARK_AFTER_PLAYBACK_RESET) @(negedge clk_play);
     live_mark();
     play_sync_after(live_mark_time, 100.0, 1'b1);
@@ -2158,7 +2335,10 @@ module echo_emulator_tb;
       "delays": test_cases('{"delays_short", "delays_long"}, 1'b0);
       "frames": test_cases('{"frame_change"}, 1'b0);
       "slots": test_cases('{"slots_lock", "slots_detect"}, 1'b0);
-      "throughput": test_throughput();
+      "throughput": begin
+        test_throughput();
+        test_dropped_marks();
+      end
       "drift_fast": test_drift(1'b1);
       "drift_slow": test_drift(1'b0);
       "resets": test_resets();
