@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed before any design work, against the requirements and the specification's limits, by working
-concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), and the four-state reset simulation of the first full pass found one
-more (DR-18), and the sign-off timing of the second full pass one more (DR-19). Each row gives
+concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), the four-state
+reset simulation of the first full pass one more (DR-18), the sign-off timing of the second full pass one more
+(DR-19) and the four-instance testbench one more (DR-20). A review of the realignment of DR-14 and DR-20 found
+four more (DR-21 to DR-24), and a second review of that change two more (DR-25, DR-26). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -104,13 +106,15 @@ requirement was eased.
      - high
      - Each instance started its playback reader when its own synchronized pointer showed the start fill, so two
        instances could start one ``clk_play`` edge apart and stay two samples apart with no status bit set.
-     - Two strobes common to all instances: ``cap_sync`` selects the first accepted beat and ``play_sync`` starts
-       every reader once the start fill is reached; both repeat after any reset or slip.
+     - Two strobes common to all instances: ``cap_sync`` selects each stream's first beat, and ``play_sync`` starts
+       every idle reader at the same flagged beat once its start fill is reached. The flagged beats and the restarts
+       after a capture reset, a playback reset or a slip are in DR-20.
      - Bench run ``+test=play_sync``; the four-instance bench ``echo_sync_tb`` (run ``+test=sync``: own core phases
        and converter skews, 20 streams after each full restart, a capture pause and start fill 16) finds every
-       instance on the same beat at every ``clk_play`` edge. Open: its runs ``+test=capture_restart``,
-       ``+test=playback_reset`` and ``+test=drift_slip`` fail, since a capture reset alone, a playback reset alone or
-       a slip does not realign the instances (design plan, *Playback start*).
+       instance on the same beat at every ``clk_play`` edge. The strobes alone did not realign the instances after
+       a capture reset alone, a playback reset alone or a slip, which its runs ``+test=capture_restart``,
+       ``+test=playback_reset`` and ``+test=drift_slip`` showed. DR-20 closes that, and the four runs pass over
+       seeds 1 to 5.
    * - DR-15
      - high
      - A frame change that altered the delay switched rows when the old (or new) delay's read address reached the
@@ -156,3 +160,75 @@ requirement was eased.
        The other host inputs already load only a register.
      - Bench (17 runs: ``+test=host`` reads registers and table rows back word by word against the model, and
        the drift runs read history words); sign-off timing in ``func`` at SS.
+   * - DR-20
+     - high
+     - With four instances, a capture reset alone let the running readers go on from the old stream's tail into the
+       new stream without ``play_sync``, one instance a beat ahead (7 to 11 of 15 restarts). After a playback reset
+       alone every reader started on the ``play_sync`` edge but at the beat its core happened to write first, one
+       apart (9 to 11 of 15). At 1000 ppm the readers ran dry up to 345 ``clk_play`` edges apart, each at its own
+       beat.
+     - Each stream's first beat and every marked beat (``cap_sync`` high in a running stream) carry a flag through
+       the playback FIFO. A capture FIFO reset empties the playback FIFO, an idle reader drops unflagged beats while
+       ``play_sync`` is low, and after dropping beats it starts only at a flagged one. After a playback reset you
+       send a marked beat and then ``play_sync``, and after a slip you first reset playback in every instance
+       (interface, *Playback port*). No design can make all readers run dry on one edge, because that edge follows
+       each instance's own clock phases, so the bench realigns the instances after the first reader runs dry.
+     - Four-instance bench runs ``+test=capture_restart``, ``+test=playback_reset``, ``+test=drift_slip`` and
+       ``+test=sync`` (a marked beat after each capture pause), seeds 1 to 5. Bench runs ``+test=resets``,
+       ``+test=reset_phases``, ``+test=play_sync`` (a ``play_sync`` pulse before the marked beat at a start fill of
+       1 must leave the reader idle) and ``+test=latency`` (a capture restart over a full playback FIFO).
+   * - DR-21
+     - high
+     - ``rst_cap_n`` and ``rst_play_n`` held together, with ``rst_play_n`` released after the new stream's
+       ``cap_sync`` beat. The flagged first beat reached the playback FIFO while its write side was still stopped,
+       so it was lost and every reader stayed idle until a marked beat. In simulation this happened once
+       ``rst_play_n`` rose about 7 ns after the beat.
+     - The ``cap_sync`` beat must come at least 8 ``clk_cap`` cycles after the last of the resets ends,
+       ``rst_play_n`` included, which leaves 28.0 ns of margin. A beat sent earlier is recovered by a playback reset
+       in every instance and a marked beat. Holding the first beat in the core was not chosen, because ``play_sync``
+       would then need the same rule.
+     - Four-instance bench run ``+test=sync`` (both resets released together, the ``cap_sync`` beat about 38 ns
+       later), seeds 1 to 5.
+   * - DR-22
+     - medium
+     - A ``cap_sync`` beat taken as soon as the capture port armed, before the 8-cycle point, could reach the
+       playback FIFO while the flush still refused writes (about 10 ns apart in simulation, about none at the worst
+       synchronizer delays). Its flag was lost and the readers waited for a marked beat.
+     - The front end sees the capture FIFO as empty while the flush runs, so the new stream's first write comes 14
+       cycles after the write side has resumed, however early the beat came.
+     - Four-instance bench runs ``+test=capture_restart`` and ``+test=sync``, seeds 1 to 5. No run sends a beat
+       before the 8-cycle point, so the early case rests on the derivation in the plan.
+   * - DR-23
+     - medium
+     - The marked beat was compared one cycle after the broadcast. The mark toggle can pass its synchronizer two
+       cycles after the write pointer that makes the beat readable (a path delay of one core period and a
+       metastable first stage), so at most one cycle was left, for a crossing that the plan did not set out edge by
+       edge.
+     - The compare is two cycles after the broadcast and the flag's delay one cycle shorter, at the same latency.
+       The held address is ready two cycles before the compare in the worst case.
+     - Four-instance bench runs ``+test=sync``, ``+test=playback_reset`` and ``+test=drift_slip``, seeds 1 to 5.
+   * - DR-24
+     - low
+     - The interface said that no beat of the old stream reaches ``play_data`` once a capture reset begins, but a
+       running reader plays on until the flush reaches ``clk_play``, and the number of beats differs between
+       instances.
+     - The interface gives the bound, up to 10 ``clk_play`` cycles after ``rst_cap_n`` falls and up to 6 after
+       ``rst_core_n`` falls, and the plan derives it.
+     - No bench run counts these beats. The four-instance bench allows a tail after each reset without a bound.
+   * - DR-25
+     - medium
+     - A reader that waits for a marked beat drops one beat per ``clk_play`` cycle. With ``clk_play`` slower than
+       ``clk_cap`` its FIFO fills (12.8 ms after a playback reset at 20 ppm), sets ``PLAY_OVERFLOW`` and can drop
+       the marked beat in one instance only, and the interface set no latest time for the marked beat.
+     - The interface asks for the marked beat well within 64 / (250 MHz x difference) of the wait's start, and
+       the plan derives it. A reset of one instance alone is recovered as a slip.
+     - A throw-away four-instance bench with ``clk_play`` 2% slow showed ``PLAY_DROPS`` from 12.8 us after the
+       playback reset. No bench run of the project covers it.
+   * - DR-26
+     - low
+     - The core ignores underrun events while the playback FIFO's write side is stopped, which now includes the
+       flush after a capture reset, so an underrun in the last ``clk_play`` cycles before the flush reaches
+       ``clk_play`` can go uncounted, and ``PLAY_UNDERRUNS`` can differ between instances.
+     - The interface says so in *Playback port* and *Registers*. The stream is being restarted, and no start
+       depends on the count.
+     - None. The window needs a path delay and a metastable stage that simulation does not produce.

@@ -163,31 +163,87 @@ Capture port
 
 A beat is taken at a rising edge of ``clk_cap`` with ``cap_valid`` high. After each reset of the capture FIFO
 (either ``rst_cap_n`` or ``rst_core_n``) the capture port is disarmed: it ignores beats until the first beat with
-both ``cap_valid`` and ``cap_sync`` high, which becomes sample pair 0 of the new stream. After that ``cap_sync`` is
-ignored. The capture FIFO's reset handshake crosses the two clocks several times, so the port arms up to 8
-``clk_cap`` cycles after the last of the two resets ends: send the ``cap_sync`` beat at least 8 ``clk_cap``
-cycles (32 ns) after that. A ``cap_sync`` beat sent earlier may be ignored, and the stream then starts at the next
-``cap_sync`` beat. A beat that arrives while the capture FIFO is full is dropped, sets the sticky bit ``CAP_OVERFLOW`` and
-increments ``CAP_DROPS``. Beats are ignored, and not counted, while the capture side is in reset or disarmed.
+both ``cap_valid`` and ``cap_sync`` high, which becomes sample pair 0 of the new stream. The capture FIFO's reset
+handshake crosses the two clocks several times, so the port arms up to 8 ``clk_cap`` cycles after the last of the
+two resets ends. Send the ``cap_sync`` beat at least 8 ``clk_cap`` cycles (32 ns) after the last of the resets ends,
+``rst_play_n`` included, because the stream's first beat must also find the playback FIFO out of reset. A
+``cap_sync`` beat sent earlier than 8 cycles after the capture resets may be ignored, and the stream then starts at
+the next ``cap_sync`` beat. A beat that arrives while the capture FIFO is full is dropped, sets the sticky bit
+``CAP_OVERFLOW`` and increments ``CAP_DROPS``. Beats are ignored, and not counted, while the capture side is in reset
+or disarmed.
 
-Drive ``cap_sync`` from one source for all instances on the chip, so that every instance starts its stream on the
-same beat.
+In a running stream, a beat with ``cap_sync`` high that follows a beat with ``cap_sync`` low is a *marked beat*.
+The stream goes on through it, with no change to the sample index or the stream state, and the playback reader uses
+it as a restart point (see *Playback port*). A ``cap_sync`` held high therefore marks nothing after the stream's
+first beat. A marked beat that is dropped at a full capture FIFO marks nothing. Leave at least 64 beats between
+two marked beats. Two marked beats that are nearer can cancel each other, so that neither is flagged.
+
+Drive ``cap_sync`` from one source for all instances on the chip, so that every instance starts its stream, and
+marks a beat, on the same beat.
 
 Playback port
 ~~~~~~~~~~~~~
 
-The playback reader starts idle, with ``play_valid`` low. It starts at a rising edge of ``clk_play`` at which
-``play_sync`` is high and the playback FIFO holds at least ``PLAY_START_FILL`` beats. From then on it reads one beat
-every ``clk_play`` cycle and presents it on ``play_data`` with ``play_valid`` high in the next cycle. If it finds
-the FIFO empty, it drives ``play_valid`` low for that cycle, sets ``PLAY_UNDERRUN``, increments ``PLAY_UNDERRUNS``
-and goes idle, to wait for the start fill and ``play_sync`` again. A beat that the core completes while the
-playback FIFO is full is dropped, sets ``PLAY_OVERFLOW`` and increments ``PLAY_DROPS``.
+The first beat of each stream and every marked beat carry a first-beat flag through the playback FIFO. The
+playback reader starts idle, with ``play_valid`` low, and holds the oldest beat of the FIFO as its head beat.
+While ``play_sync`` is low, an idle reader drops every head beat that has no flag, so it waits at the next flagged
+beat with the later beats queued behind it. It starts at a rising edge of ``clk_play`` at which ``play_sync`` is
+high and it holds at least ``PLAY_START_FILL`` beats, the head beat included. A reader that has dropped a beat since
+it last started starts only at a flagged head beat. From then on it reads one beat every ``clk_play`` cycle and
+presents it on ``play_data`` with ``play_valid`` high in the next cycle, and a flagged beat does not stop it. If it
+finds the FIFO empty, it drives ``play_valid`` low for that cycle, sets ``PLAY_UNDERRUN``, increments
+``PLAY_UNDERRUNS`` and goes idle. A beat that the core completes while the playback FIFO is full is dropped, sets
+``PLAY_OVERFLOW`` and increments ``PLAY_DROPS``. An idle reader holds at most 65 beats, 64 in the FIFO and its
+head beat.
 
-Drive ``play_sync`` from one source for all instances, high in one ``clk_play`` cycle at least
-``T_start`` after the ``cap_sync`` beat, where ``T_start`` covers the capture FIFO, the core latency and the start
-fill (the design plan gives its value in section *Playback start*). Every instance then starts on the same edge and
-presents the same sample index on the same cycle. If you tie ``play_sync`` high, each instance starts on its own
-as soon as its start fill is reached.
+When a reset of the capture FIFO begins (``rst_cap_n`` or ``rst_core_n``), the core empties the playback FIFO and
+every reader goes idle. A running reader can still present beats of the old stream for up to 10 ``clk_play`` cycles
+after ``rst_cap_n`` falls, or up to 6 after ``rst_core_n`` falls, and the number can differ between instances.
+After that ``play_valid`` stays low until the reader starts at the new stream's first beat, so no later beat of the
+old stream reaches ``play_data``. The beats emptied from the FIFO or refused on their way to it are not counted as
+drops. An underrun in those last cycles can go uncounted, because the core ignores underrun events while it
+empties the FIFO, so ``PLAY_UNDERRUNS`` can differ between instances after a capture reset.
+
+Drive ``play_sync`` from one source for all instances. Every instance then starts on the same edge at the same
+flagged beat and presents the same sample index on the same cycle. Pulse ``play_sync`` high for one ``clk_play``
+cycle after each stream start or marked beat, at least ``T_start`` and at most 256 ns (64 beats) after the
+``cap_sync`` beat. ``T_start`` covers the capture FIFO, the core latency and the start fill, and the design plan
+gives its value in section *Playback start*. The upper limit keeps a waiting reader's FIFO from filling, because the
+beats dropped at a full FIFO differ between instances, and it leaves room for a start fill of up to 57 beats. The
+start needs a flagged beat in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Before the next ``play_sync``
+   * - Start after any reset of the capture FIFO (``rst_core_n`` or ``rst_cap_n``, with or without ``rst_play_n``)
+       in every instance
+     - The ``cap_sync`` beat that starts the new stream, sent as *Capture port* asks
+   * - A ``cap_sync`` beat sent less than 8 ``clk_cap`` cycles after ``rst_play_n`` ended, which some instances can
+       refuse while others wait at it
+     - ``rst_play_n`` in every instance, then a marked beat as after ``rst_play_n`` alone
+   * - ``rst_play_n`` alone, in every instance
+     - A marked beat at least 4 ``clk_play`` cycles after ``rst_play_n`` has ended in every instance, and soon
+       enough that a waiting FIFO does not fill (below)
+   * - A capture pause after which every reader has run dry
+     - A marked beat: ``cap_sync`` high on the first beat after the pause. The pause sets ``PLAY_UNDERRUN`` in
+       every instance, as a slip does, so if you cannot tell the two apart, recover as after a slip
+   * - A slip in any instance: ``PLAY_UNDERRUN`` or ``PLAY_OVERFLOW`` set, or ``play_valid`` low while another
+       instance plays
+     - ``rst_play_n`` in every instance, then a marked beat as after ``rst_play_n`` alone
+
+A reset of one instance alone leaves the others running, so it needs the recovery of a slip.
+
+A waiting reader drops at most one beat per ``clk_play`` cycle. If ``clk_play`` runs slower than ``clk_cap``, its
+FIFO gains beats at the difference of the two rates and fills 64 / (250 MHz x difference) after the reader started
+to wait, 12.8 ms at 20 ppm. A full FIFO drops beats, sets ``PLAY_OVERFLOW`` and can drop the marked beat in one
+instance only, so send the marked beat well within that time.
+
+If you tie ``play_sync`` high, each instance starts on its own as soon as its start fill is reached and never drops
+a beat while idle. After an underrun or a playback reset it goes on with its next beat at the start fill, so the
+instances are not aligned.
 
 Host packets
 ------------
@@ -364,8 +420,8 @@ Unused bits read as zero. Writes to unused bits are ignored.
      - RO
      - 0
      - ``[7:0]`` core cycles from the capture FIFO read of the stream's first beat to the first playback FIFO
-       write that is accepted after it; 0 until measured. If no write is accepted within 255 cycles (playback
-       FIFO full or the playback side in reset), the count stops at 255 and the register reads 255 once a write
+       write that is accepted after it; 0 until measured. If no write is accepted within 255 cycles (``rst_play_n``
+       holding the playback FIFO in reset), the count stops at 255 and the register reads 255 once a write
        is accepted
    * - ``0x19``
      - ``BEATS``
@@ -380,7 +436,8 @@ Unused bits read as zero. Writes to unused bits are ignored.
 
 The sticky bits and counters whose events happen in ``clk_cap`` or ``clk_play`` are kept in ``clk_core``: each
 event crosses as a toggle through a synchronizer, and events come at most once per converter cycle, so none is
-lost. A core reset clears every register. A reset of ``clk_cap`` or ``clk_play`` alone clears no register.
+lost. The exception is an underrun in the few ``clk_play`` cycles before a capture reset empties the playback FIFO
+(see *Playback port*). A core reset clears every register. A reset of ``clk_cap`` or ``clk_play`` alone clears no register.
 
 History record
 ~~~~~~~~~~~~~~

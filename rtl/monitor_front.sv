@@ -19,6 +19,8 @@ module monitor_front (
   input  logic [1:0]   decided_code,
   input  logic         locked,
   input  logic [4:0]   prediction,
+  input  logic         mark_toggle,
+  input  logic [6:0]   mark_address,
   output logic         mon_restart,
   output logic         mon_valid,
   output logic [10:0]  mon_i0,
@@ -28,7 +30,8 @@ module monitor_front (
   output logic [3:0]   mon_tag0,
   output logic [3:0]   mon_tag1,
   output logic         mon_start0,
-  output logic         mon_start1
+  output logic         mon_start1,
+  output logic         first_flag
 );
 
   logic        restart_pending;
@@ -234,6 +237,54 @@ module monitor_front (
     mon_tag1 <= any_start ? start_tag : keep_tag;
     mon_start0 <= beat_valid & chirp_start[0];
     mon_start1 <= beat_valid & chirp_start[1];
+  end
+
+  // Take the marked beat's address into clk_core once the mark toggle has passed its synchronizer. The
+  // capture port holds the address until the next mark, so it is settled by then.
+  logic [6:0] mark_held;
+  logic       mark_loaded;
+
+  always_ff @(posedge clk) begin
+    if (mark_toggle != mark_loaded) begin
+      mark_held <= mark_address;
+    end
+    mark_loaded <= mark_toggle;
+  end
+
+  // Flag the stream's first beat and the marked beat two cycles after the broadcast. The count then holds
+  // the index of that beat, which equals its capture FIFO address. The toggle can pass its synchronizer
+  // two cycles after the FIFO pointer that makes the same beat readable, and the address takes one more,
+  // so the held address is ready two cycles before this compare.
+  logic [6:0] beat_index;
+  logic       broadcast_valid;
+  logic       beat_counted;
+  logic       stream_first;
+  logic       mark_seen;
+  logic       mark_found;
+
+  assign mark_found = mark_loaded != mark_seen && beat_index == mark_held;
+  assign first_flag = beat_counted & (stream_first | mark_found);
+
+  always_ff @(posedge clk) begin
+    if (rst || mon_restart) begin
+      beat_index      <= '1;
+      broadcast_valid <= 1'b0;
+      beat_counted    <= 1'b0;
+      stream_first    <= 1'b1;
+      mark_seen       <= mark_loaded;
+    end else begin
+      broadcast_valid <= mon_valid;
+      beat_counted    <= broadcast_valid;
+      if (broadcast_valid) begin
+        beat_index <= beat_index + 7'd1;
+      end
+      if (beat_counted) begin
+        stream_first <= 1'b0;
+        if (mark_found) begin
+          mark_seen <= mark_loaded;
+        end
+      end
+    end
   end
 
 endmodule
