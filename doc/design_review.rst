@@ -187,8 +187,9 @@ requirement was eased.
        ``rst_play_n`` included, which leaves 28.0 ns of margin. A beat sent earlier is recovered by a playback reset
        in every instance and a marked beat. Holding the first beat in the core was not chosen, because ``play_sync``
        would then need the same rule.
-     - Four-instance bench run ``+test=sync`` (both resets released together, the ``cap_sync`` beat about 38 ns
-       later), seeds 1 to 5.
+     - Four-instance bench runs ``+test=sync`` (both resets released together) and ``+test=late_playback``
+       (``rst_play_n`` released 0 to 100 ns after ``rst_cap_n``, the ``cap_sync`` beat sent by the rule), seeds 1
+       to 5.
    * - DR-22
      - medium
      - A ``cap_sync`` beat taken as soon as the capture port armed, before the 8-cycle point, could reach the
@@ -196,8 +197,10 @@ requirement was eased.
        synchronizer delays). Its flag was lost and the readers waited for a marked beat.
      - The front end sees the capture FIFO as empty while the flush runs, so the new stream's first write comes 14
        cycles after the write side has resumed, however early the beat came.
-     - Four-instance bench runs ``+test=capture_restart`` and ``+test=sync``, seeds 1 to 5. No run sends a beat
-       before the 8-cycle point, so the early case rests on the derivation in the plan.
+     - Four-instance bench runs ``+test=capture_restart`` and ``+test=sync``, seeds 1 to 5, and bench run
+       ``+test=resets``, which sends the ``cap_sync`` beat 1 to 9 ``clk_cap`` cycles after ``rst_cap_n`` ends and
+       asks that the stream starts at it or at the next ``cap_sync`` beat. Simulation has no synchronizer delay, so
+       the worst case rests on the derivation in the plan.
    * - DR-23
      - medium
      - The marked beat was compared one cycle after the broadcast. The mark toggle can pass its synchronizer two
@@ -214,7 +217,8 @@ requirement was eased.
        instances.
      - The interface gives the bound, up to 10 ``clk_play`` cycles after ``rst_cap_n`` falls and up to 6 after
        ``rst_core_n`` falls, and the plan derives it.
-     - No bench run counts these beats. The four-instance bench allows a tail after each reset without a bound.
+     - The four-instance bench counts the old beats after every capture reset and fails over 10 ``clk_play``
+       cycles, and every reader must then be idle until ``play_sync``. It saw at most 7 (seeds 1 to 5).
    * - DR-25
      - medium
      - A reader that waits for a marked beat drops one beat per ``clk_play`` cycle. With ``clk_play`` slower than
