@@ -226,8 +226,8 @@ requirement was eased.
        the marked beat in one instance only, and the interface set no latest time for the marked beat.
      - The interface asks for the marked beat well within 64 / (250 MHz x difference) of the wait's start, and
        the plan derives it. A reset of one instance alone is recovered as a slip.
-     - A throw-away four-instance bench with ``clk_play`` 2% slow showed ``PLAY_DROPS`` from 12.8 us after the
-       playback reset. No bench run of the project covers it.
+     - None. The fill time follows from the two rates, and a run long enough to show it at a realistic drift
+       does not fit the bench's time limit.
    * - DR-26
      - low
      - The core ignores underrun events while the playback FIFO's write side is stopped, which now includes the
