@@ -205,7 +205,12 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
       set y [expr {$y + $load_y}]
     }
     set location [list [ord::dbu_to_microns [expr {$x / [llength $far]}]] [ord::dbu_to_microns [expr {$y / [llength $far]}]]]
-    set buffer [insert_buffer -buffer_cell [[$inst getMaster] getName] -net [get_nets [$net getName]] \
+    # Split behind a buffer of the driver's voltage threshold when the driver is an inverter
+    set buffer_cell [[$inst getMaster] getName]
+    if {![string match BUF* $buffer_cell] && [regexp {_ASAP7_75t_([A-Z]+)$} $buffer_cell -> flavor]} {
+      set buffer_cell BUFx16f_ASAP7_75t_$flavor
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
       -load_pins [lmap entry $far {sta_pin [lindex $entry 1]}] -location $location \
       -buffer_name eco_split_ -net_name eco_split_net_]
     touch_inst [sta::sta_to_db_inst $buffer]
