@@ -369,7 +369,9 @@ dict for {end_name pin} [failing_ends] {
     if {$slack >= $margin} {
       break
     }
-    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+    # Place the cell at the end pin itself: a macro's origin can lie 50 um from its data pins
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_ -net_name eco_hold_net_ \
       -location [lmap coordinate $location { ord::dbu_to_microns $coordinate }]]
     lappend added [sta::sta_to_db_inst $buffer]
