@@ -19,9 +19,14 @@ flow of commit 81aa476, runs/release_1_0.rst) passed every check of the sign-off
 in both modes, and every own script. The rtl check stays open as a fault of the check: on the final database it
 loses its register pairing after the resizer's edits, while the same check passes on the synthesized netlist
 and equiv proves the final netlist equal to that one (signoff/pending). Because of that item the verdict is not
-`SIGNOFF PASS`. Also open in signoff/pending: two control mutants that survive the bench and three runs of the
-four-instance bench that fail after a lone converter reset or a slip. The closure of the pass-2 misses is
-recorded in runs/closure.rst.
+`SIGNOFF PASS`. The closure of the pass-2 misses is recorded in runs/closure.rst.
+
+Since release 1.0 the playback readers realign at marked beats (design review DR-14 and DR-20 to DR-26): every
+run of the four-instance bench passes, after a lone converter reset and a slip too. Run release-1.1 laid out that
+RTL from a clean checkout (runs/release_1_1.rst) and is not a release: its post-route ECO left one hold miss of
+0.08 ps at FF and a port skew of 48.7 ps on one host register behind a badly placed clock buffer, and one slew of
+361.2 ps behind a delay cell placed at a macro's origin. These stay in signoff/pending until the ECO runs again
+with its fixes. The layout figures below are release 1.0's, on the RTL before the realignment.
 
 **RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
 One change followed with a report as its reason: the host response words are sent in place (DR-19, commit
@@ -56,8 +61,8 @@ bench runs inside that sign-off run.
 | SLVT share of cells | at most 35% | 19.51% | release-1.0 |
 | Static IR drop | 2% per rail | 0.86% on VDD, 1.06% on VSS (macro power as the specification assumes) | release-1.0 |
 | Power at TT | estimate | 146.7 mW on the bench workload | release-1.0 |
-| Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 90% (2 survive); 100% of lines, 99.34% of branches | release-1.0 |
-| Four instances on one beat | every channel on the same `clk_play` beat | met after a full restart (`+test=sync`); 3 runs fail after a lone converter reset or a slip (missed) | four-instance bench |
+| Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 85% (95, 100 and 110 survive, signoff/pending); 100% of lines, 99.37% of branches | release-1.1 |
+| Four instances on one beat | every channel on the same `clk_play` beat | met in all five runs of the four-instance bench (start, capture reset, playback reset, slip, late playback reset) at seeds 1 to 5 | release-1.1 and seeds 2 to 5 beside it |
 
 The memory macros have abstract and typical-only views, so every figure that involves them (timing through them,
 power, IR drop) is an estimate.
@@ -72,8 +77,8 @@ modes), each read back before its manifest is written, and doc/integration.rst, 
 instances. The offset table in doc/clock_offsets.rst matches the routed database of that run.
 
 The release is not signed off: the sign-off command's rtl check stays open as a fault of the check, with the same
-check on the synthesized netlist and equiv standing in. The four instances realign only after a full restart;
-after a lone converter reset or a slip they must be reset together (doc/integration.rst, *Limitations*).
+check on the synthesized netlist and equiv standing in. Its RTL realigns the four instances only after a full
+restart; the RTL since then realigns them at marked beats, but has no release yet (run release-1.1).
 
 ## Tools
 
@@ -90,7 +95,7 @@ synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the f
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (18 min 38 s for `.ci/run` in a clean clone of commit fea00ee; 26 min 41 s for commit b6185c7 beside other runs; the aim is 20): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
+| `make ci` | The test command (18 min 38 s for `.ci/run` in a clean clone of commit fea00ee; 19 min 27 s for commit 3f5aaf0 with `FLOW_THREADS=4` beside an 8-thread flow run; the aim is 20): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
 | `make bench` | The testbench, its mutants and coverage on the RTL, through `signoff` |
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make flow` | Synthesis, scan swap, floorplan, power grid, placement, scan stitching and timing reports in build/flow |
