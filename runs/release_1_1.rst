@@ -32,8 +32,8 @@ Time
      - commit 2e86bc3 splits behind a BUFx16f of the driver's threshold voltage when the driver is not a buffer;
        detailed route 55 min 28 s, 33.3 GB peak, 0 violations; fill and GDS
    * - sign-off run, ``make rtl-synth``, own scripts
-     - 00:41 to after 01:15
-     - the sign-off run took 25 minutes, its rtl check 20 of them
+     - 00:41 to 01:30
+     - the sign-off run took 25 minutes, its rtl check 20 of them; ``make rtl-synth`` 16 minutes
    * - ``make handoff``
      - 00:42 to 00:59
      - beside the sign-off run, 4 threads; every view read back
@@ -129,6 +129,28 @@ is 61 um from the new buffer. Its clock arrives about 49 ps after the other port
 skew, and the hold of its scan input, which the hold repair had seen above its 10 ps margin on unrouted clock
 wires, misses by 0.08 ps at FF. The fix is not written yet: the split must take only pins that lie together, and
 the hold repair must time paths through moved or split clock pins with margin for their wires.
+
+Own scripts
+-----------
+
+``make rtl-synth`` passed, 7 of 7 items. Every own script passed except the offset table. The offset table still
+holds release-1.0's figures (``doc/clock_offsets.rst differs from the table of build/flow/results/final.odb``) and
+is not rewritten from a run that is not a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Figure
+   * - cell mix
+     - SLVT 22.33% of standard cells (at most 35%); 7,921 hold buffers, 4.30% of cell area (under 10%)
+   * - floorplan figures
+     - starting utilization 52.13%, die and core equal to the frozen outline
+   * - clock figures
+     - ``clk_core`` latest arrival 311.2 ps at SS (at most 350); every sink within 80 ps of its schedule (worst
+       55.9 ps at SS, 60.6 ps at FF); ``clk_play`` insertion 229.8 ps at FF; ``clk_cap`` 70.7 ps
+   * - scan shift and four-state simulations
+     - pass
 
 What failed or went unchecked
 -----------------------------
