@@ -6,6 +6,8 @@
 export ECO_HOLD_MARGIN ?= 10.0
 export ECO_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
 export ECO_HOLD_CELLS_PER_PATH ?= 4
+# margin for end pins of registers whose clock pin the ECO moved or split
+export ECO_HOLD_MOVED_MARGIN ?= 20.0
 
 # On a leaf with a clock pin within this margin of CLOCK_SLEW_LIMIT, a pin
 # moves to a leaf buffer at least ECO_CLOCK_MOVE_GAIN um nearer whose sinks'
@@ -67,7 +69,7 @@ $(B)/eco/9_route.spef: $(R)/9_route.odb flow/eco_extract.tcl
 $(B)/stamps/eco: $(R)/9_route.odb FORCE
 	$(STAMP) $< flow/platform.tcl flow/eco.tcl flow/eco_extract.tcl constraints/scan_shift.sdc \
 	  $(addprefix var:,DONT_USE_PNR MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_LOW GRT_ADJUST_HIGH \
-	  ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_CELLS_PER_PATH CLOCK_SLEW_LIMIT ECO_CLOCK_SLEW_MARGIN \
+	  ECO_HOLD_MARGIN ECO_HOLD_MOVED_MARGIN ECO_HOLD_CELL ECO_HOLD_CELLS_PER_PATH CLOCK_SLEW_LIMIT ECO_CLOCK_SLEW_MARGIN \
 	  ECO_CLOCK_ARRIVAL_WINDOW ECO_CLOCK_MOVE_GAIN ECO_CLOCK_LEAF_SINKS ECO_CLOCK_SPLIT_CELL \
 	  ECO_CLOCK_SPLIT_REACH ECO_SLEW_LIMIT ECO_SLEW_ROUNDS ECO_NEIGHBOUR_REACH)
 

@@ -42,15 +42,31 @@ proc worst_hold {pin} {
   return $worst
 }
 
-# end pins under the hold margin at any corner
+# The hold margin of an end pin, in ps. A register whose clock pin the ECO
+# moved or put behind a new buffer is timed here on an unrouted clock wire,
+# so its capture clock will come later once routed (release 1.1: up to
+# about 10 ps on moved pins), and its end pins get ECO_HOLD_MOVED_MARGIN.
+set moved_clock_insts {}
+proc hold_margin {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [dict exists $::moved_clock_insts [[$iterm getInst] getName]]} {
+    return $::env(ECO_HOLD_MOVED_MARGIN)
+  }
+  return $::env(ECO_HOLD_MARGIN)
+}
+
+# end pins under their hold margin at any corner
 proc failing_ends {} {
   set ends {}
+  set widest [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_HOLD_MOVED_MARGIN))}]
   foreach corner $::corners {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::env(ECO_HOLD_MARGIN) \
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $widest \
                     -group_path_count 10000 \
                     -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
-      dict set ends [get_full_name $pin] $pin
+      if {[get_property $path slack] < [hold_margin $pin]} {
+        dict set ends [get_full_name $pin] $pin
+      }
     }
   }
   return $ends
@@ -325,6 +341,7 @@ dict for {name leaf} $leaves {
 }
 foreach move $moves {
   lassign $move iterm name other own distance
+  dict set moved_clock_insts [[$iterm getInst] getName] 1
   $iterm disconnect
   $iterm connect [dict get $leaves $other net]
   dict set touched $name 1
@@ -335,42 +352,90 @@ foreach move $moves {
 puts "clock pins moved: [llength $moves]"
 
 # Pins over the limit far from their leaf buffer, with no leaf near enough
-# in time, get a buffer of their own at their centre, which adds its delay
-# to their arrival.
+# in time, are grouped, farthest from the leaf buffer first: a group holds
+# the stranded pins within ECO_CLOCK_SPLIT_REACH of its farthest pin. The
+# farthest group gets a buffer of its own at its centre, which adds its
+# delay to their arrival. A further group gets one only if its centre lies
+# more than twice that reach from the leaf buffer: pins nearer in are slow
+# mostly from the far group's wire, which the split takes away. (Release
+# 1.1 hung one buffer at the centre of every stranded pin of a leaf, and a
+# port register 21.8 um from its leaf buffer came to sit 61 um behind it.)
+set reach_um $::env(ECO_CLOCK_SPLIT_REACH)
+set split_groups {}
 foreach entry $splits {
   lassign $entry name stranded
-  set x 0
-  set y 0
-  foreach iterm $stranded {
-    lassign [pin_point $iterm] pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
+  set driver_point [dict get $leaves $name point]
+  set left [lsort -real -decreasing -index 0 [lmap iterm $stranded {
+    list [distance_um [pin_point $iterm] $driver_point] $iterm
+  }]]
+  set first 1
+  while {[llength $left]} {
+    set seed [pin_point [lindex $left 0 1]]
+    set group {}
+    set rest {}
+    foreach item $left {
+      if {[distance_um [pin_point [lindex $item 1]] $seed] <= $reach_um} {
+        lappend group [lindex $item 1]
+      } else {
+        lappend rest $item
+      }
+    }
+    set left $rest
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [pin_point $iterm] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set centre [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    set centre_distance [distance_um $centre $driver_point]
+    set names [lmap iterm $group {[$iterm getInst] getName}]
+    if {$first || $centre_distance > 2 * $reach_um} {
+      lappend split_groups [list $name $group $centre]
+    } else {
+      puts [format "clock leaf %s: %d pins %.1f um from the leaf buffer stay on it: %s" $name \
+        [llength $group] $centre_distance [join $names]]
+    }
+    set first 0
   }
-  set location [list [ord::dbu_to_microns [expr {$x / [llength $stranded]}]] \
-    [ord::dbu_to_microns [expr {$y / [llength $stranded]}]]]
+}
+foreach entry $split_groups {
+  lassign $entry name group centre
+  set location [lmap coordinate $centre {ord::dbu_to_microns $coordinate}]
   set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_SPLIT_CELL) -net [get_nets $name] \
-    -load_pins [lmap iterm $stranded {sta_pin $iterm}] -location $location \
+    -load_pins [lmap iterm $group {sta_pin $iterm}] -location $location \
     -buffer_name eco_clock_ -net_name eco_clock_net_]
   touch_inst [sta::sta_to_db_inst $buffer]
-  puts "clock leaf $name: [llength $stranded] pins behind [get_full_name $buffer] at $location"
+  foreach iterm $group {
+    dict set moved_clock_insts [[$iterm getInst] getName] 1
+  }
+  set spread [tcl::mathfunc::max {*}[lmap iterm $group {distance_um [pin_point $iterm] $centre}]]
+  puts [format "clock leaf %s: %d pins behind %s at %s, farthest %.1f um from it: %s" $name [llength $group] \
+    [get_full_name $buffer] $location $spread [join [lmap iterm $group {[$iterm getInst] getName}]]]
 }
-puts "clock leaves split: [llength $splits]"
+puts "clock leaves split: [llength $splits], buffers added: [llength $split_groups]"
 
 # Delay cells go in front of each failing end pin, one at a time, until
 # every corner meets the margin. The kit's dont-use list bars every *xp*
 # cell, the delay cells among them.
-set margin $::env(ECO_HOLD_MARGIN)
 set cell $::env(ECO_HOLD_CELL)
 unset_dont_use [get_lib_cells */$cell]
 set added {}
 dict for {end_name pin} [failing_ends] {
+  set margin [hold_margin $pin]
   for {set count 0} {$count < $::env(ECO_HOLD_CELLS_PER_PATH)} {incr count} {
     set slack [worst_hold $pin]
     if {$slack >= $margin} {
       break
     }
     # Place the cell at the end pin itself: a macro's origin can lie 50 um from its data pins
-    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      set box [$iterm getBBox]
+    } else {
+      set box [[$block findBTerm [get_full_name $pin]] getBBox]
+    }
     set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_ -net_name eco_hold_net_ \
       -location [lmap coordinate $location { ord::dbu_to_microns $coordinate }]]
