@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 // Echo emulator testbench
 
+`include "port_rule_monitor.sv"
+
 module echo_emulator_tb;
   import echo_tb_pkg::*;
 
@@ -26,19 +28,6 @@ module echo_emulator_tb;
   // Clocks
   real core_period = 0.8889;
   real cap_period = 4.0;
-  // Minimum reset lengths of the specification (design plan, Clocks, resets and modes), in cycles of each clock
-  localparam real CORE_RESET_MIN = 24.0;
-  localparam real CONVERTER_RESET_MIN = 3.0;
-
-  // A sync beat that marks the restart point follows the end of a playback reset by at least 4 clk_play cycles
-  localparam int MARK_AFTER_PLAYBACK_RESET = 4;
-
-  // Interface rules: the sync beat that starts a stream at least 8 clk_cap cycles after the last reset ends
-  // (rst_play_n included), at least 64 beats between two sync beats, and play_sync at most 256 ns after the
-  // sync beat
-  localparam real SYNC_AFTER_RESET = 32.0;
-  localparam int SYNC_SPACING = 64;
-  localparam real PLAY_SYNC_LATEST = 256.0;
   real play_period = 4.0;
   logic clk_core = 1'b0;
   logic clk_cap = 1'b0;
@@ -124,22 +113,7 @@ module echo_emulator_tb;
   end
 
   // Errors and progress
-  int errors = 0;
   bit checks_armed = 1'b0;
-
-  function automatic void fail(string message);
-    errors++;
-    $display("[%0.3f ns] ERROR %s", $realtime, message);
-    if (errors >= 12) begin
-      $display("[%0.3f ns] stopping after %0d errors", $realtime, errors);
-      $display("BENCH FAIL");
-      $finish;
-    end
-  endfunction
-
-  function automatic void note(string message);
-    $display("[%0.3f ns] %s", $realtime, message);
-  endfunction
 
   function automatic void require(bit condition, string message);
     if (!condition) fail(message);
@@ -645,69 +619,12 @@ module echo_emulator_tb;
   // ------------------------------------------------------------------ interface rules
 
   // The bench holds itself to the rules of the capture and playback ports. A step that breaks one on purpose
-  // names itself in rule_exception and checks only what the interface says for that case. The reset tasks
-  // also note their release times at once, so that a stream started right after them sees them.
+  // names itself in rule_exception and checks only what the interface says for that case.
   bit rules_on = 1'b0;
   string rule_exception = "";
-  string exception_noted = "";
   bit play_sync_tied = 1'b0;
-  real last_reset_end = 0.0;
-  real last_play_reset_end = 0.0;
-  bit capture_was_reset = 1'b1;
-  real last_sync_beat = -1.0e6;
-  int beats_between = SYNC_SPACING;
-  bit sync_before = 1'b0;
-  bit play_sync_before = 1'b0;
 
-  function automatic void rule_broken(string message);
-    if (rule_exception == "") begin
-      fail({"the bench breaks the interface rule: ", message});
-    end else if (exception_noted != rule_exception) begin
-      note($sformatf("%s breaks a rule on purpose: %s", rule_exception, message));
-      exception_noted = rule_exception;
-    end
-  endfunction
-
-  always @(posedge rst_core_n or posedge rst_cap_n or posedge rst_play_n) last_reset_end = $realtime;
-  always @(posedge rst_play_n) last_play_reset_end = $realtime;
-
-  always @(negedge rst_core_n or negedge rst_cap_n) begin
-    capture_was_reset = 1'b1;
-    beats_between = SYNC_SPACING;
-    sync_before = 1'b0;
-  end
-
-  // The capture port ignores beats while the capture FIFO is reset, so they count for no rule but this one
-  always @(posedge clk_cap) begin
-    if (rules_on && cap_valid && cap_sync && !sync_before) begin
-      if (!rst_core_n || !rst_cap_n) begin
-        rule_broken("sync beat while the capture FIFO is reset");
-      end else begin
-        if (!rst_play_n)
-          rule_broken("sync beat while rst_play_n is held");
-        else if (capture_was_reset && $realtime - last_reset_end < SYNC_AFTER_RESET)
-          rule_broken($sformatf("stream start %0.1f ns after the last reset ended", $realtime - last_reset_end));
-        if (!capture_was_reset && $realtime - last_play_reset_end < MARK_AFTER_PLAYBACK_RESET * play_period)
-          rule_broken($sformatf("marked beat %0.1f ns after rst_play_n ended", $realtime - last_play_reset_end));
-        if (beats_between < SYNC_SPACING)
-          rule_broken($sformatf("sync beat %0d beats after the one before", beats_between));
-        last_sync_beat = $realtime;
-        beats_between = 0;
-        capture_was_reset = 1'b0;
-      end
-    end else if (rules_on && cap_valid) begin
-      beats_between++;
-    end
-    if (cap_valid && rst_core_n && rst_cap_n) sync_before = cap_sync;
-  end
-
-  // A rising play_sync asks for a start, unless the bench ties play_sync high
-  always @(posedge clk_play) begin
-    if (rules_on && play_sync && !play_sync_before && !play_sync_tied &&
-        $realtime - last_sync_beat > PLAY_SYNC_LATEST)
-      rule_broken($sformatf("play_sync %0.1f ns after the sync beat", $realtime - last_sync_beat));
-    play_sync_before = play_sync;
-  end
+  port_rule_monitor rules (.enable(rules_on), .exception(rule_exception), .*);
 
   // ------------------------------------------------------------------ expected generated beats
 
@@ -1043,6 +960,8 @@ module echo_emulator_tb;
   // ------------------------------------------------------------------ resets
 
   // The capture port arms up to 8 clk_cap cycles after the last reset ends, rst_play_n included
+  real last_reset_end = 0.0;
+
   function automatic real capture_arm_time();
     return last_reset_end + 8.0 * cap_period + 0.5;
   endfunction
@@ -1067,7 +986,6 @@ module echo_emulator_tb;
     #(cycles * play_period);
     rst_play_n = 1'b1;
     last_reset_end = $realtime;
-    last_play_reset_end = $realtime;
   endtask
 
   task automatic reset_all(real core_cycles_low, real cap_cycles_low, real play_cycles_low);
@@ -2258,7 +2176,6 @@ module echo_emulator_tb;
     if (release_time > $realtime) #(release_time - $realtime);
     rst_play_n = 1'b1;
     last_reset_end = $realtime;
-    last_play_reset_end = $realtime;
     rule_exception = "";
     repeat (MARK_AFTER_PLAYBACK_RESET) @(negedge clk_play);
     live_mark();

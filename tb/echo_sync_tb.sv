@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 // Playback alignment of several instances
 
+`include "port_rule_monitor.sv"
+
 module echo_sync_tb;
   import echo_tb_pkg::*;
 
@@ -12,13 +14,6 @@ module echo_sync_tb;
   // A generated stream opens with quiet beats, so that its chirp starts at sample 16 and is decided from sample 50
   localparam int QUIET_BEATS = 8;
   localparam int TAG_START = 50;
-
-  // Minimum reset lengths of the specification, in cycles of each clock
-  localparam real CORE_RESET_MIN = 24.0;
-  localparam real CONVERTER_RESET_MIN = 3.0;
-
-  // A sync beat that marks the restart point follows the end of a playback reset by at least 4 clk_play cycles
-  localparam real MARK_AFTER_PLAYBACK_RESET = 4.0;
 
   // Converter clocks of each instance lag the common edge by their own skew. The common inputs change
   // 1.5 ns after the common edge, so each instance sees them 0.5 to 1.5 ns after its own edge, inside the
@@ -34,14 +29,6 @@ module echo_sync_tb;
   // Latency of the plan's latency section, which enters the playback start time
   localparam int PLAN_LATENCY = 14;
 
-  // Interface rules that every stream of the bench obeys: the sync beat that starts a stream at least 32 ns
-  // after the last reset ends (rst_play_n included), a marked beat after rst_play_n alone at least 4 clk_play
-  // cycles after it ends, at least 64 beats between two sync beats, and play_sync at most 256 ns after the
-  // sync beat
-  localparam real SYNC_AFTER_RESET = 32.0;
-  localparam int SYNC_SPACING = 64;
-  localparam real PLAY_SYNC_LATEST = 256.0;
-
   // Old beats that a reader may still present once a capture FIFO reset begins: up to 19 ns until the core
   // sees the capture side stop, a core cycle to start the flush, 4 clk_play cycles until the reader sees the
   // playback FIFO stop, and the output register
@@ -54,23 +41,7 @@ module echo_sync_tb;
   real converter_period = 4.0;
   real play_period = 4.0;
 
-  // ------------------------------------------------------------------ errors and progress
-
-  int errors = 0;
-
-  function automatic void fail(string message);
-    errors++;
-    $display("[%0.3f ns] ERROR %s", $realtime, message);
-    if (errors >= 12) begin
-      $display("[%0.3f ns] stopping after %0d errors", $realtime, errors);
-      $display("BENCH FAIL");
-      $finish;
-    end
-  endfunction
-
-  function automatic void note(string message);
-    $display("[%0.3f ns] %s", $realtime, message);
-  endfunction
+  // ------------------------------------------------------------------ watchdog
 
   real watchdog_us = 60.0;
   initial begin : watchdog
@@ -435,40 +406,17 @@ module echo_sync_tb;
 
   // ------------------------------------------------------------------ interface rules
 
-  // The bench holds itself to the rules of the capture and playback ports. Each instance takes the common
-  // inputs up to 1 ns after the common edge, which the limits below allow for.
-  real last_reset_end = 0.0;
-  real last_play_reset_end = 0.0;
-  bit capture_was_reset = 1'b1;
-  real last_sync_beat = -1.0e6;
-  int beats_between = SYNC_SPACING;
-  bit sync_before = 1'b0;
-
-  function automatic void rule_broken(string message);
-    fail({"the bench breaks the interface rule: ", message});
-  endfunction
-
-  always @(posedge cap_source) begin
-    if (cap_valid && cap_sync && !sync_before) begin
-      if (capture_was_reset && $realtime - last_reset_end < SYNC_AFTER_RESET)
-        rule_broken($sformatf("stream start %0.1f ns after the last reset ended", $realtime - last_reset_end));
-      if (!capture_was_reset && $realtime - last_play_reset_end < MARK_AFTER_PLAYBACK_RESET * converter_period)
-        rule_broken($sformatf("marked beat %0.1f ns after rst_play_n ended", $realtime - last_play_reset_end));
-      if (beats_between < SYNC_SPACING)
-        rule_broken($sformatf("sync beat %0d beats after the one before", beats_between));
-      last_sync_beat = $realtime;
-      beats_between = 0;
-      capture_was_reset = 1'b0;
-    end else if (cap_valid) begin
-      beats_between++;
-    end
-    if (cap_valid) sync_before = cap_sync;
-  end
-
-  always @(posedge play_source) begin
-    if (play_sync && $realtime - last_sync_beat + 1.0 > PLAY_SYNC_LATEST)
-      rule_broken($sformatf("play_sync %0.1f ns after the sync beat", $realtime - last_sync_beat));
-  end
+  // The bench holds itself to the rules of the capture and playback ports at every stream, on the common
+  // edges. Each instance takes the common inputs up to 1 ns after the common edge.
+  port_rule_monitor #(.INPUT_LAG(1.0)) rules (
+    .clk_cap(cap_source),
+    .clk_play(play_source),
+    .play_period(converter_period),
+    .enable(1'b1),
+    .play_sync_tied(1'b0),
+    .exception(""),
+    .*
+  );
 
   // ------------------------------------------------------------------ playback check
 
@@ -818,10 +766,10 @@ module echo_sync_tb;
       tail_count[unit] = 0;
       tail_first_edge[unit] = play_edges[unit] + 1;
     end
-    beats_between = SYNC_SPACING;
-    capture_was_reset = 1'b1;
-    sync_before = 1'b0;
   endfunction
+
+  // Release time of the last reset, which the capture ports' arming time counts from
+  real last_reset_end = 0.0;
 
   function automatic void reset_ends();
     if ($realtime > last_reset_end) last_reset_end = $realtime;
@@ -848,7 +796,6 @@ module echo_sync_tb;
     rst_play_n = 1'b0;
     #((CONVERTER_RESET_MIN + 0.5) * converter_period + extra);
     rst_play_n = 1'b1;
-    last_play_reset_end = $realtime;
     reset_ends();
   endtask
 

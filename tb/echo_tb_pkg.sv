@@ -42,6 +42,34 @@ package echo_tb_pkg;
 
   localparam int MAX_TARGETS = 8;
 
+  // Minimum reset lengths of the specification (design plan, Clocks, resets and modes), in cycles of each clock
+  localparam real CORE_RESET_MIN = 24.0;
+  localparam real CONVERTER_RESET_MIN = 3.0;
+
+  // Port rules of the echo emulator interface (sections Capture port and Playback port), in ns, beats and
+  // clk_play cycles
+  localparam real SYNC_AFTER_RESET = 32.0;
+  localparam int SYNC_SPACING = 64;
+  localparam int MARK_AFTER_PLAYBACK_RESET = 4;
+  localparam real PLAY_SYNC_LATEST = 256.0;
+
+  // Errors and progress
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors >= 12) begin
+      $display("[%0.3f ns] stopping after %0d errors", $realtime, errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
   function automatic int clamp_signed(int value, int bits);
     // verilator no_inline_task
     int high = (1 << (bits - 1)) - 1;
