@@ -71,6 +71,7 @@
     "top": "echo_emulator_tb",
     "files": [
       "tb/echo_tb_pkg.sv",
+      "tb/port_rule_monitor.sv",
       "tb/echo_emulator_tb.sv"
     ],
     "inc": [],

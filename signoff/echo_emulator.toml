@@ -103,5 +103,5 @@ reason = "each reset pin enters only its own domain's reset synchronizer"
 # clock phases; every instance must present the same beat on the same clk_play edge
 [[extra_bench]]
 top = "echo_sync_tb"
-files = ["tb/echo_tb_pkg.sv", "tb/echo_sync_tb.sv"]
+files = ["tb/echo_tb_pkg.sv", "tb/port_rule_monitor.sv", "tb/echo_sync_tb.sv"]
 plusargs = ["+test=sync", "+test=capture_restart", "+test=playback_reset", "+test=drift_slip", "+test=late_playback"]

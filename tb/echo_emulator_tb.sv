@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 // Echo emulator testbench
 
-`include "port_rule_monitor.sv"
-
 module echo_emulator_tb;
   import echo_tb_pkg::*;
 

@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 // Playback alignment of several instances
 
-`include "port_rule_monitor.sv"
-
 module echo_sync_tb;
   import echo_tb_pkg::*;
 
