@@ -118,6 +118,18 @@ proc distance_um {a b} {
   return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / 1000.0}]
 }
 
+# centre of a set of pins, in database units
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # nets of the pins over their slew limit at one corner, with the slew in ps
 proc slew_violations {corner} {
   set file $::reports/9_eco_slew_$corner.rpt
@@ -213,14 +225,7 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
       }
     }
     set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-    set x 0
-    set y 0
-    foreach entry $far {
-      lassign [pin_point [lindex $entry 1]] load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-    }
-    set location [list [ord::dbu_to_microns [expr {$x / [llength $far]}]] [ord::dbu_to_microns [expr {$y / [llength $far]}]]]
+    set location [lmap coordinate [centre_of [lmap entry $far {lindex $entry 1}]] {ord::dbu_to_microns $coordinate}]
     # Split behind a buffer of the driver's voltage threshold when the driver is an inverter
     set buffer_cell [[$inst getMaster] getName]
     if {![string match BUF* $buffer_cell] && [regexp {_ASAP7_75t_([A-Z]+)$} $buffer_cell -> flavor]} {
@@ -381,14 +386,7 @@ foreach entry $splits {
       }
     }
     set left $rest
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [pin_point $iterm] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set centre [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    set centre [centre_of $group]
     set centre_distance [distance_um $centre $driver_point]
     set names [lmap iterm $group {[$iterm getInst] getName}]
     if {$first || $centre_distance > 2 * $reach_um} {
