@@ -15,8 +15,9 @@ HOLD_LIMIT_PCT = 10.0
 # Physical-only cells by LEF class: taps and end caps, fill and decap.
 PHYSICAL_CLASSES = ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER", "CORE_ANTENNACELL")
 
-# repair_timing -hold names each buffer it inserts hold<N>.
-HOLD_NAME = re.compile(r"hold\d+")
+# repair_timing -hold names each buffer it inserts hold<N>, and the
+# post-route ECO its delay cells eco_hold_<N>.
+HOLD_NAME = re.compile(r"hold\d+|eco_hold_\d+")
 
 
 report = Reporter(NAME)
@@ -95,7 +96,7 @@ if slvt_pct > SLVT_LIMIT_PCT:
 # hold buffers
 listed = sorted(hold_masters.items(), key=lambda item: -item[1])
 for master, count in listed[:10]:
-    say(f"  {count:7d} {master} named hold<N>")
+    say(f"  {count:7d} {master} named hold<N> or eco_hold_<N>")
 if len(listed) > 10:
     say(f"  {sum(count for master, count in listed[10:]):7d} of {len(listed) - 10} other masters")
 hold_pct = 100 * hold_area / logic_area
