@@ -15,4 +15,4 @@ eco-4,pass-2 routed database,post-route hold ECO trial (stopped in detailed rout
 pass-4,RTL of commit ce37b55 (flow of 3bdb417),GDS and full sign-off from a clean checkout,23.5,0,-7.5,0,0,13363,"signoff FAIL on electrical (slew 337.4 ps at FF on 41 pins of one net); open: slack (scan_shift hold -7.5 ps on 6 synchronizer paths; func met at every corner), clocks (TT pin slew 140.5 ps on 24 pins), rtl (tool); clk_core latest arrival 314.5 ps; own scripts pass (runs/pass_4.rst)"
 eco-5,pass-4 routed database,post-route ECO trial (stopped in detailed routing),,,-7.5,,228,,"wires of untouched nets kept: 35 clock pins moved, net6453 sized and split, 21 delay cells, 496 nets without wires; router passes of 14 min each (1,642 then 228 violations, 32.2 GB), then DRT-1231 on an untouched net after 32 minutes; the retry was stopped and the ECO route now starts from the guides with every wire removed (runs/closure.rst)"
 release-1.0,RTL of commit ce37b55 (flow of 81aa476),GDS and full sign-off from a clean checkout with the post-route ECO,11.3,0,3.8,0,0,13395.8,"SIGNOFF OPEN: 26 checks pass, rtl open (tool); scan_shift hold +9.0 ps at SS, clock pin slew 58.0 ps at TT, worst slew 275.7 ps; ECO: 6 cells sized, 1 net split, 1 clock pin moved, 4 leaves split, 126 delay cells, detailed route 45 min; clk_core latest arrival 312.1 ps; own scripts pass after the offset table rewrite (runs/release_1_0.rst)"
-release-1.1,RTL of commit 8bd2ef8 with the playback realignment (flow of 2e86bc3),GDS and full sign-off from a clean checkout with the post-route ECO,25.5,0,-0.08,0,0,13417.6,"SIGNOFF FAIL: 22 checks pass; crossings (two FIFO count bits unlisted, 9 of 9 once listed), slack (hold -0.08 ps at FF, 1 endpoint), clocks (port skew 48.7 ps) and electrical (one 361.2 ps slew behind an ECO hold cell) fail, rtl open (tool); ECO: 85 delay cells, 5 sized, 1 net split, 20 clock pins moved, 1 leaf split, detailed route 55 min; mutants all 100%, control 85% (runs/release_1_1.rst)"
+release-1.1,RTL of commit 8bd2ef8 with the playback realignment (flow of 57d4ef5),GDS and full sign-off from a clean checkout with the post-route ECO,26.1,0,6.2,0,0,13417.9,"SIGNOFF OPEN: 26 checks pass, rtl open (tool); scan_shift hold +9.7 ps at SS, clock pin slew 51.6 ps at TT, worst slew 304.9 ps, clk_core port skew 26.9 ps; third ECO: 88 delay cells, 5 sized, 1 net split, 20 clock pins moved, 1 leaf split into one group of 7, detailed route 52 min; the second ECO (flow of 2e86bc3) had left hold -0.08 ps, port skew 48.7 ps and a 361.2 ps slew; mutants all 100%, control 85%; own scripts pass after the offset table rewrite (runs/release_1_1.rst)"

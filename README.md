@@ -7,78 +7,78 @@ tester ASIC serve the 16 receive channels. It is one flat level, `echo_emulator`
 (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous clocks (`clk_core`, `clk_cap`, `clk_play`), 4 targets
 and 19 SRAM macros.
 
-<img src="runs/routed_release_1_0.png" width="800" alt="Routed layout of run release-1.0: macros, keep-out, cells and the three clock trees">
+<img src="runs/routed_release_1_1.png" width="800" alt="Routed layout of run release-1.1: macros, keep-out, cells and the three clock trees">
 
 The specification is in [doc/plan.rst](doc/plan.rst) (function, clocks, resets, memories, latency, floorplan and
 clock trees) and [doc/interface.rst](doc/interface.rst) (ports, host packets, registers). The review of the plan is
 in [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) is the guide for
 the chip team that places four instances.
 
-**Status: release 1.0, not signed off on one check.** One `make signoff` from a clean checkout (run release-1.0,
-flow of commit 81aa476, runs/release_1_0.rst) passed every check of the sign-off command but rtl, at SS, TT and FF
+**Status: release 1.1, not signed off on one check.** One `make signoff` from a clean checkout (run release-1.1,
+flow of commit 57d4ef5, runs/release_1_1.rst) passed every check of the sign-off command but rtl, at SS, TT and FF
 in both modes, and every own script. The rtl check stays open as a fault of the check: on the final database it
 loses its register pairing after the resizer's edits, while the same check passes on the synthesized netlist
-and equiv proves the final netlist equal to that one (signoff/pending). Because of that item the verdict is not
-`SIGNOFF PASS`. The closure of the pass-2 misses is recorded in runs/closure.rst.
-
-Since release 1.0 the playback readers realign at marked beats (design review DR-14 and DR-20 to DR-26): every
-run of the four-instance bench passes, after a lone converter reset and a slip too. Run release-1.1 laid out that
-RTL from a clean checkout (runs/release_1_1.rst) and is not a release: its post-route ECO left one hold miss of
-0.08 ps at FF and a port skew of 48.7 ps on one host register behind a badly placed clock buffer, and one slew of
-361.2 ps behind a delay cell placed at a macro's origin. These stay in signoff/pending until the ECO runs again
-with its fixes. The layout figures below are release 1.0's, on the RTL before the realignment.
+and equiv proves the final netlist equal to that one (signoff/pending). Because of that item the verdict is
+`SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 1.1 carries the playback realignment at marked beats (design review
+DR-14 and DR-20 to DR-26), so four instances come back onto one beat after a lone converter reset or a slip
+without a full restart. Release 1.0 (runs/release_1_0.rst) is the layout before the realignment, and the closure
+of the pass-2 misses is recorded in runs/closure.rst.
 
 **RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
-One change followed with a report as its reason: the host response words are sent in place (DR-19, commit
-ce37b55), which added about 440 cells. Synthesis now gives 85,648 cells (Yosys count; 85,629 by the sign-off's)
-and 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting utilization: a die of 287.442 x
-181.440 um (52,153 um2) and a core of 283.122 x 177.120 um (checks/outline.toml), now at 52.08%.
+Two changes followed, each with a review finding as its reason: the host response words are sent in place (DR-19,
+commit ce37b55), which added about 440 cells, and the playback readers realign at marked beats (DR-14, merged at
+commit 8bd2ef8). Synthesis now gives 85,246 cells by the sign-off's count and 19 macros of 13,715.0 um2. The
+outline stays the one frozen at 52% starting utilization: a die of 287.442 x 181.440 um (52,153 um2) and a core of
+283.122 x 177.120 um (checks/outline.toml), now at 52.13%.
 
 ## Targets and results
 
-Figures come from run release-1.0 unless another run is named; each run is in runs/runs.csv with a record, and the
+Figures come from run release-1.1 unless another run is named; each run is in runs/runs.csv with a record, and the
 sign-off's own figures are also in runs/signoff.csv. The mutant, coverage, cycle and latency figures come from the
 bench runs inside that sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup +11.3 ps at SS, +144.7 ps at TT, +218.2 ps at FF | release-1.0 |
-| Hold, `func` | 0 | +17.0 ps at SS, +13.6 ps at TT, +3.8 ps at FF | release-1.0 |
-| `scan_shift` | 10 ns | setup +5,430 ps at SS; hold +9.0 ps at SS, +12.0 ps at TT, +3.8 ps at FF | release-1.0 |
-| Standard cells | about 50,000 (ceiling 100,000) | 85,629 after synthesis at `TARGETS = 4` (doc/plan.rst, *Size*); 94,917 placed | release-1.0 |
-| Starting utilization | 52% | 52.08% of the frozen outline; die 287.442 x 181.440 um | release-1.0 |
-| Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.0 |
-| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.0, +test=throughput |
-| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.0, +test=latency |
-| `clk_core` insertion | at most 350 ps at SS | 312.1 ps latest arrival, offsets included | release-1.0 |
-| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 53.9 ps at SS, 59.9 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst) | release-1.0 |
-| `clk_play` insertion at FF | at least 160 ps | 232.6 ps | release-1.0 |
-| Clock pin slew at TT | at most 60 ps | 58.0 ps, none over | release-1.0 |
-| Host port skew | the sign-off's bar | 12.3 ps at SS (at most 44.4) | release-1.0 |
-| Slew, capacitance | at most 320 ps | 275.7 ps at SS; 21.3 fF at FF (at most 23.0) | release-1.0 |
-| Routing | no marker | 0 violations, opens and shorts on 97,025 nets | release-1.0 |
-| Hold buffers | under 10% of cell area | 4.42% (592.3 um2) | release-1.0 |
-| SLVT share of cells | at most 35% | 19.51% | release-1.0 |
-| Static IR drop | 2% per rail | 0.86% on VDD, 1.06% on VSS (macro power as the specification assumes) | release-1.0 |
-| Power at TT | estimate | 146.7 mW on the bench workload | release-1.0 |
+| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup +26.1 ps at SS, +154.0 ps at TT, +215.4 ps at FF | release-1.1 |
+| Hold, `func` | 0 | +19.0 ps at SS, +13.1 ps at TT, +6.2 ps at FF | release-1.1 |
+| `scan_shift` | 10 ns | setup +5,444 ps at SS; hold +9.7 ps at SS, +9.8 ps at TT, +6.2 ps at FF | release-1.1 |
+| Standard cells | about 50,000 (ceiling 100,000) | 85,246 after synthesis at `TARGETS = 4` (doc/plan.rst, *Size*); 94,480 placed | release-1.1 |
+| Starting utilization | 52% | 52.13% of the frozen outline; die 287.442 x 181.440 um | release-1.1 |
+| Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.1 |
+| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.1, +test=throughput |
+| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.1, +test=latency |
+| `clk_core` insertion | at most 350 ps at SS | 311.1 ps latest arrival, offsets included | release-1.1 |
+| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 55.9 ps at SS, 60.7 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst) | release-1.1 |
+| `clk_play` insertion at FF | at least 160 ps | 229.6 ps | release-1.1 |
+| Clock pin slew at TT | at most 60 ps | 51.6 ps, none over | release-1.1 |
+| Host port skew | the sign-off's bar | 26.9 ps at SS (at most 44.4) | release-1.1 |
+| Slew, capacitance | at most 320 ps | 304.9 ps at FF; 22.85 fF at FF (at most 23.04) | release-1.1 |
+| Routing | no marker | 0 violations, opens and shorts on 96,590 nets | release-1.1 |
+| Hold buffers | under 10% of cell area | 4.37% (586.4 um2, the ECO's 88 delay cells included) | release-1.1 |
+| SLVT share of cells | at most 35% | 22.33% | release-1.1 |
+| Static IR drop | 2% per rail | 0.87% on VDD, 0.83% on VSS (macro power as the specification assumes) | release-1.1 |
+| Power at TT | estimate | 147.0 mW on the bench workload | release-1.1 |
 | Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 85% (95, 100 and 110 survive, signoff/pending); 100% of lines, 99.37% of branches | release-1.1 |
 | Four instances on one beat | every channel on the same `clk_play` beat | met in all five runs of the four-instance bench (start, capture reset, playback reset, slip, late playback reset) at seeds 1 to 5 | release-1.1 and seeds 2 to 5 beside it |
 
 The memory macros have abstract and typical-only views, so every figure that involves them (timing through them,
 power, IR drop) is an estimate.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run release-1.0: the frozen RTL with the DR-19 change, the flow of commit 81aa476
-and a clean checkout, recorded in runs/release_1_0.rst. The chip team receives the views that `make handoff`
-writes into build/handoff (GDS with the memory macros as abstracts, LEF abstract, Liberty models at SS, TT and FF
-for `func`, the netlist with and without physical-only cells, SPEF at each corner and the integrator's SDC of both
-modes), each read back before its manifest is written, and doc/integration.rst, the guide for placing four
-instances. The offset table in doc/clock_offsets.rst matches the routed database of that run.
+Release 1.1 is the layout of run release-1.1: the RTL of commit 8bd2ef8 with the playback realignment, the flow of
+commit 57d4ef5 and a clean checkout, recorded in runs/release_1_1.rst. The chip team receives the views that
+`make handoff` writes into build/handoff (GDS with the memory macros as abstracts, LEF abstract, Liberty models at
+SS, TT and FF for `func`, the netlist with and without physical-only cells, SPEF at each corner and the
+integrator's SDC of both modes), each read back before its manifest is written, and doc/integration.rst, the guide
+for placing four instances. The offset table in doc/clock_offsets.rst matches the routed database of that run.
 
 The release is not signed off: the sign-off command's rtl check stays open as a fault of the check, with the same
-check on the synthesized netlist and equiv standing in. Its RTL realigns the four instances only after a full
-restart; the RTL since then realigns them at marked beats, but has no release yet (run release-1.1).
+check on the synthesized netlist and equiv standing in. Pin positions are not frozen: 337 of 399 pins moved, each
+on its own side, by up to 7.7 um from release 1.0 (doc/integration.rst, *Placing the block*).
+
+Release 1.0 (run release-1.0, flow of commit 81aa476, runs/release_1_0.rst) is the layout before the realignment,
+whose instances return onto one beat only after a full restart.
 
 ## Tools
 
