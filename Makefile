@@ -16,7 +16,7 @@ OPENROAD_PY = nice openroad -python -no_splash -threads $(FLOW_THREADS)
 LOG = 2>&1 | tee $(B)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 # ---------------------------------------------------------------- flow
-.PHONY: flow synth scan floorplan pdn global-place place cts flow-report flow-image route-image flow-ci flow-clean
+.PHONY: flow synth scan floorplan pdn global-place place cts flow-report flow-image route-image pins-freeze flow-ci flow-clean
 
 flow: flow-report
 synth: $(R)/1_synth.v
@@ -49,8 +49,8 @@ $(R)/2_scan.odb: $(B)/stamps/scan
 	$(OPENROAD_PY) flow/scan.py $(call LOG,2_scan)
 
 $(B)/stamps/floorplan: $(R)/2_scan.odb FORCE
-	$(STAMP) $< flow/platform.tcl flow/floorplan.py flow/macros.py flow/pins.py $(FROZEN_OUTLINE) \
-	  $(addprefix var:,CORE_ASPECT CORE_UTIL CORE_MARGIN KEEPOUT_FRACTION MACRO_CHANNEL MACRO_HALO TAP_DISTANCE)
+	$(STAMP) $< flow/platform.tcl flow/floorplan.py flow/macros.py flow/pins.py $(FROZEN_OUTLINE) $(FROZEN_PINS) \
+	  $(addprefix var:,CORE_ASPECT CORE_UTIL CORE_MARGIN KEEPOUT_FRACTION MACRO_CHANNEL MACRO_HALO TAP_DISTANCE FROZEN_PINS)
 
 $(R)/3_floorplan.odb: $(B)/stamps/floorplan
 	$(OPENROAD_PY) flow/floorplan.py $(call LOG,3_floorplan)
@@ -132,6 +132,11 @@ $(B)/reports/6_place_%.summary: $(R)/6_place.odb flow/report.tcl flow/platform.t
 
 flow-image: $(R)/6_place.odb flow/image.tcl flow/image.py
 	FLOW_STAGE=6_place FLOW_IMAGE=runs/placement.png $(OPENROAD) flow/image.tcl $(call LOG,6_image)
+
+# The pin table from the final database of a release (RUN names it)
+pins-freeze:
+	test -n "$(RUN)" || { echo 'name the run: make pins-freeze RUN=NAME'; exit 1; }
+	$(OPENROAD_PY) flow/freeze_pins.py $(R)/final.odb checks/pins.tsv --run $(RUN)
 
 # The routed picture from the final DEF: macros, keep-out, cells and the clock
 # trees, without the supply grid (ROUTE_IMAGE names the file)

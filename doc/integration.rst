@@ -18,9 +18,9 @@ Placing the block
 The abstract is the block outline with its pins on the edges and the obstructions of each layer. The pins are
 on M4 on the west and east edges and on M5 on the south edge, as the table gives them (pin centres, block in R0).
 Nothing is pinned on the north edge.
-Pin positions are not frozen between releases. Each side keeps its pins, but the pin placer orders them
-within the side on every layout, and 337 of the 399 pins moved by up to 7.7 um from release 1.0 to release 1.1.
-Take the positions from the abstract of the release that you place.
+Release 1.1's pins stand elsewhere than release 1.0's: each side kept its pins, but the pin placer ordered them
+anew, and 337 of the 399 pins moved by up to 7.7 um. From release 1.1 on, the pins are frozen at the positions of
+this table, so later layouts keep them.
 
 .. list-table:: Pins by side (run release-1.1)
    :header-rows: 1

@@ -108,7 +108,8 @@ for inst in block.getInsts():
 # place pins by interface side
 constraints = f"{results}/3_pins.tcl"
 pins.write_constraints(block, constraints, core, keepout, gap,
-                       (os.environ["PIN_LAYER_H"], os.environ["PIN_LAYER_V"]))
+                       (os.environ["PIN_LAYER_H"], os.environ["PIN_LAYER_V"]),
+                       os.environ.get("FROZEN_PINS") or None)
 design.evalTclString(f"source {constraints}")
 
 # insert taps and end caps, with a halo around macros

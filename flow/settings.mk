@@ -48,6 +48,8 @@ export CORE_UTIL      ?= 0.52
 export CORE_MARGIN    ?= 2.16
 # die and core frozen with the RTL
 export FROZEN_OUTLINE ?= checks/outline.toml
+# pin positions of the last release; empty places the pins by their logic
+export FROZEN_PINS    ?= checks/pins.tsv
 export KEEPOUT_FRACTION ?= 0.2
 export MACRO_CHANNEL  ?= 10.0
 export MACRO_HALO     ?= 2.0

@@ -262,4 +262,7 @@ What failed or went unchecked
 - Pin positions are not frozen. 337 of the 399 pins stand elsewhere than in release 1.0, all on the same side and
   by at most 7.7 um (``rst_core_n`` from x 151.8 to 144.2 um, final DEFs of both runs compared), because the flow
   runs place_pins within each side's region on every floorplan and the frozen outline holds only the die and core.
-  A chip team that has wired to release 1.0 must move those wires.
+  A chip team that has wired to release 1.0 must move those wires. checks/pins.tsv now holds release 1.1's pin
+  positions and the floorplan keeps them. That change came after this run. From release-1.1's scanned netlist it
+  gave the same global placement figures as release-1.1 itself (worst slack -102.0 ps, TNS -3,213.5 ps, 53%
+  utilization), and has not been taken further.

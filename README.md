@@ -74,8 +74,10 @@ integrator's SDC of both modes), each read back before its manifest is written, 
 for placing four instances. The offset table in doc/clock_offsets.rst matches the routed database of that run.
 
 The release is not signed off: the sign-off command's rtl check stays open as a fault of the check, with the same
-check on the synthesized netlist and equiv standing in. Pin positions are not frozen: 337 of 399 pins moved, each
-on its own side, by up to 7.7 um from release 1.0 (doc/integration.rst, *Placing the block*).
+check on the synthesized netlist and equiv standing in. Its pins are not where release 1.0 had them: 337 of 399
+pins moved, each on its own side, by up to 7.7 um (doc/integration.rst, *Placing the block*). The flow now places
+every pin at release 1.1's position from checks/pins.tsv (written by `make pins-freeze RUN=release-1.1`), so the
+next layout keeps them; no layout has been made with the frozen pins yet.
 
 Release 1.0 (run release-1.0, flow of commit 81aa476, runs/release_1_0.rst) is the layout before the realignment,
 whose instances return onto one beat only after a full restart.
@@ -100,6 +102,7 @@ synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the f
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make flow` | Synthesis, scan swap, floorplan, power grid, placement, scan stitching and timing reports in build/flow |
 | `make gds` | Also the clock trees, the scan-shift hold repair, routing, the post-route ECO, fill and the GDS |
+| `make pins-freeze RUN=NAME` | Writes checks/pins.tsv, the pin positions of a release's final database, which the floorplan then keeps |
 | `make route-image` | The routed picture from the final DEF: macros, keep-out, cells and clock trees (`ROUTE_IMAGE=runs/NAME.png`) |
 | `make handoff` | The hand-off views in build/handoff, each read back, with MANIFEST.tsv |
 | `make eco` | The post-route ECO alone: slew, clock pin slew and `scan_shift` hold on the routed database, then a detailed route (`make eco-check` times its result at each corner) |
