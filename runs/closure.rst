@@ -268,3 +268,10 @@ Run release-1.0 closed every class above but one. The rtl check on the final dat
 the check, with the check on the synthesized netlist and equiv standing in (signoff/pending). The flow's TT clock
 pin slew report after the trees still estimates leaf wires on M5, so it reads low on leaves; the ECO repairs what
 routing shows.
+
+Run release-1.1 laid out the RTL with the playback realignment. Its second post-route ECO left a hold miss of 0.08
+ps at FF, a port skew of 48.7 ps and one slew of 361.2 ps, all from where the ECO put new cells: one clock buffer
+at the centre of eight spread registers, and a delay cell at a macro's origin. The third ECO groups a leaf's far
+pins before it splits them, gives registers on moved clock pins a hold margin of 20 ps, and places delay cells at
+their end pin. After it the sign-off passed every check but rtl, which stays open as above (``SIGNOFF OPEN``,
+runs/release_1_1.rst).
