@@ -97,7 +97,7 @@ synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the f
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (18 min 38 s for `.ci/run` in a clean clone of commit fea00ee; 19 min 27 s for commit 3f5aaf0 with `FLOW_THREADS=4` beside an 8-thread flow run; the aim is 20): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
+| `make ci` | The test command (18 min 15 s for `.ci/run` in a clean clone of commit 69a47fb, 21 min 27 s for commit 3c59593 beside short OpenROAD sessions; the aim is 20): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
 | `make bench` | The testbench, its mutants and coverage on the RTL, through `signoff` |
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make flow` | Synthesis, scan swap, floorplan, power grid, placement, scan stitching and timing reports in build/flow |
