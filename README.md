@@ -14,9 +14,10 @@ clock trees) and [doc/interface.rst](doc/interface.rst) (ports, host packets, re
 in [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) is the guide for
 the chip team that places four instances.
 
-**Status: release 1.1, not signed off on one check.** One `make signoff` from a clean checkout (run release-1.1,
-flow of commit 57d4ef5, runs/release_1_1.rst) passed every check of the sign-off command but rtl, at SS, TT and FF
-in both modes, and every own script. The rtl check stays open as a fault of the check: on the final database it
+**Status: release 1.1, not signed off on one check.** Run release-1.1 (a clean checkout of commit 8bd2ef8 laid out
+with the flow of commit 57d4ef5, whose post-route ECO ran three times on the same routed database;
+runs/release_1_1.rst) passed every check of the sign-off command but rtl, at SS, TT and FF in both modes, and
+every own script. The rtl check stays open as a fault of the check: on the final database it
 loses its register pairing after the resizer's edits, while the same check passes on the synthesized netlist
 and equiv proves the final netlist equal to that one (signoff/pending). Because of that item the verdict is
 `SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 1.1 carries the playback realignment at marked beats (design review
