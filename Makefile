@@ -38,9 +38,10 @@ $(B)/stamps/synth: FORCE
 	$(STAMP) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script \
 	  $(addprefix var:,TARGETS VT_LIST DONT_USE_CELLS SYNTH_PERIOD_PS SYNTH_BOOTH)
 
+# Yosys starts one ABC thread for each core of the machine unless told.
 $(R)/1_synth.v: $(B)/stamps/synth
 	test -n "$(RTL_FILES)"
-	TMPDIR=/tmp nice yosys -c flow/synth.tcl $(call LOG,1_synth)
+	TMPDIR=/tmp YOSYS_MAX_THREADS=$(FLOW_THREADS) nice yosys -c flow/synth.tcl $(call LOG,1_synth)
 
 $(B)/stamps/scan: $(R)/1_synth.v FORCE
 	$(STAMP) $< flow/scan.py $(addprefix var:,SCAN_FLOP SCAN_ENABLE SCAN_EXCLUDE_MODULES)

@@ -109,6 +109,10 @@ close $table
 
 # Name the other cells of each unit after the nets they drive, so
 # that every cell keeps its unit's instance name once flattened.
+# Sort first: splitnets adds wires in the order of their addresses in
+# memory, which differs from run to run, and the enumerated net names
+# would follow that order.
+sort
 foreach unit $units {
   yosys rename -wire $unit
   yosys rename -enumerate -pattern n% $unit
