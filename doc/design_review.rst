@@ -5,7 +5,8 @@ The plan was reviewed before any design work, against the requirements and the s
 concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), the four-state
 reset simulation of the first full pass one more (DR-18), the sign-off timing of the second full pass one more
 (DR-19) and the four-instance testbench one more (DR-20). A review of the realignment of DR-14 and DR-20 found
-four more (DR-21 to DR-24), and a second review of that change two more (DR-25, DR-26). Each row gives
+four more (DR-21 to DR-24), a second review of that change two more (DR-25, DR-26), and a comparison of two
+syntheses of the same RTL one more (DR-27). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -236,3 +237,15 @@ requirement was eased.
      - The interface says so in *Playback port* and *Registers*. The stream is being restarted, and no start
        depends on the count.
      - None. The window needs a path delay and a metastable stage that simulation does not produce.
+   * - DR-27
+     - medium
+     - The top bit of each Gray pointer equals the top bit of its binary pointer, so synthesis merged the two
+       registers into one. On the write side it named the merged register after the binary count
+       (``capture_fifo.write_count_reg[6]``, ``playback_fifo.write_count_reg[6]``), and the crossings entry had to
+       name that register instead of the Gray pointer. A synthesis that keeps the other name has no register of
+       that name, so the crossings check fails on an entry that matches nothing.
+     - The pointer registers of each FIFO side carry the keep attribute, so every Gray bit has its own register
+       (``write_gray_reg[0]`` to ``write_gray_reg[6]``, ``read_gray_reg[0]`` to ``read_gray_reg[6]``) and the
+       crossings entry names the Gray pointers alone. This adds four flops.
+     - The sign-off crossings check on the synthesized netlist (``signoff run --only crossings -D netlist=synth``),
+       11 of 11 items with 28 Gray bit crossings. No layout has been made with this RTL yet.

@@ -521,7 +521,11 @@ Memories
 
 Each macro is instantiated through a wrapper, and the project has its own behavioural model of each, with the pins
 of its LEF. Each two-clock FIFO has one pointer pair, one set of Gray-code synchronizers and one reset handshake,
-so a beat is never split across its regfiles.
+so a beat is never split across its regfiles. Each side holds its pointer twice, in binary for the regfile address
+and the counts and in Gray code for the synchronizer. The top bits of the two are equal, so both registers carry
+the keep attribute, which stops synthesis from merging them. Every synchronizer is then fed from a register named
+after the Gray pointer (``write_gray_reg[0]`` to ``write_gray_reg[6]``, ``read_gray_reg[0]`` to
+``read_gray_reg[6]``), at a cost of four flops (design review DR-27).
 
 Size
 ----

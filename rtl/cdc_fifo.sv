@@ -91,6 +91,10 @@ module cdc_fifo #(
   assign write_en           = write_request && !write_full && !write_stopped;
   assign write_pointer_next = write_pointer + 7'd1;
 
+  // The top Gray bit equals the top pointer bit. Keep both registers, so that
+  // synthesis does not merge them and the synchronizer is fed from a register
+  // named after the Gray pointer.
+  (* keep *)
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
       write_pointer <= '0;
@@ -108,6 +112,7 @@ module cdc_fifo #(
   assign read_en           = read_request && !read_empty;
   assign read_pointer_next = read_pointer + 7'd1;
 
+  (* keep *)
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
       read_pointer <= '0;

@@ -65,8 +65,8 @@ reason = "The packet state register is reset to IDLE and every transition names 
 # crossings between the three clocks and from the reset pins
 [[crossing]]
 scheme = "synchroniser"
-from = ["capture_fifo.read_gray_reg", "capture_fifo.write_gray_reg", "playback_fifo.read_gray_reg", "playback_fifo.write_gray_reg", "capture_fifo.write_count_reg[6]", "playback_fifo.write_count_reg[6]"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through a two-flop synchronizer. The top bit of a Gray pointer equals the top bit of the binary write count, so synthesis keeps one register for both, named after the count"
+from = ["capture_fifo.read_gray_reg", "capture_fifo.write_gray_reg", "playback_fifo.read_gray_reg", "playback_fifo.write_gray_reg"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through a two-flop synchronizer. Every Gray bit has its own register, kept apart from the binary pointer whose top bit equals it (design review DR-27)"
 
 [[crossing]]
 scheme = "synchroniser"
