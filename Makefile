@@ -38,7 +38,8 @@ $(B)/stamps/synth: FORCE
 	$(STAMP) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script \
 	  $(addprefix var:,TARGETS VT_LIST DONT_USE_CELLS SYNTH_PERIOD_PS SYNTH_BOOTH)
 
-# Yosys starts one ABC thread for each core of the machine unless told.
+# Limit Yosys to the flow's threads. Without a limit it runs ABC on as many
+# threads as the machine has cores.
 $(R)/1_synth.v: $(B)/stamps/synth
 	test -n "$(RTL_FILES)"
 	TMPDIR=/tmp YOSYS_MAX_THREADS=$(FLOW_THREADS) nice yosys -c flow/synth.tcl $(call LOG,1_synth)

@@ -107,12 +107,13 @@ puts $report [format "%-40s %-16s %8d %10.1f" total "" $total_cells $total_area]
 close $report
 close $table
 
+# Sort the design by name before the nets are numbered. splitnets adds
+# wires in the order of their addresses in memory, which differs from
+# run to run, so the numbers would too.
+sort
+
 # Name the other cells of each unit after the nets they drive, so
 # that every cell keeps its unit's instance name once flattened.
-# Sort first: splitnets adds wires in the order of their addresses in
-# memory, which differs from run to run, and the enumerated net names
-# would follow that order.
-sort
 foreach unit $units {
   yosys rename -wire $unit
   yosys rename -enumerate -pattern n% $unit

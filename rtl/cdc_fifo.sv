@@ -91,9 +91,8 @@ module cdc_fifo #(
   assign write_en           = write_request && !write_full && !write_stopped;
   assign write_pointer_next = write_pointer + 7'd1;
 
-  // The top Gray bit equals the top pointer bit. Keep both registers, so that
-  // synthesis does not merge them and the synchronizer is fed from a register
-  // named after the Gray pointer.
+  // Keep the pointer and Gray registers apart. Their top bits are equal, and
+  // a merged register would feed the synchronizer under the pointer's name.
   (* keep *)
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
