@@ -91,6 +91,9 @@ module cdc_fifo #(
   assign write_en           = write_request && !write_full && !write_stopped;
   assign write_pointer_next = write_pointer + 7'd1;
 
+  // Keep the pointer and Gray registers apart. Their top bits are equal, and
+  // a merged register would feed the synchronizer under the pointer's name.
+  (* keep *)
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
       write_pointer <= '0;
@@ -108,6 +111,7 @@ module cdc_fifo #(
   assign read_en           = read_request && !read_empty;
   assign read_pointer_next = read_pointer + 7'd1;
 
+  (* keep *)
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
       read_pointer <= '0;
