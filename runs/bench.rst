@@ -39,3 +39,39 @@ signoff/pending until each has a better test.
 Not run here: coverage and gate-level simulation. The bench's own generated streams (throughput, drift,
 resets, host and play_sync runs) carry one chirp, no Doppler and code 0, and none of the order-free collisions of
 the interface description is exercised.
+
+Mutant 103 of the default draw
+------------------------------
+
+Mutant 103 inverts the reset value of ``fetch_landing`` in ``gen_target[0].table_ram`` (rtl/target_table.sv). Its
+verdict has changed from run to run. Two runs of ``signoff run signoff/echo_emulator.toml --only
+design,bench,mutants,coverage -j 3`` on commit cc6888e both set it aside by rule and redrew it, and gave all 100%
+and control 85% (17 of 20, with 95, 100 and 110 surviving).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict of mutant 103
+     - Control mutants caught
+   * - pass-2
+     - survivor, no proof finished
+     - 85% (17 of 20)
+   * - pass-4, release-1.0
+     - set aside by rule
+     - 90%
+   * - commit cc6888e, two runs
+     - set aside by rule (``spread103`` proved after 14.5 s and 10.1 s)
+     - 85%
+
+The sign-off decides the set-aside rule with an ABC property run (mutants/proofs/spread103.log) under a CPU
+limit of 26 s. A host that needs more than that leaves the mutant undecided, so it stays a survivor and control
+would fall to 80% (16 of 20).
+
+No bench run can catch this mutant, because no port shows it. The inverted value loads the table RAM's last
+output into target 0's pending row just after a core reset and sets its fetched flag. Nothing reads the pending
+row before a frame request, and every request raises ``frame_pending`` in the same cycle as ``fetch_start``,
+which masks the fetched flag in that cycle and clears it in the next. The row is then fetched again before any
+chirp can take it. With the mutant applied (``+signoff_mutant=103`` on the sign-off's mutant build of both
+benches), all 17 runs passed with Verilator seeds 1 to 10 and zero, all-ones and random starts
+(``+verilator+rand+reset+0``, ``1`` and ``2``), 510 runs in all. No test was added for it.
