@@ -162,7 +162,7 @@ flow-clean:
 	rm -rf $(B)
 
 # ---------------------------------------------------------------- model, bench, CI
-.PHONY: cases cases-check bench early ci signoff scan-sim
+.PHONY: cases cases-check bench internal-bench early ci signoff scan-sim
 
 SIGNOFF_CONFIG := signoff/echo_emulator.toml
 
@@ -176,15 +176,45 @@ cases-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
+# The bench with its internal checks (INTERNAL_CHECKS), on the RTL alone. The sign-off also builds the bench
+# on netlists and on a flattened mutant design, which keep none of the design's internal names, so the checks
+# are left out there. INTERNAL_RTL can name other RTL files, for example a changed copy of one module.
+INTERNAL_BENCH ?= build/internal_bench
+INTERNAL_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+INTERNAL_TESTS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+INTERNAL_SEED ?= 1
+INTERNAL_RESET ?= 2
+BENCH_JOBS ?= 3
+
+internal-bench:
+	rm -rf $(INTERNAL_BENCH)
+	mkdir -p $(INTERNAL_BENCH)
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -DINTERNAL_CHECKS \
+	  --Mdir $(INTERNAL_BENCH)/obj --top-module echo_emulator_tb -o bench -Itb \
+	  macros/*.sv tb/clock_gate_cell.sv $(INTERNAL_RTL) tb/echo_tb_pkg.sv tb/port_rule_monitor.sv tb/echo_emulator_tb.sv \
+	  > $(INTERNAL_BENCH)/build.log 2>&1 || { tail -20 $(INTERNAL_BENCH)/build.log; exit 1; }
+	@failed=; for test in $(INTERNAL_TESTS); do \
+	  log=$(INTERNAL_BENCH)/$${test#+test=}.log; \
+	  timeout 120 $(INTERNAL_BENCH)/obj/bench +verilator+seed+$(INTERNAL_SEED) +verilator+rand+reset+$(INTERNAL_RESET) \
+	    $$test > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\| ERROR ' $$log; then \
+	    echo "internal-bench: $$test passed"; \
+	  else \
+	    echo "internal-bench: $$test FAILED (exit $$status, log $$log)"; grep -m 3 ' ERROR ' $$log; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "internal-bench: FAIL$$failed"; exit 1; fi; echo "internal-bench: PASS"
+
 early: $(R)/5_scan_chains.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(R)/5_scan_chains.odb --out build/signoff/early
 
-# The bench runs beside synthesis and the early stages of the flow, and the
+# The bench and its internal build run beside synthesis and the early stages of the flow, and the
 # flow's checks beside the early run. Each target prints its output whole when
 # it ends; build/flow/logs shows the stages as they run.
 CI_JOBS ?= 3
 ci:
-	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target cases-check bench flow-ci early
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target cases-check bench internal-bench flow-ci early
 
 # ---------------------------------------------------------------- sign-off
 # Everything from a clean checkout to GDS, then the sign-off command and the

@@ -181,6 +181,31 @@ module echo_emulator_tb;
 
   always @(negedge rst_core_n) core_reset_count++;
 
+`ifdef INTERNAL_CHECKS
+  // Check the frame state inside the design after every core reset. These names exist only in the RTL, so the
+  // check is compiled into the internal build alone and never into the netlist or mutant builds.
+  bit frame_quiet = 1'b0;
+
+  always @(posedge rst_core_n) frame_quiet = (core_reset_count != 0);
+  always @(negedge rst_core_n) frame_quiet = 1'b0;
+
+  // Close the window when a FRAME_NEXT write is presented. Automatic advance needs an active frame, so after a
+  // core reset this write is the first request, and the design acts on it only after both words are taken.
+  always @(posedge clk_core) begin
+    if (host_in_valid && host_in_data[31:24] == OP_REG_WRITE && host_in_data[4:0] == 5'(REG_FRAME_NEXT))
+      frame_quiet = 1'b0;
+  end
+
+  always @(negedge clk_core) begin
+    if (frame_quiet && (dut.frames.fetched != '0 || dut.frames.frame_pending || dut.frames.fetch_start)) begin
+      fail({"a core reset must leave no row fetched and no frame requested: ",
+            $sformatf("fetched %b, frame_pending %b and fetch_start %b before any FRAME_NEXT write",
+                      dut.frames.fetched, dut.frames.frame_pending, dut.frames.fetch_start)});
+      frame_quiet = 1'b0;
+    end
+  end
+`endif
+
   // Packets go through one server process, which keeps the bench small when it is compiled
   logic [31:0] server_words[$];
   logic [31:0] server_response[$];
