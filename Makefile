@@ -187,6 +187,8 @@ INTERNAL_RESET ?= 2
 BENCH_JOBS ?= 3
 
 internal-bench:
+	test -n "$(INTERNAL_RTL)" && test -n "$(INTERNAL_TESTS)"
+	@echo "internal-bench: building the bench with INTERNAL_CHECKS in $(INTERNAL_BENCH)"
 	rm -rf $(INTERNAL_BENCH)
 	mkdir -p $(INTERNAL_BENCH)
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
