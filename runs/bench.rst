@@ -89,9 +89,9 @@ The check is compiled only by ``make internal-bench``, which builds the twelve r
 which ``make ci`` now runs. The sign-off's own builds (bench, coverage, mutants and the gate-level runs) never
 define ``INTERNAL_CHECKS``, because the sign-off's bench must not reach inside ``dut``, and because its mutant
 build and the netlists keep none of the design's internal names. With ``INTERNAL_CHECKS`` defined, the testbench
-built against the sign-off's mutant build stops at ``Can't find definition of 'frames' in dotted scope/variable:
-'dut.frames'``. The sign-off's verdict on mutant 103 is therefore the same as before: it is set aside when its proof finishes, and a survivor
-when it does not.
+built against the sign-off's mutant build stops at
+``Can't find definition of 'frames' in dotted scope/variable: 'dut.frames'``. The sign-off's verdict on mutant 103
+is therefore the same as before: it is set aside when its proof finishes, and a survivor when it does not.
 
 To apply the mutant to the internal build, copies of rtl/target_table.sv and rtl/echo_emulator.sv outside the
 repository gave ``fetch_landing`` a reset value of 1 in target 0 alone, as the sign-off's mutant does, and
