@@ -616,7 +616,8 @@ from the registers. The registers and the clock gates are then balanced as one t
 
 Afterwards each macro clock pin hangs from the register tree by a chain of buffers, one at most every 50 um, that
 starts on the tree net whose arrival gives the pin its scheduled time. The schedule is
-``flow/clock_schedule.tsv``: a macro's scheduled time is the mean register arrival of its clock plus its offset.
+``flow/clock_schedule.tsv``: a macro's scheduled time is the schedule reference arrival of its clock (section
+*Clock arrival references*) plus its offset.
 
 .. list-table:: Scheduled offsets of ``clk_core``
    :header-rows: 1
@@ -645,8 +646,48 @@ The playback FIFO write clocks have no offset.
 
 The playback outputs must hold 208 ps after the ``clk_play`` pin edge at FF, and a register and an output buffer
 give about 60 ps. The ``clk_play`` tree therefore starts with a chain of delay cells, added one at a time until the
-mean register arrival at FF reaches 175 ps. The ``clk_cap`` tree has no such chain, so its insertion stays small
-for the 0.4 ns input minimum.
+mean early arrival of its registers at FF reaches 175 ps. The ``clk_cap`` tree has no such chain, so its insertion
+stays small for the 0.4 ns input minimum.
 
 After the trees are built, the SDC is read again with the trees in place, so that the host port budgets count
-from the mean ``clk_core`` arrival. Setup and hold are then repaired at both corners.
+from the register nearest the ``clk_core`` mean arrival. Setup and hold are then repaired at both corners.
+
+Clock arrival references
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two averages of the ``clk_core`` arrival are used, and they are not the same quantity. Both are taken at one
+corner, with propagated clocks, extracted wires and the derates of the functional constraints, on the rising
+edge at the clock pin of each register. Macros and clock gates are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Sinks averaged
+     - Arrival taken
+     - Used for
+   * - ``clk_core`` mean arrival
+     - every ``clk_core`` register
+     - midway between early and late
+     - the host port budgets and the host-side neighbours
+   * - schedule reference arrival
+     - the ``clk_core`` registers without a scheduled offset
+     - late
+     - the zero of the clock schedule
+
+The ``clk_core`` mean arrival is the mean arrival of the clock as the sign-off computes it in the constraints
+(``mean_clock_arrival`` and ``at_mean_arrival``). The host port budgets count from the register nearest it, at
+that register's late arrival for setup and its early arrival for hold, and the sign-off holds every register on a
+port path within 5% of the period (44.4 ps) of it. The host-side neighbours on the chip must be balanced to the
+``clk_core`` mean arrival at each corner, because the integrator's constraints give the host budgets from it. The
+mean arrival of ``clk_cap`` and ``clk_play`` is defined the same way over their own registers. No other quantity
+is called the ``clk_core`` mean arrival.
+
+The schedule reference arrival is the zero of every offset in ``flow/clock_schedule.tsv``. The clock tree script
+builds each macro chain to it, taken at SS with estimated wires before the macros are hung on the tree, and the
+own clock checks hold each ``clk_core`` sink within 80 ps of it plus the sink's offset. No register has an offset
+in this schedule, so both quantities average the same registers (12,075 in run release-1.1), but the schedule
+reference arrival takes the late arrival alone and lies about half the early-to-late spread later: 256 ps against
+237.8 ps at SS in run release-1.1. It is kept as the schedule's zero, because moving the zero to the mean arrival
+would move every macro clock by that difference and so change the layout, while the host ports never see the
+macro clocks. ``checks/clock_figures.py`` prints both at SS and FF.
