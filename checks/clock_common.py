@@ -90,6 +90,18 @@ def statistics(values):
     return {"count": len(values), "min": min(values), "mean": sum(values) / len(values), "max": max(values)}
 
 
+def schedule_reference(data, assigned):
+    """Schedule reference arrival: mean late arrival of the clk_core registers without an offset."""
+    return statistics([sink["late"] for sink in data["sinks"] if sink["clock"] == "clk_core"
+                       and sink["kind"] == "register" and sink["pin"] not in assigned])
+
+
+def mean_arrival(data, clock):
+    """Mean arrival of a clock: every register's arrival midway between early and late, averaged."""
+    return statistics([(sink["early"] + sink["late"]) / 2 for sink in data["sinks"]
+                       if sink["clock"] == clock and sink["kind"] == "register"])
+
+
 def environment_problems():
     missing = [name for name in ("PLATFORM_DIR", "SS_LIBS", "FF_LIBS", "MACRO_LIBS", "DONT_USE_PNR")
                if not os.environ.get(name)]
@@ -182,13 +194,19 @@ def read_session(path, corner):
 
 
 def clock_report(data, say):
-    """Print min, mean and max arrival per clock and sink kind."""
-    say(f"{data['corner']}: {'clock':9s} {'sinks':10s} {'count':>6s} {'min ps':>8s} {'mean ps':>8s} {'max ps':>8s}")
+    """Print the late arrival per clock and sink kind, and each clock's mean arrival."""
+    corner = data["corner"]
+    say(f"{corner}: {'clock':9s} {'sinks':10s} {'count':>6s} {'late min':>9s} {'late mean':>9s} {'late max':>9s}")
     for clock in data["clocks"]:
         for kind in ("register", "macro", "all"):
             values = [sink["late"] for sink in data["sinks"]
                       if sink["clock"] == clock and (kind == "all" or sink["kind"] == kind)]
             figures = statistics(values)
             if figures:
-                say(f"{data['corner']}: {clock:9s} {kind:10s} {figures['count']:6d} {figures['min']:8.1f} "
-                    f"{figures['mean']:8.1f} {figures['max']:8.1f}")
+                say(f"{corner}: {clock:9s} {kind:10s} {figures['count']:6d} {figures['min']:9.1f} "
+                    f"{figures['mean']:9.1f} {figures['max']:9.1f}")
+    for clock in data["clocks"]:
+        figures = mean_arrival(data, clock)
+        if figures:
+            say(f"{corner}: {clock} mean arrival {figures['mean']:.1f} ps, midway between early and late, over its "
+                f"{figures['count']} registers (midway range {figures['min']:.1f} to {figures['max']:.1f} ps)")

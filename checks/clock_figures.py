@@ -29,13 +29,16 @@ def schedule_check(data, groups, assigned, failures):
     """Hold every clk_core sink to its scheduled time at one corner."""
     corner = data["corner"].upper()
     core = [sink for sink in data["sinks"] if sink["clock"] == "clk_core"]
-    reference = clock_common.statistics([sink["late"] for sink in core
-                                         if sink["kind"] == "register" and sink["pin"] not in assigned])
+    reference = clock_common.schedule_reference(data, assigned)
     if reference is None:
         failures.append(f"{corner}: no clk_core register without an offset")
         return
     offsets = {group.name: group.offset_ps for group in groups}
-    say(f"{corner}: mean arrival of the {reference['count']} registers without an offset {reference['mean']:.1f} ps")
+    say(f"{corner}: schedule reference arrival {reference['mean']:.1f} ps, the mean late arrival of the "
+        f"{reference['count']} clk_core registers without an offset")
+    mean = clock_common.mean_arrival(data, "clk_core")
+    say(f"{corner}: clk_core mean arrival {mean['mean']:.1f} ps, midway between early and late over all "
+        f"{mean['count']} clk_core registers, {reference['mean'] - mean['mean']:.1f} ps before the schedule reference")
     deviations = []
     for sink in core:
         group = assigned.get(sink["pin"], clock_common.REFERENCE)
@@ -47,12 +50,12 @@ def schedule_check(data, groups, assigned, failures):
     for group in [clock_common.REFERENCE] + [group.name for group in groups]:
         values = [deviation for deviation, pin, name in deviations if name == group]
         figures = clock_common.statistics(values)
-        label = "no offset" if group == clock_common.REFERENCE else group
+        label = "registers without offset" if group == clock_common.REFERENCE else group
         if figures is None:
             say(f"{corner}: {label:24s} no sinks")
             continue
-        say(f"{corner}: {label:24s} {figures['count']:6d} sinks, arrival minus schedule {figures['min']:7.1f} to "
-            f"{figures['max']:7.1f} ps")
+        say(f"{corner}: {label:24s} {figures['count']:6d} sinks, late arrival minus scheduled time "
+            f"{figures['min']:7.1f} to {figures['max']:7.1f} ps")
     outside = sorted((item for item in deviations if abs(item[0]) > SCHEDULE_WINDOW_PS), key=lambda item: -abs(item[0]))
     for deviation, pin, group in outside[:LISTED]:
         say(f"{corner}:   {pin} ({group}) {deviation:+.1f} ps from its scheduled time")
