@@ -73,8 +73,8 @@ Port timing
 
 Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to load 4 fF. The converter ports
 are timed against their own clock pin, because the converter data travels with its clock. The host ports are
-timed against the mean ``clk_core`` arrival at the block's registers, so you balance the host-side neighbours to
-that arrival (section *Clocks*).
+timed against the ``clk_core`` mean arrival, which is the mean over every ``clk_core`` register of its arrival
+midway between early and late. You balance the host-side neighbours to that arrival (section *Clocks*).
 
 .. list-table:: Port budgets in ``func``
    :header-rows: 1
@@ -97,11 +97,11 @@ that arrival (section *Clocks*).
      - output delay 1.6 ns max, -0.2 ns min (0.2 ns hold)
    * - ``host_in_valid``, ``host_in_data``, ``host_out_ready``
      - ``clk_core``
-     - mean arrival
+     - ``clk_core`` mean arrival
      - input delay 400 ps max, 0 ps min
    * - ``host_in_ready``, ``host_out_valid``, ``host_out_data``
      - ``clk_core``
-     - mean arrival
+     - ``clk_core`` mean arrival
      - output delay 360 ps max, 0 ps min
    * - ``rst_core_n``, ``rst_cap_n``, ``rst_play_n``
      - none
@@ -117,15 +117,15 @@ that arrival (section *Clocks*).
      - held at 0
 
 The integrator's constraints state the host budgets as numbers against the ``clk_core`` pin. A budget counts from
-the register nearest the mean arrival, at its late arrival for setup and its early arrival for hold, as the
-block's own constraints do with a reference pin.
+the host reference register, the register nearest the ``clk_core`` mean arrival at that corner, at its late
+arrival for setup and its early arrival for hold, as the block's own constraints do with a reference pin.
 
 .. list-table:: Host budgets against the ``clk_core`` pin (ps, run release-1.1)
    :header-rows: 1
 
    * - Corner
-     - Mean arrival
-     - Early, late
+     - ``clk_core`` mean arrival
+     - Host reference register, early and late
      - Input ``-max``
      - Input ``-min``
      - Output ``-max``
@@ -155,7 +155,7 @@ block's own constraints do with a reference pin.
 Clocks
 ------
 
-.. list-table:: Register arrivals by clock, from the clock pin (ps, run release-1.1)
+.. list-table:: Mean arrival of each clock over its registers, from the clock pin (ps, run release-1.1)
    :header-rows: 1
 
    * - Clock
@@ -164,7 +164,7 @@ Clocks
      - Mean at SS
      - Mean at TT
      - Mean at FF
-     - Range at SS
+     - Range of registers at SS, midway
    * - ``clk_core``
      - 888.9 ps
      - 12,075
@@ -188,9 +188,11 @@ Clocks
      - 359.4 to 364.8
 
 ``clk_core`` comes from the chip PLL to the south pin, with 27 ps of setup and 8 ps of hold uncertainty. The
-published insertion is its mean register arrival: 237.8 ps at SS, 187.7 ps at TT and 163.7 ps at FF. Balance the
-registers that drive and take the host ports to that arrival at each corner. The memory macros are clocked up to
-80 ps before the mean by the block's own offsets, which the host ports do not see.
+published insertion is the ``clk_core`` mean arrival: 237.8 ps at SS, 187.7 ps at TT and 163.7 ps at FF. Balance
+your registers that drive and take the host ports to that arrival at each corner. Inside the block, the memory
+macros are clocked up to 80 ps before the schedule reference arrival, which is the mean late arrival of the
+registers and so lies later than the ``clk_core`` mean arrival (doc/clock_offsets.rst). The host ports do not see
+these offsets.
 
 ``clk_cap`` is forwarded with the capture data, so route it beside ``cap_data``: at the block's pins the data
 must change no earlier than 0.4 ns and settle no later than 1.8 ns after the ``clk_cap`` edge. ``clk_play`` comes
@@ -306,7 +308,8 @@ returns its input inverted.
      - inverted
 
 The longest chain takes 863 shift cycles (8.63 us). The scan ports and the functional ports have 4 ns each way
-against the mean shift-clock arrival, which is 237.7 ps at SS, 187.3 ps at TT and 163.0 ps at FF. Reset
+against the mean arrival of the shift clock, taken as for ``clk_core`` midway between early and late over every
+register, which is 237.7 ps at SS, 187.3 ps at TT and 163.0 ps at FF. Reset
 synchronizers are not scanned.
 
 Power
