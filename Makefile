@@ -209,15 +209,16 @@ floorplan-figures:
 	python3 checks/floorplan_figures.py $(CHECK_DB)
 
 clock-figures:
-	python3 checks/clock_figures.py $(CHECK_DB) --build $(B)/checks/clock_figures
+	python3 checks/clock_figures.py $(CHECK_DB) --build $(B)/checks/clock_figures --threads $(FLOW_THREADS)
 
 offset-table:
-	python3 checks/offset_table.py $(CHECK_DB) --build $(B)/checks/offset_table
+	python3 checks/offset_table.py $(CHECK_DB) --build $(B)/checks/offset_table --threads $(FLOW_THREADS)
 
 # rewrite doc/clock_offsets.rst from the routed database
 offset-table-update:
 	test -n "$(RUN)" || { echo 'name the run: make offset-table-update RUN=NAME'; exit 1; }
-	python3 checks/offset_table.py $(CHECK_DB) --build $(B)/checks/offset_table --update --run $(RUN)
+	python3 checks/offset_table.py $(CHECK_DB) --build $(B)/checks/offset_table --update --run $(RUN) \
+	  --threads $(FLOW_THREADS)
 
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
