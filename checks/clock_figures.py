@@ -50,7 +50,7 @@ def schedule_check(data, groups, assigned, failures):
     for group in [clock_common.REFERENCE] + [group.name for group in groups]:
         values = [deviation for deviation, pin, name in deviations if name == group]
         figures = clock_common.statistics(values)
-        label = "registers without offset" if group == clock_common.REFERENCE else group
+        label = "sinks without offset" if group == clock_common.REFERENCE else group
         if figures is None:
             say(f"{corner}: {label:24s} no sinks")
             continue
