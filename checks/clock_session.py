@@ -142,16 +142,46 @@ for line in clocks.splitlines():
 for clock, pin, master in others:
     output.write(f"other\t{clock}\t{clock_common.unescape(pin)}\t{master}\n")
 
+# Take each sink's early and late arrival from the timer's pin properties,
+# because the Python timing API returns the late arrival for Min as well.
+tcl("""
+proc rise_arrivals {names} {
+  set times {}
+  foreach name $names {
+    set pin [get_pins $name]
+    lappend times [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+  }
+  return $times
+}
+""")
+TIME_UNIT_PS = 1.0 / float(tcl("sta::time_sta_ui 1e-12"))
+
+
+def picoseconds(text):
+    try:
+        value = float(text) * TIME_UNIT_PS
+    except ValueError:
+        return 1e9
+    return 1e9 if abs(value) > 1e6 else value
+
+
 # arrival of the rising edge at each sink, in ps
+upright = []
 for clock, kind, iterm, full_name, inversions in sinks:
     if inversions % 2:
         others.append((clock, full_name, "inverted"))
         output.write(f"other\t{clock}\t{clock_common.unescape(full_name)}\tinverted\n")
-        continue
-    late = timing.getPinArrival(iterm, Timing.Rise, Timing.Max)
-    early = timing.getPinArrival(iterm, Timing.Rise, Timing.Min)
-    late = 1e9 if timing.isTimeInf(late) else late * 1e12
-    early = 1e9 if timing.isTimeInf(early) else early * 1e12
+    else:
+        upright.append((clock, kind, iterm, full_name))
+times = tcl(f"rise_arrivals {{{' '.join('{' + full_name + '}' for _, _, _, full_name in upright)}}}").split()
+if len(times) != 2 * len(upright):
+    raise SystemExit(f"expected {2 * len(upright)} arrivals, found {len(times)}")
+for index, (clock, kind, iterm, full_name) in enumerate(upright):
+    late, early = picoseconds(times[2 * index]), picoseconds(times[2 * index + 1])
+    api_late = timing.getPinArrival(iterm, Timing.Rise, Timing.Max)
+    if not timing.isTimeInf(api_late) and abs(api_late * 1e12 - late) > 0.01:
+        raise SystemExit(f"{full_name}: late arrival {late:.3f} ps from the pin property but "
+                         f"{api_late * 1e12:.3f} ps from the timing API")
     output.write(f"sink\t{clock}\t{kind}\t{clock_common.unescape(full_name)}\t{late:.3f}\t{early:.3f}\n")
 say(f"{len(sinks)} clock sinks, {len(others)} other loads on clock nets")
 
