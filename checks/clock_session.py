@@ -180,7 +180,7 @@ for index, (clock, kind, iterm, full_name) in enumerate(upright):
     late, early = picoseconds(times[2 * index]), picoseconds(times[2 * index + 1])
     api_late = timing.getPinArrival(iterm, Timing.Rise, Timing.Max)
     if not timing.isTimeInf(api_late) and abs(api_late * 1e12 - late) > 0.01:
-        raise SystemExit(f"{full_name}: late arrival {late:.3f} ps from the pin property but "
+        raise SystemExit(f"{clock_common.unescape(full_name)}: late arrival {late:.3f} ps from the pin property but "
                          f"{api_late * 1e12:.3f} ps from the timing API")
     output.write(f"sink\t{clock}\t{kind}\t{clock_common.unescape(full_name)}\t{late:.3f}\t{early:.3f}\n")
 say(f"{len(sinks)} clock sinks, {len(others)} other loads on clock nets")
