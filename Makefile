@@ -112,8 +112,10 @@ $(B)/stamps/route: $(R)/8_global_route.odb FORCE
 $(R)/9_route.odb: $(B)/stamps/route
 	$(OPENROAD) flow/detail_route.tcl $(call LOG,9_route)
 
-# The post-route ECO (flow/eco.mk) writes 9_eco.odb from 9_route.odb.
-$(B)/stamps/fill: $(R)/9_eco.odb FORCE
+# The post-route ECO writes 9_eco.odb from 9_route.odb.
+include flow/eco.mk
+
+$(B)/stamps/fill: $(R)/9_eco.odb FORCE | $(ECO_CHECKS)
 	$(STAMP) $< flow/fill.tcl $(addprefix var:,FILL_CELLS)
 
 $(R)/final.odb: $(B)/stamps/fill
@@ -276,4 +278,3 @@ rtl-synth: $(R)/1_synth.odb
 	signoff run $(SIGNOFF_CONFIG) --only rtl -D netlist=synth -D final_odb=$(R)/1_synth.odb \
 	  --out build/signoff/rtl_synth
 include flow/handoff.mk
-include flow/eco.mk

@@ -1,11 +1,12 @@
-# Post-route ECO
-read_db $::env(FLOW_RESULTS)/9_route.odb
+# Post-route ECO, one mode a session
+set mode $::env(ECO_MODE)
+read_db $::env(ECO_INPUT)
 set_thread_count $::env(FLOW_THREADS)
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
+set last_session [expr {$::env(ECO_LAST) == 1}]
 
-# Read the three corners of the sign-off. Clock pin slew is judged at TT,
-# slew and hold at SS and FF.
+# Read the three corners of the sign-off
 set corners {ss tt ff}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1140
@@ -18,8 +19,9 @@ foreach corner $corners {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_PNR)
 
-# Time scan shift on the sign-off's extraction, read again once the SDC has
-# measured the mean clock arrival, as the sign-off does.
+# Time the mode on the sign-off's extraction, read again once the SDC has
+# measured the mean clock arrival, as the sign-off does. Nets that an
+# earlier session made or changed have no parasitics until they are routed.
 proc read_parasitics {} {
   foreach corner $::corners {
     read_spef -corner $corner $::env(ECO_SPEF)
@@ -27,73 +29,85 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-read_sdc constraints/scan_shift.sdc
+read_sdc constraints/$mode.sdc
 read_parasitics
 
-# worst hold at one end pin over every corner, in ps
-proc worst_hold {pin} {
-  set worst {}
-  foreach corner $::corners {
-    set path [find_timing_paths -path_delay min -corner $corner -to $pin -group_path_count 1]
-    if {$path ne "" && ($worst eq "" || [get_property $path slack] < $worst)} {
-      set worst [get_property $path slack]
+# margins of this ECO
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set moved_margin $::env(ECO_HOLD_MOVED_MARGIN)
+set slew_limit $::env(ECO_SLEW_LIMIT)
+set cap_share [expr {1.0 - $::env(ECO_CAP_MARGIN) / 100.0}]
+set clock_limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(ECO_CLOCK_SLEW_MARGIN)}]
+puts "eco $mode: margins setup $setup_margin ps, hold $hold_margin ps ($moved_margin ps behind a moved clock pin),\
+  slew $slew_limit ps, capacitance $::env(ECO_CAP_MARGIN)% under each pin's limit, clock pin slew $clock_limit ps"
+
+# Nets, cells and clock pins that an earlier session changed
+set touched {}
+set changed {}
+set moved_clock_insts {}
+if {[info exists ::env(ECO_STATE_IN)]} {
+  set handle [open $::env(ECO_STATE_IN)]
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign [split $line \t] kind name
+    switch $kind {
+      net { dict set touched $name 1 }
+      inst { lappend changed [$block findInst $name] }
+      clock { dict set moved_clock_insts $name 1 }
+      default { error "unknown line in $::env(ECO_STATE_IN): $line" }
     }
+  }
+  close $handle
+  puts "eco $mode: [dict size $touched] nets, [llength $changed] cells and [dict size $moved_clock_insts] clock pins\
+    from the earlier session"
+}
+
+source $::env(FLOW_DIR)/eco_checks.tcl
+
+# worst clock pin slew over the corners loaded, in ps
+proc worst_clock_pin_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
 }
 
-# The hold margin of an end pin, in ps. A register whose clock pin the ECO
-# moved or put behind a new buffer is timed here on an unrouted clock wire,
-# so its capture clock will come later once routed (release 1.1: up to
-# about 10 ps on moved pins), and its end pins get ECO_HOLD_MOVED_MARGIN.
-set moved_clock_insts {}
-proc hold_margin {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm ne "NULL" && [dict exists $::moved_clock_insts [[$iterm getInst] getName]]} {
-    return $::env(ECO_HOLD_MOVED_MARGIN)
-  }
-  return $::env(ECO_HOLD_MARGIN)
-}
-
-# end pins under their hold margin at any corner
-proc failing_ends {} {
-  set ends {}
-  set widest [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_HOLD_MOVED_MARGIN))}]
-  foreach corner $::corners {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $widest \
-                    -group_path_count 10000 \
-                    -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      if {[get_property $path slack] < [hold_margin $pin]} {
-        dict set ends [get_full_name $pin] $pin
-      }
-    }
-  }
-  return $ends
-}
-
 # A later search frees the paths that find_timing_paths returned, so each
 # slack is read before the next search.
-proc report_hold {label} {
+proc report_figures {label} {
   foreach corner $::corners {
-    set path [find_timing_paths -path_delay min -corner $corner -from [get_ports scan_in*] -group_path_count 1]
-    set scan_slack [get_property $path slack]
-    puts [format "%s: %s hold %.1f ps, scan_in hold %.1f ps" $label $corner \
-      [sta::worst_slack -min -corner $corner] $scan_slack]
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    lassign [worst_check max_slew $::reports/9_eco_${::mode}_worst.rpt $corner] slew_pin slew_limit slew
+    lassign [worst_check max_capacitance $::reports/9_eco_${::mode}_worst.rpt $corner] cap_pin cap_limit cap
+    puts [format "eco %s %s %s: setup %.1f ps, hold %.1f ps, slew %.1f ps at %s (limit %.1f),\
+      capacitance %.2f fF at %s (limit %.2f)" $::mode $corner $label $setup $hold $slew $slew_pin $slew_limit \
+      $cap $cap_pin $cap_limit]
   }
+  puts [format "eco %s %s: clock pin slew %.1f ps over the corners" $::mode $label [worst_clock_pin_slew]]
 }
-report_hold "before"
+report_figures "before"
 
-# Routing settings of the flow, so that the incremental global route sees
-# the same layers and capacities as the full one.
+# The last session routes globally. Nets that an earlier session changed
+# have stale guides, so one pin of each is taken off and put back, which
+# marks the net for the incremental route.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 set_global_routing_layer_adjustment M2-M3 $::env(GRT_ADJUST_LOW)
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_HIGH)
 set_macro_extension 2
-global_route -start_incremental
+if {$last_session} {
+  global_route -start_incremental
+  dict for {name unused} $touched {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
 
-set touched {}
-set changed {}
 proc touch_inst {inst} {
   lappend ::changed $inst
   foreach iterm [$inst getITerms] {
@@ -130,44 +144,56 @@ proc centre_of {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# nets of the pins over their slew limit at one corner, with the slew in ps
-proc slew_violations {corner} {
-  set file $::reports/9_eco_slew_$corner.rpt
-  report_check_types -max_slew -violators -corner $corner -digits 2 > $file
+# Nets of the pins over a share of their limit at one corner. Slew is held
+# to ECO_SLEW_LIMIT through set_max_transition, and capacitance to a share
+# of each pin's own limit, read from the pins nearest their limits.
+proc electrical_violations {check corner share} {
+  set file $::reports/9_eco_${::mode}_${check}_$corner.rpt
+  report_check_types -$check -corner $corner -digits 2 -max_count $::env(ECO_CHECK_PINS) > $file
   set handle [open $file]
   set report [read $handle]
   close $handle
   set violations {}
+  set read 0
   foreach line [split $report \n] {
-    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name limit slew]} {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin_name limit value]} {
+      incr read
+      if {$value <= $share * $limit} {
+        continue
+      }
       set pin [get_pins -quiet $pin_name]
       if {[llength $pin] != 1} {
-        error "slew violation on an unknown pin: $line"
+        set pin [get_ports -quiet $pin_name]
       }
-      lappend violations [list [sta::sta_to_db_net [get_nets -of_objects $pin]] $slew]
-    } elseif {[regexp {VIOLATED} $line]} {
-      error "unparsed slew report line: $line"
+      if {[llength $pin] != 1} {
+        error "$check over the margin on an unknown pin: $line"
+      }
+      lappend violations [list [sta::sta_to_db_net [get_nets -of_objects $pin]] $value]
+    } elseif {[regexp {VIOLATED|MET} $line]} {
+      error "unparsed $check report line: $line"
     }
+  }
+  if {$read == 0} {
+    error "no pins in the $check report at $corner"
   }
   return $violations
 }
 
-# Slew over the margin at any corner: size the driver up a step at a
-# time, and once it is the strongest of its kind, give the far half of its
-# loads a buffer of their own.
-set slew_limit $::env(ECO_SLEW_LIMIT)
+# Drivers of nets over the slew or capacitance margin at any corner
 set_max_transition $slew_limit [current_design]
-proc slew_drivers {} {
+proc electrical_drivers {} {
   set drivers {}
   foreach corner $::corners {
-    foreach entry [slew_violations $corner] {
-      lassign $entry net slew
-      if {$slew <= $::slew_limit || [regexp {^clknet_} [$net getName]]} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
-          dict set drivers [[$driver getInst] getName] [list [$driver getInst] $net]
+    foreach {check share} [list max_slew 1.0 max_capacitance $::cap_share] {
+      foreach entry [electrical_violations $check $corner $share] {
+        lassign $entry net value
+        if {[regexp {^clknet_} [$net getName]]} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+            dict set drivers [[$driver getInst] getName] [list [$driver getInst] $net]
+          }
         }
       }
     }
@@ -199,11 +225,14 @@ proc stronger_cell {master} {
   return $best
 }
 
+# Slew or capacitance over the margin at any corner: size the driver up a
+# step at a time, and once it is the strongest of its kind, give the far
+# half of its loads a buffer of their own.
 set resized 0
 set split 0
 for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
-  set drivers [slew_drivers]
-  puts "slew round $round: [dict size $drivers] drivers over $slew_limit ps"
+  set drivers [electrical_drivers]
+  puts "eco $mode: electrical round $round: [dict size $drivers] drivers over the margin"
   if {![dict size $drivers]} {
     break
   }
@@ -239,187 +268,363 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     puts "split [$net getName]: [llength $far] of [llength $loads] loads behind [get_full_name $buffer] at $location"
   }
 }
+set left [dict size [electrical_drivers]]
+puts "eco $mode: electrical: $resized cells resized, $split nets split, $left drivers still over the margin"
 
-set left [dict size [slew_drivers]]
-puts "slew: $resized cells resized, $split nets split, $left drivers still over $slew_limit ps"
-
-# Clock pins over the slew limit at TT. The tree builder clusters leaves on
-# its own wire estimate, and a few registers placed apart from their
-# cluster hang on long M2 to M4 leaf wires. On a leaf with such a pin, each
-# pin moves to a leaf of the same tree that stands nearer to it.
-set clock_limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(ECO_CLOCK_SLEW_MARGIN)}]
-set window $::env(ECO_CLOCK_ARRIVAL_WINDOW)
-set leaves {}
-foreach net [$block getNets] {
-  if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
-    continue
+# Clock pins over the slew limit at TT, repaired in the first session so
+# that its hold repair gives the moved registers their wider margin. The
+# tree builder clusters leaves on its own wire estimate, and a few
+# registers placed apart from their cluster hang on long M2 to M4 leaf
+# wires. On a leaf with such a pin, each pin moves to a leaf of the same
+# tree that stands nearer to it.
+set moves {}
+set split_groups {}
+if {$::env(ECO_CLOCK_REPAIR)} {
+  set window $::env(ECO_CLOCK_ARRIVAL_WINDOW)
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+      continue
+    }
+    set driver {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        incr sinks
+      } else {
+        set driver {}
+        break
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set pin [sta_pin $driver]
+    dict set leaves [$net getName] [dict create net $net root $root driver $driver sinks $sinks \
+      point [pin_point $driver] arrival [get_property $pin arrival_max_rise]]
   }
-  set driver {}
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      incr sinks
-    } else {
-      set driver {}
+  puts "leaf nets: [dict size $leaves]"
+
+  # The slew of a pin is read over every corner, which is the SS figure and a
+  # few ps over the TT one.
+  set over_nets {}
+  dict for {name leaf} $leaves {
+    foreach iterm [[dict get $leaf net] getITerms] {
+      if {![$iterm isOutputSignal] && [get_property [sta_pin $iterm] slew_max] > $clock_limit} {
+        dict incr over_nets $name
+      }
+    }
+  }
+  puts "leaf nets with clock pins over $clock_limit ps: [dict size $over_nets]"
+
+  # mean clock arrival at the sinks of a leaf, in ps
+  proc leaf_arrival {name} {
+    if {![dict exists $::leaves $name sink_arrival]} {
+      set arrivals {}
+      foreach iterm [[dict get $::leaves $name net] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
+        }
+      }
+      dict set ::leaves $name sink_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    return [dict get $::leaves $name sink_arrival]
+  }
+
+  # A pin moves only if the new leaf's mean sink arrival is within the window
+  # of the pin's own arrival, so that no path gains or loses more than that.
+  set splits {}
+  dict for {name leaf} $leaves {
+    if {![dict exists $over_nets $name]} {
+      continue
+    }
+    set stranded {}
+    foreach iterm [[dict get $leaf net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      set arrival [get_property $pin arrival_max_rise]
+      set point [pin_point $iterm]
+      set own [distance_um $point [dict get $leaf point]]
+      set best {}
+      dict for {other candidate} $leaves {
+        if {$other eq $name || [dict exists $over_nets $other] || [dict get $candidate root] ne [dict get $leaf root]
+            || [dict get $candidate sinks] >= $::env(ECO_CLOCK_LEAF_SINKS)} {
+          continue
+        }
+        set distance [distance_um $point [dict get $candidate point]]
+        if {$distance + $::env(ECO_CLOCK_MOVE_GAIN) >= $own || ($best ne "" && $distance >= [lindex $best 1])} {
+          continue
+        }
+        if {abs([leaf_arrival $other] - $arrival) <= $window} {
+          set best [list $other $distance]
+        }
+      }
+      if {$best ne ""} {
+        lassign $best other distance
+        lappend moves [list $iterm $name $other $own $distance]
+        dict set leaves $other sinks [expr {[dict get $leaves $other sinks] + 1}]
+      } elseif {[get_property $pin slew_max] > $clock_limit && $own > $::env(ECO_CLOCK_SPLIT_REACH)} {
+        lappend stranded $iterm
+      }
+    }
+    if {[llength $stranded]} {
+      lappend splits [list $name $stranded]
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm name other own distance
+    dict set moved_clock_insts [[$iterm getInst] getName] 1
+    $iterm disconnect
+    $iterm connect [dict get $leaves $other net]
+    dict set touched $name 1
+    dict set touched $other 1
+    puts [format "clock pin %s/%s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $name $own $other $distance]
+  }
+  puts "clock pins moved: [llength $moves]"
+
+  # Pins over the limit far from their leaf buffer, with no leaf near enough
+  # in time, are grouped, farthest from the leaf buffer first: a group holds
+  # the stranded pins within ECO_CLOCK_SPLIT_REACH of its farthest pin. The
+  # farthest group gets a buffer of its own at its centre, which adds its
+  # delay to their arrival. A further group gets one only if its centre lies
+  # more than twice that reach from the leaf buffer: pins nearer in are slow
+  # mostly from the far group's wire, which the split takes away. (Release
+  # 1.1 hung one buffer at the centre of every stranded pin of a leaf, and a
+  # port register 21.8 um from its leaf buffer came to sit 61 um behind it.)
+  set reach_um $::env(ECO_CLOCK_SPLIT_REACH)
+  foreach entry $splits {
+    lassign $entry name stranded
+    set driver_point [dict get $leaves $name point]
+    set left [lsort -real -decreasing -index 0 [lmap iterm $stranded {
+      list [distance_um [pin_point $iterm] $driver_point] $iterm
+    }]]
+    set first 1
+    while {[llength $left]} {
+      set seed [pin_point [lindex $left 0 1]]
+      set group {}
+      set rest {}
+      foreach item $left {
+        if {[distance_um [pin_point [lindex $item 1]] $seed] <= $reach_um} {
+          lappend group [lindex $item 1]
+        } else {
+          lappend rest $item
+        }
+      }
+      set left $rest
+      set centre [centre_of $group]
+      set centre_distance [distance_um $centre $driver_point]
+      set names [lmap iterm $group {[$iterm getInst] getName}]
+      if {$first || $centre_distance > 2 * $reach_um} {
+        lappend split_groups [list $name $group $centre]
+      } else {
+        puts [format "clock leaf %s: %d pins %.1f um from the leaf buffer stay on it: %s" $name \
+          [llength $group] $centre_distance [join $names]]
+      }
+      set first 0
+    }
+  }
+  foreach entry $split_groups {
+    lassign $entry name group centre
+    set location [lmap coordinate $centre {ord::dbu_to_microns $coordinate}]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_SPLIT_CELL) -net [get_nets $name] \
+      -load_pins [lmap iterm $group {sta_pin $iterm}] -location $location \
+      -buffer_name eco_clock_ -net_name eco_clock_net_]
+    touch_inst [sta::sta_to_db_inst $buffer]
+    foreach iterm $group {
+      dict set moved_clock_insts [[$iterm getInst] getName] 1
+    }
+    set spread [tcl::mathfunc::max {*}[lmap iterm $group {distance_um [pin_point $iterm] $centre}]]
+    puts [format "clock leaf %s: %d pins behind %s at %s, farthest %.1f um from it: %s" $name [llength $group] \
+      [get_full_name $buffer] $location $spread [join [lmap iterm $group {[$iterm getInst] getName}]]]
+  }
+  puts "clock leaves split: [llength $splits], buffers added: [llength $split_groups]"
+}
+
+# setup slack at one end pin over the corners, in ps
+proc worst_setup {pin} {
+  set worst 1e30
+  foreach corner $::corners {
+    set path [find_timing_paths -path_delay max -corner $corner -to $pin -group_path_count 1]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# end pins under the setup margin at any corner, with the corner of the
+# worst slack
+proc setup_failures {} {
+  set ends {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay max -corner $corner -slack_max $::setup_margin \
+                    -group_path_count $::env(ECO_SETUP_PATHS) -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $ends $pin] || $slack < [lindex [dict get $ends $pin] 0]} {
+        dict set ends $pin [list $slack $corner]
+      }
+    }
+  }
+  return $ends
+}
+
+# cells on the worst path to an end pin at one corner, slowest stage first
+package require json
+proc path_stages {pin corner} {
+  set file $::reports/9_eco_${::mode}_setup_path.json
+  report_checks -path_delay max -corner $corner -to $pin -format json -digits 4 > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  # The timer's warnings land in the file ahead of the report.
+  set start [string first "\{\"checks\"" $text]
+  if {$start < 0} {
+    error "no setup path report for $pin at $corner in $file"
+  }
+  set checks [dict get [json::json2dict [string range $text $start end]] checks]
+  if {![llength $checks]} {
+    error "no setup path to $pin at $corner"
+  }
+  set stages {}
+  set previous {}
+  foreach point [dict get [lindex $checks 0] source_path] {
+    set inst [dict get $point instance]
+    set arrival [dict get $point arrival]
+    if {$inst ne "" && $inst eq [lindex $previous 0]} {
+      lappend stages [list [expr {($arrival - [lindex $previous 1]) * 1e12}] $inst]
+    }
+    set previous [list $inst $arrival]
+  }
+  return [lsort -real -decreasing -index 0 $stages]
+}
+
+# database instance of a timing report's instance name, whose brackets and
+# backslashes are pattern characters to get_cells
+proc db_inst {name} {
+  set cells [get_cells -quiet [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]]
+  if {[llength $cells] != 1} {
+    return NULL
+  }
+  return [sta::sta_to_db_inst $cells]
+}
+
+# Setup under the margin at any corner: on each failing path, size up the
+# cell with the largest stage delay that gains, one cell a path a round.
+# A size that does not raise the path's slack is put back.
+set setup_sized 0
+for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
+  set failures [setup_failures]
+  puts "eco $mode: setup round $round: [dict size $failures] end pins under $setup_margin ps"
+  if {![dict size $failures]} {
+    break
+  }
+  set progress 0
+  dict for {pin_name entry} $failures {
+    lassign $entry slack corner
+    set pin [get_pins $pin_name]
+    foreach stage [path_stages $pin $corner] {
+      lassign $stage delay report_name
+      set inst [db_inst $report_name]
+      if {$inst eq "NULL"} {
+        error "setup path cell $report_name not found"
+      }
+      if {[[$inst getMaster] isBlock] || [lsearch -exact $changed $inst] >= 0} {
+        continue
+      }
+      set target [stronger_cell [$inst getMaster]]
+      if {$target eq ""} {
+        continue
+      }
+      set name [$inst getName]
+      set old [[$inst getMaster] getName]
+      replace_cell $name [$target getName]
+      set after [worst_setup $pin]
+      if {$after <= $slack} {
+        replace_cell $name $old
+        continue
+      }
+      puts [format "setup %s at %s: %.1f ps, %s (stage %.1f ps) resized from %s to %s, now %.1f ps" $pin_name \
+        $corner $slack $name $delay $old [$target getName] $after]
+      touch_inst $inst
+      incr setup_sized
+      set progress 1
       break
     }
   }
-  if {$driver eq ""} {
-    continue
-  }
-  set pin [sta_pin $driver]
-  dict set leaves [$net getName] [dict create net $net root $root driver $driver sinks $sinks \
-    point [pin_point $driver] arrival [get_property $pin arrival_max_rise]]
-}
-puts "leaf nets: [dict size $leaves]"
-
-# The slew of a pin is read over every corner, which is the SS figure and a
-# few ps over the TT one.
-set over_nets {}
-dict for {name leaf} $leaves {
-  foreach iterm [[dict get $leaf net] getITerms] {
-    if {![$iterm isOutputSignal] && [get_property [sta_pin $iterm] slew_max] > $clock_limit} {
-      dict incr over_nets $name
-    }
+  if {!$progress} {
+    break
   }
 }
-puts "leaf nets with clock pins over $clock_limit ps: [dict size $over_nets]"
+set setup_left [dict size [setup_failures]]
+puts "eco $mode: setup: $setup_sized cells resized, $setup_left end pins still under $setup_margin ps"
 
-# mean clock arrival at the sinks of a leaf, in ps
-proc leaf_arrival {name} {
-  if {![dict exists $::leaves $name sink_arrival]} {
-    set arrivals {}
-    foreach iterm [[dict get $::leaves $name net] getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
-      }
+# worst hold at one end pin over every corner, in ps
+proc worst_hold {pin} {
+  set worst 1e30
+  foreach corner $::corners {
+    set path [find_timing_paths -path_delay min -corner $corner -to $pin -group_path_count 1]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
     }
-    dict set ::leaves $name sink_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
-  return [dict get $::leaves $name sink_arrival]
+  return $worst
 }
 
-# A pin moves only if the new leaf's mean sink arrival is within the window
-# of the pin's own arrival, so that no path gains or loses more than that.
-set moves {}
-set splits {}
-dict for {name leaf} $leaves {
-  if {![dict exists $over_nets $name]} {
-    continue
+# The hold margin of an end pin, in ps. A register whose clock pin the ECO
+# moved or put behind a new buffer is timed here on an unrouted clock wire,
+# so its capture clock will come later once routed (release 1.1: up to
+# about 10 ps on moved pins), and its end pins get ECO_HOLD_MOVED_MARGIN.
+proc hold_margin {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [dict exists $::moved_clock_insts [[$iterm getInst] getName]]} {
+    return $::moved_margin
   }
-  set stranded {}
-  foreach iterm [[dict get $leaf net] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [sta_pin $iterm]
-    set arrival [get_property $pin arrival_max_rise]
-    set point [pin_point $iterm]
-    set own [distance_um $point [dict get $leaf point]]
-    set best {}
-    dict for {other candidate} $leaves {
-      if {$other eq $name || [dict exists $over_nets $other] || [dict get $candidate root] ne [dict get $leaf root]
-          || [dict get $candidate sinks] >= $::env(ECO_CLOCK_LEAF_SINKS)} {
-        continue
-      }
-      set distance [distance_um $point [dict get $candidate point]]
-      if {$distance + $::env(ECO_CLOCK_MOVE_GAIN) >= $own || ($best ne "" && $distance >= [lindex $best 1])} {
-        continue
-      }
-      if {abs([leaf_arrival $other] - $arrival) <= $window} {
-        set best [list $other $distance]
-      }
-    }
-    if {$best ne ""} {
-      lassign $best other distance
-      lappend moves [list $iterm $name $other $own $distance]
-      dict set leaves $other sinks [expr {[dict get $leaves $other sinks] + 1}]
-    } elseif {[get_property $pin slew_max] > $clock_limit && $own > $::env(ECO_CLOCK_SPLIT_REACH)} {
-      lappend stranded $iterm
-    }
-  }
-  if {[llength $stranded]} {
-    lappend splits [list $name $stranded]
-  }
+  return $::hold_margin
 }
-foreach move $moves {
-  lassign $move iterm name other own distance
-  dict set moved_clock_insts [[$iterm getInst] getName] 1
-  $iterm disconnect
-  $iterm connect [dict get $leaves $other net]
-  dict set touched $name 1
-  dict set touched $other 1
-  puts [format "clock pin %s/%s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $name $own $other $distance]
-}
-puts "clock pins moved: [llength $moves]"
 
-# Pins over the limit far from their leaf buffer, with no leaf near enough
-# in time, are grouped, farthest from the leaf buffer first: a group holds
-# the stranded pins within ECO_CLOCK_SPLIT_REACH of its farthest pin. The
-# farthest group gets a buffer of its own at its centre, which adds its
-# delay to their arrival. A further group gets one only if its centre lies
-# more than twice that reach from the leaf buffer: pins nearer in are slow
-# mostly from the far group's wire, which the split takes away. (Release
-# 1.1 hung one buffer at the centre of every stranded pin of a leaf, and a
-# port register 21.8 um from its leaf buffer came to sit 61 um behind it.)
-set reach_um $::env(ECO_CLOCK_SPLIT_REACH)
-set split_groups {}
-foreach entry $splits {
-  lassign $entry name stranded
-  set driver_point [dict get $leaves $name point]
-  set left [lsort -real -decreasing -index 0 [lmap iterm $stranded {
-    list [distance_um [pin_point $iterm] $driver_point] $iterm
-  }]]
-  set first 1
-  while {[llength $left]} {
-    set seed [pin_point [lindex $left 0 1]]
-    set group {}
-    set rest {}
-    foreach item $left {
-      if {[distance_um [pin_point [lindex $item 1]] $seed] <= $reach_um} {
-        lappend group [lindex $item 1]
-      } else {
-        lappend rest $item
+# end pins under their hold margin at any corner
+proc failing_ends {} {
+  set ends {}
+  set widest [expr {max($::hold_margin, $::moved_margin)}]
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $widest \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $path slack] < [hold_margin $pin]} {
+        dict set ends [get_full_name $pin] $pin
       }
     }
-    set left $rest
-    set centre [centre_of $group]
-    set centre_distance [distance_um $centre $driver_point]
-    set names [lmap iterm $group {[$iterm getInst] getName}]
-    if {$first || $centre_distance > 2 * $reach_um} {
-      lappend split_groups [list $name $group $centre]
-    } else {
-      puts [format "clock leaf %s: %d pins %.1f um from the leaf buffer stay on it: %s" $name \
-        [llength $group] $centre_distance [join $names]]
+  }
+  return $ends
+}
+
+# Take a delay cell out again: its load goes back onto the cell's input net.
+proc remove_delay_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
     }
-    set first 0
   }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
-foreach entry $split_groups {
-  lassign $entry name group centre
-  set location [lmap coordinate $centre {ord::dbu_to_microns $coordinate}]
-  set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_SPLIT_CELL) -net [get_nets $name] \
-    -load_pins [lmap iterm $group {sta_pin $iterm}] -location $location \
-    -buffer_name eco_clock_ -net_name eco_clock_net_]
-  touch_inst [sta::sta_to_db_inst $buffer]
-  foreach iterm $group {
-    dict set moved_clock_insts [[$iterm getInst] getName] 1
-  }
-  set spread [tcl::mathfunc::max {*}[lmap iterm $group {distance_um [pin_point $iterm] $centre}]]
-  puts [format "clock leaf %s: %d pins behind %s at %s, farthest %.1f um from it: %s" $name [llength $group] \
-    [get_full_name $buffer] $location $spread [join [lmap iterm $group {[$iterm getInst] getName}]]]
-}
-puts "clock leaves split: [llength $splits], buffers added: [llength $split_groups]"
 
 # Delay cells go in front of each failing end pin, one at a time, until
-# every corner meets the margin. The kit's dont-use list bars every *xp*
-# cell, the delay cells among them.
+# every corner meets the margin, as long as setup keeps its own margin.
+# The kit's dont-use list bars every *xp* cell, the delay cells among them.
 set cell $::env(ECO_HOLD_CELL)
 unset_dont_use [get_lib_cells */$cell]
 set added {}
+set conflicts 0
 dict for {end_name pin} [failing_ends] {
   set margin [hold_margin $pin]
   for {set count 0} {$count < $::env(ECO_HOLD_CELLS_PER_PATH)} {incr count} {
@@ -435,10 +640,20 @@ dict for {end_name pin} [failing_ends] {
       set box [[$block findBTerm [get_full_name $pin]] getBBox]
     }
     set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set setup_before [worst_setup $pin]
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_ -net_name eco_hold_net_ \
       -location [lmap coordinate $location { ord::dbu_to_microns $coordinate }]]
-    lappend added [sta::sta_to_db_inst $buffer]
-    touch_inst [sta::sta_to_db_inst $buffer]
+    set inst [sta::sta_to_db_inst $buffer]
+    set setup_after [worst_setup $pin]
+    if {$setup_after < $setup_margin && $setup_after < $setup_before} {
+      remove_delay_cell $inst
+      incr conflicts
+      puts [format "%s: hold %.1f ps, a delay cell would leave setup at %.1f ps, none added" $end_name $slack \
+        $setup_after]
+      break
+    }
+    lappend added $inst
+    touch_inst $inst
     puts [format "%s: %.1f ps, added %s" $end_name $slack [get_full_name $buffer]]
   }
   set slack [worst_hold $pin]
@@ -446,13 +661,39 @@ dict for {end_name pin} [failing_ends] {
     puts [format "%s: %.1f ps after %d cells" $end_name $slack $count]
   }
 }
-report_hold "after repair, new wires unrouted"
-puts "hold cells added: [llength $added], cells resized: $resized, nets split: $split, clock pins moved: [llength $moves], clock leaves split: [llength $splits]"
+puts "eco $mode: hold cells added: [llength $added], setup conflicts: $conflicts"
+report_figures "after, new wires unrouted"
+puts "eco $mode: cells resized for slew and capacitance: $resized, nets split: $split, resized for setup:\
+  $setup_sized, hold cells: [llength $added], clock pins moved: [llength $moves], clock buffers added:\
+  [llength $split_groups]"
 
-# Place the new and resized cells only, each new one with two free sites on
-# either side, so that their pins do not crowd the access vias of the
-# routed neighbours.
-set_placement_padding -masters $cell -left 2 -right 2
+# Carry the changes to the next session
+set handle [open $::env(ECO_STATE_OUT) w]
+dict for {name unused} $touched {
+  puts $handle "net\t$name"
+}
+foreach inst [lsort -unique $changed] {
+  puts $handle "inst\t[$inst getName]"
+}
+dict for {name unused} $moved_clock_insts {
+  puts $handle "clock\t$name"
+}
+close $handle
+
+if {!$last_session} {
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# Place the new and resized cells only, each with free sites on either
+# side. A cell that abuts a routed neighbour joins the neighbour's row in
+# the router's pin access, which can choose other access points for the
+# neighbour than its kept wires use.
+set pad $::env(ECO_PAD_SITES)
+set changed [lsort -unique $changed]
+foreach inst $changed {
+  set_placement_padding -instances [$inst getName] -left $pad -right $pad
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
@@ -464,50 +705,37 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set_placement_padding -masters $cell -left 0 -right 0
 check_placement -verbose
 
-# The router finds no access point on a pin whose own old wire runs
-# through the cell next to a new one (DRT-1231), so the nets of the
-# neighbours of every new or resized cell are routed again too.
-set reach [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_REACH)]
-set boxes {}
-foreach other [$block getInsts] {
-  if {[[$other getMaster] getType] eq "CORE"} {
-    set near [$other getBBox]
-    lappend boxes [list $other [$near xMin] [$near yMin] [$near xMax] [$near yMax]]
-  }
-}
-set neighbours 0
+# Count the routed cells that a changed cell still abuts
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set by_row {}
 foreach inst $changed {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $reach}]
-  set right [expr {[$box xMax] + $reach}]
-  set bottom [expr {[$box yMin] - $reach}]
-  set top [expr {[$box yMax] + $reach}]
-  foreach entry $boxes {
-    lassign $entry other x0 y0 x1 y1
-    if {$x1 < $left || $x0 > $right || $y1 < $bottom || $y0 > $top} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] 1
-        incr neighbours
-      }
+  dict lappend by_row [[$inst getBBox] yMin] $inst
+}
+set abutting 0
+foreach other [$block getInsts] {
+  set near [$other getBBox]
+  if {![dict exists $by_row [$near yMin]] || [lsearch -exact $changed $other] >= 0} {
+    continue
+  }
+  foreach inst [dict get $by_row [$near yMin]] {
+    set box [$inst getBBox]
+    if {[$near xMax] > [$box xMin] - $site && [$near xMin] < [$box xMax] + $site} {
+      incr abutting
+      puts "eco: [$inst getName] abuts [$other getName]"
     }
   }
 }
-puts "nets of neighbouring cells to route again: $neighbours"
+puts "eco: changed cells placed: [llength $changed], routed cells abutting them: $abutting"
 
 set listing [open $reports/9_eco_nets.txt w]
 puts $listing [join [lsort [dict keys $touched]] \n]
 close $listing
-puts "nets touched: [dict size $touched]"
+puts "eco: nets touched: [dict size $touched]"
 
-# Global routing routes the nets whose pins moved again. Every touched net
-# then loses its wires, and the detailed route connects it from its guides.
+# Global routing routes the touched nets again. Every touched net then
+# loses its wires, and the detailed route connects it from its guides.
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 dict for {name unused} $touched {
   set net [$block findNet $name]
@@ -521,11 +749,11 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-puts "nets without wires before detailed routing: [llength $unrouted]"
+puts "eco: nets without wires before detailed routing: [llength $unrouted]"
 foreach name $unrouted {
   if {![dict exists $touched $name]} {
     puts "untouched net without wires: $name"
   }
 }
 
-write_db $::env(FLOW_RESULTS)/9_eco_placed.odb
+write_db $::env(ECO_OUTPUT)

@@ -36,6 +36,14 @@ if {[file exists $rerouted]} {
 
 # Detailed routing keeps every net that still has wires in its first
 # passes and routes the rest.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco route: $unrouted nets to route, wires kept: $::env(ECO_KEEP_WIRES)"
+set start [clock seconds]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 set router_log $reports/9_eco_drt.log
 utl::teeFileBegin $router_log
@@ -54,5 +62,6 @@ if {$failed} {
   close $listing
   error "DRT-1231 on [$net getName] (pin $pin_name): listed in $rerouted, run the stage again"
 }
+puts [format "eco route: detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 global_connect
 write_db $::env(FLOW_RESULTS)/9_eco.odb

@@ -1,7 +1,7 @@
 # Timing of one mode at one corner
 set corner $::env(ECO_CORNER)
 set mode $::env(FLOW_MODE)
-set report $::env(FLOW_BUILD)/reports/9_eco_${mode}_$corner
+set report $::env(ECO_REPORT)
 
 # read one corner's views only, since with two loaded the clock arrivals
 # that the port budgets refer to mix the corners
@@ -28,7 +28,16 @@ if {$mode eq "scan_shift"} {
   }
 }
 
-# clock pin slew at TT and data slew over the electrical limit
+# worst slew and capacitance against each pin's limit, with the
+# electrical slew limit set as in the sign-off
+set_max_transition $::env(ELECTRICAL_SLEW_LIMIT) [current_design]
+source $::env(FLOW_DIR)/eco_checks.tcl
+foreach check {max_slew max_capacitance} {
+  lassign [worst_check $check $report.$check.rpt] pin limit value
+  puts $summary "$check $value limit $limit pin $pin"
+}
+
+# clock pin slew, judged at TT
 if {$mode eq "func"} {
   set worst 0.0
   set over 0
@@ -42,8 +51,6 @@ if {$mode eq "func"} {
     }
   }
   puts $summary [format "clock_pin_slew_ps %.1f over_limit %d" $worst $over]
-  set_max_transition $::env(ELECTRICAL_SLEW_LIMIT) [current_design]
-  puts $summary "slew_violators [sta::max_slew_violation_count]"
 }
 close $summary
 puts [exec cat $report.summary]

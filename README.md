@@ -107,7 +107,7 @@ synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the f
 | `make pins-freeze RUN=NAME` | Writes checks/pins.tsv, the pin positions of a release's final database, which the floorplan then keeps |
 | `make route-image` | The routed picture from the final DEF: macros, keep-out, cells and clock trees (`ROUTE_IMAGE=runs/NAME.png`) |
 | `make handoff` | The hand-off views in build/handoff, each read back, with MANIFEST.tsv |
-| `make eco` | The post-route ECO alone: slew, clock pin slew and `scan_shift` hold on the routed database, then a detailed route (`make eco-check` times its result at each corner) |
+| `make eco` | The post-route ECO alone, one session a mode: `scan_shift` (slew, capacitance, clock pin slew, hold), then `func` (slew, capacitance, setup, hold), each at SS, TT and FF on the routed database's extraction, then a detailed route of the touched nets with every other wire kept (`make eco-check` times both modes at each corner before and after, in build/flow/reports/9_eco_timing.rpt, and compares the wires) |
 | `make rtl-synth` | The rtl check on the synthesized netlist, which stands in for it on the final database |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run --record`, `make rtl-synth` and `make own-checks` (the GDS after about 2 hours 20 minutes on 8 threads in run release-1.0, two detailed routes of 45 minutes each among them) |
 | `make own-checks` | The project's own scripts: scan shift and four-state simulations, SLVT share and hold buffers, utilization and outline, clock insertion and schedule, offset table |
