@@ -15,7 +15,8 @@ HANDOFF_LOG = 2>&1 | tee $(H)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 HANDOFF_VIEWS := $(H)/echo_emulator.gds $(H)/echo_emulator.lef $(H)/echo_emulator.v \
   $(H)/echo_emulator_physical.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(H)/echo_emulator_$(corner).spef $(H)/echo_emulator_$(corner).lib \
+  $(foreach corner,$(HANDOFF_CORNERS),$(H)/echo_emulator_$(corner).spef \
+    $(H)/echo_emulator_$(corner)_late.lib $(H)/echo_emulator_$(corner)_early.lib \
     $(foreach mode,$(HANDOFF_MODES),$(H)/echo_emulator_$(mode)_$(corner).sdc))
 
 handoff: $(H)/MANIFEST.tsv
@@ -46,16 +47,17 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 
 # Timing models in func, one corner a session: with several corners loaded,
-# the fast model takes the slow corner's clock-to-output.
-$(H)/echo_emulator_%.lib: $(H)/echo_emulator_func_%.sdc $(H)/echo_emulator_%.spef flow/handoff_model.tcl \
-  flow/handoff_libs.tcl
+# the fast model takes the slow corner's clock-to-output. The session writes
+# the late model for setup and the early model for hold.
+$(H)/echo_emulator_%_late.lib $(H)/echo_emulator_%_early.lib: $(H)/echo_emulator_func_%.sdc \
+  $(H)/echo_emulator_%.spef flow/handoff_model.tcl flow/handoff_libs.tcl
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/handoff_model.tcl $(call HANDOFF_LOG,model_$*)
 
 # Read every view back, going on past a failure so that the log shows all
 # of them. HANDOFF_CHECK_DIR points the checks at another copy of the views.
 HANDOFF_CHECK_DIR ?= $(H)
 HANDOFF_CHECK_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc:$(mode):$(corner))) \
-  netlist model
+  $(foreach corner,$(HANDOFF_CORNERS),netlist:$(corner) model:$(corner))
 HANDOFF_CHECK_FILES := flow/handoff_check_physical.tcl flow/handoff_check_timing.tcl flow/handoff_check.py
 define HANDOFF_CHECKS
 failed=; \

@@ -31,7 +31,9 @@ def view(name):
 
 # every view present
 views = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_physical.v"]
-views += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+ANALYSES = ["late", "early"]
+views += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
+views += [f"{DESIGN}_{corner}_{analysis}.lib" for corner in CORNERS for analysis in ANALYSES]
 views += [f"{DESIGN}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
 missing = [name for name in views if not os.path.isfile(view(name)) or os.path.getsize(view(name)) == 0]
 check(not missing, f"every view present and not empty ({', '.join(missing) or 'all ' + str(len(views))})")
@@ -109,20 +111,27 @@ def liberty(path):
 
 clock_to_output = {}
 for corner in CORNERS:
-    library, cell, pins, delay, voltage, text = liberty(view(f"{DESIGN}_{corner}.lib"))
-    check(library == f"{DESIGN}_{corner}" and cell == DESIGN, f"model {corner}: library {library}, cell {cell}")
-    check(pins == set(logical_ports), f"model {corner}: pins equal the netlist ports ({len(pins)})")
-    check(delay is not None, f"model {corner}: clk_core to host_out_data[0] arc present ({delay} ps at the"
-          " smallest load)")
-    check(re.search(r"\n\s*area : [\d.]+;\n", text) is not None, f"model {corner}: area attribute closed")
-    supplies = re.findall(r"pg_pin\(\"(\w+)\"\) \{\s*voltage_name : \w+;\s*pg_type : (\w+);", text)
-    check(sorted(supplies) == [("VDD", "primary_power"), ("VSS", "primary_ground")],
-          f"model {corner}: supplies VDD and VSS as supply pins ({supplies})")
-    print(f"handoff-check: model {corner} nominal voltage {voltage} V")
-    clock_to_output[corner] = delay if delay is not None else 0.0
-check(clock_to_output["ss"] > clock_to_output["tt"] > clock_to_output["ff"],
-      "clock-to-output falls from SS to TT to FF, so no model took another corner's: "
-      + ", ".join(f"{corner} {clock_to_output[corner]:.1f} ps" for corner in CORNERS))
+    for analysis in ANALYSES:
+        name = f"{corner} {analysis}"
+        library, cell, pins, delay, voltage, text = liberty(view(f"{DESIGN}_{corner}_{analysis}.lib"))
+        check(library == f"{DESIGN}_{corner}_{analysis}" and cell == DESIGN,
+              f"model {name}: library {library}, cell {cell}")
+        check(pins == set(logical_ports), f"model {name}: pins equal the netlist ports ({len(pins)})")
+        check(delay is not None, f"model {name}: clk_core to host_out_data[0] arc present ({delay} ps at the"
+              " smallest load)")
+        check(re.search(r"\n\s*area : [\d.]+;\n", text) is not None, f"model {name}: area attribute closed")
+        supplies = re.findall(r"pg_pin\(\"(\w+)\"\) \{\s*voltage_name : \w+;\s*pg_type : (\w+);", text)
+        check(sorted(supplies) == [("VDD", "primary_power"), ("VSS", "primary_ground")],
+              f"model {name}: supplies VDD and VSS as supply pins ({supplies})")
+        print(f"handoff-check: model {name} nominal voltage {voltage} V")
+        clock_to_output[corner, analysis] = delay if delay is not None else 0.0
+    check(clock_to_output[corner, "early"] <= clock_to_output[corner, "late"],
+          f"model {corner}: early clock-to-output of host_out_data[0] not after the late one"
+          f" ({clock_to_output[corner, 'early']:.1f} and {clock_to_output[corner, 'late']:.1f} ps)")
+for analysis in ANALYSES:
+    check(clock_to_output["ss", analysis] > clock_to_output["tt", analysis] > clock_to_output["ff", analysis],
+          f"{analysis} clock-to-output falls from SS to TT to FF, so no model took another corner's: "
+          + ", ".join(f"{corner} {clock_to_output[corner, analysis]:.1f} ps" for corner in CORNERS))
 
 
 # parasitics: design name, and the same RC at every corner
@@ -204,12 +213,16 @@ if arguments.manifest:
     rows = []
     for name in views:
         suffix = name[len(DESIGN) + 1:] if name.startswith(DESIGN + "_") else name.split(".", 1)[1]
-        corner_match = re.search(r"_(ss|tt|ff)\.", name)
+        corner_match = re.search(r"_(ss|tt|ff)[._]", name)
         corner = corner_match.group(1).upper() if corner_match else ""
         mode = next((mode for mode in MODES if f"_{mode}_" in name), "")
-        if name.endswith(".lib"):
-            entry = ("timing model", corner, "func",
+        if name.endswith("_late.lib"):
+            entry = ("timing model for setup (max)", corner, "func",
                      "write_timing_model, one corner a session (flow/handoff_model.tcl)")
+        elif name.endswith("_early.lib"):
+            entry = ("timing model for hold (min)", corner, "func",
+                     "the late model with each clock-to-output moved to the earliest arrival"
+                     " (flow/handoff_model.tcl)")
         elif name.endswith(".spef"):
             entry = ("parasitics", corner, "", "extract_parasitics with rcx_patterns.rules, write_spef"
                      " (flow/handoff_spef.tcl)")

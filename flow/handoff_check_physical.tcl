@@ -14,10 +14,10 @@ proc check {condition text} {
 
 if {[catch {
 
-# read the abstract and the slow model
+# read the abstract and the slow late model
 read_lef $::env(TECH_LEF)
 read_lef $views/echo_emulator.lef
-read_liberty $views/echo_emulator_ss.lib
+read_liberty $views/echo_emulator_ss_late.lib
 set master [[ord::get_db] findMaster echo_emulator]
 check {$master ne "NULL" && [$master isBlock]} "the abstract holds the block echo_emulator"
 set scale [[ord::get_db_tech] getDbUnitsPerMicron]

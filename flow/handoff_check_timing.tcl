@@ -46,9 +46,48 @@ proc read_constraints {file} {
   check {$warnings == 0} "[file tail $file] read without warnings ($warnings)"
 }
 
-# ports compared between the model and the netlist
-set compared_ports {host_in_valid host_in_data[0] host_out_ready cap_valid cap_data[0] play_sync
-  host_in_ready host_out_valid host_out_data[0] play_valid play_data[0]}
+# Clock-to-output of one output from each clock edge, earliest and latest
+# for a rising and a falling output (ps).
+proc output_arrivals {port} {
+  sta::redirect_string_begin
+  report_arrival -digits 3 $port
+  set report [string trim [sta::redirect_string_end]]
+  set arrivals [dict create]
+  set number {(-?[0-9.]+)}
+  foreach line [split $report \n] {
+    if {![regexp "^\\((\\w+) (\\^|v)\\) r $number:$number f $number:$number\$" $line -> clock edge \
+            rise_min rise_max fall_min fall_max]} {
+      error "[get_full_name $port]: arrival not understood: $line"
+    }
+    dict set arrivals "$clock $edge" [list $rise_min $rise_max $fall_min $fall_max]
+  }
+  return $arrivals
+}
+
+# Time every port but the clocks, whose paths inside the block a model
+# leaves out: each output's clock-to-output, and the worst setup and hold
+# slack through each port for a rising and a falling edge.
+proc port_timing {} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clocks [get_full_name $source] }
+  }
+  set rows {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clocks} continue
+    set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      get_property $port $property
+    }]
+    lappend rows [join [concat slack $name - $slacks] \t]
+    if {[get_property $port direction] eq "output"} {
+      dict for {clock times} [output_arrivals $port] {
+        lappend rows [join [concat arrival $name [list $clock] $times] \t]
+      }
+    }
+  }
+  return $rows
+}
 
 if {[catch {
 
@@ -134,34 +173,31 @@ switch -glob $session {
     }
   }
 
-  netlist {
-    # port paths of the full netlist at SS, as the model sees them
-    read_block SS
-    read_sdc $work/echo_emulator_func_ss_model.sdc
+  netlist:* {
+    # port timing of the full netlist at one corner, under the model's constraints without derates
+    set suffix [lindex [split $session :] 1]
+    read_block [string toupper $suffix]
+    read_sdc $work/echo_emulator_func_${suffix}_model.sdc
     unset_timing_derate
-    set file [open $work/netlist_ports_ss.tsv w]
-    foreach port $compared_ports {
-      foreach side {max min} {
-        set slack [worst_slack $port $side]
-        puts $file "$port\t$side\t$slack"
-        puts [format "handoff-check: netlist %-18s %s %s" $port $side $slack]
-      }
-    }
+    set rows [port_timing]
+    set file [open $work/netlist_ports_$suffix.tsv w]
+    puts $file [join $rows \n]
     close $file
-    report_checks -through [get_ports host_out_data[0]] -path_delay max -format full_clock_expanded
+    check {[llength $rows] > 0} "netlist at [string toupper $suffix]: [llength $rows] port figures written"
   }
 
-  model {
-    # read the slow model and the netlist's figures
-    foreach lib [concat $views/echo_emulator_ss.lib $::env(MACRO_LIBS)] {
+  model:* {
+    # read the late model for max and the early one for min, as an integrator does
+    set suffix [lindex [split $session :] 1]
+    set corner [string toupper $suffix]
+    read_liberty -max $views/echo_emulator_${suffix}_late.lib
+    read_liberty -min $views/echo_emulator_${suffix}_early.lib
+    foreach lib $::env(MACRO_LIBS) {
       read_liberty $lib
     }
-    set file [open $work/netlist_ports_ss.tsv]
-    set rows [split [string trim [read $file]] \n]
-    close $file
 
     # write a top with one instance of the model and the block's ports
-    set wrapper $work/echo_emulator_model_top.v
+    set wrapper $work/echo_emulator_model_top_$suffix.v
     set file [open $views/echo_emulator.v]
     set header ""
     while {[gets $file line] >= 0} {
@@ -187,26 +223,110 @@ switch -glob $session {
     close $out
     read_verilog $wrapper
     link_design echo_emulator_model_top
-    read_sdc $work/echo_emulator_func_ss_model.sdc
+    read_sdc $work/echo_emulator_func_${suffix}_model.sdc
     unset_timing_derate
 
-    # The writer models each clock-to-output by its latest path, so output
-    # hold is not compared; its error is printed for the integration notes.
-    # The model interpolates its output load tables, so 2 ps is allowed.
-    foreach row $rows {
-      lassign [split $row \t] port side expected
-      set found [worst_slack $port $side]
-      set text [format "model %-18s %s slack %s ps against %s ps on the netlist" $port $side $found $expected]
-      if {$side eq "min" && [get_property [get_ports $port] direction] eq "output"} {
-        puts [format "handoff-check: NOT COMPARED %s, the model's output hold is %.1f ps optimistic" \
-          $text [expr {$found - $expected}]]
-      } elseif {$expected eq ""} {
-        check {$found eq ""} $text
+    # the netlist's figures, and the model's in the same form
+    set file [open $work/netlist_ports_$suffix.tsv]
+    set expected [split [string trim [read $file]] \n]
+    close $file
+    set found [dict create]
+    foreach row [port_timing] {
+      set fields [split $row \t]
+      dict set found [join [lrange $fields 0 2] \t] [lrange $fields 3 end]
+    }
+
+    # Compare each figure, allowing the model to be optimistic by at most
+    # 1 ps (a positive excess): its output tables are interpolated at the 4 fF load, and its
+    # output net is a lumped load in place of the extracted wire.
+    set tolerance 1.0
+    set counts [dict create]
+    set worst [dict create]
+    set listed 0
+    set compared {}
+    foreach row $expected {
+      set fields [split $row \t]
+      lassign $fields kind port clock
+      set key [join [lrange $fields 0 2] \t]
+      set flat [lrange $fields 3 end]
+      lappend compared $key
+      if {![dict exists $found $key]} {
+        set model [lrepeat 4 ""]
       } else {
-        check {$found ne "" && abs($found - $expected) <= 2.0} $text
+        set model [dict get $found $key]
+      }
+      if {$kind eq "slack"} {
+        set names {setup_rise setup_fall hold_rise hold_fall}
+      } else {
+        set names {early_rise late_rise early_fall late_fall}
+      }
+      foreach name $names netlist_value $flat model_value $model {
+        set category "$kind $name"
+        if {$kind eq "slack"} {
+          # the model's slack may be no larger than the netlist's
+          if {$netlist_value eq "INF"} {
+            set excess [expr {$model_value eq "INF" ? "equal" : "pessimistic"}]
+          } elseif {$model_value eq "" || $model_value eq "INF"} {
+            set excess "missing"
+          } else {
+            set excess [expr {$model_value - $netlist_value}]
+          }
+        } else {
+          # a late arrival may be no earlier, an early one no later
+          if {$model_value eq ""} {
+            set excess "missing"
+          } elseif {[string match early_* $name]} {
+            set excess [expr {$model_value - $netlist_value}]
+          } else {
+            set excess [expr {$netlist_value - $model_value}]
+          }
+        }
+        set failed [expr {$excess eq "missing" || ([string is double $excess] && $excess > $tolerance)}]
+        dict incr counts "$category [expr {$failed ? "fail" : "pass"}]"
+        if {[string is double $excess] && (![dict exists $worst $category] \
+              || $excess > [lindex [dict get $worst $category] 0])} {
+          dict set worst $category [list $excess $port $clock $netlist_value $model_value]
+        }
+        if {$failed} {
+          incr ::failures
+          if {[incr listed] <= 40} {
+            puts "handoff-check: FAIL $corner $category $port $clock: model $model_value, netlist $netlist_value"
+          }
+        }
       }
     }
-    report_checks -through [get_ports host_out_data[0]] -path_delay max -format full_clock_expanded
+    dict for {key model} $found {
+      if {$key ni $compared} {
+        incr ::failures
+        puts "handoff-check: FAIL $corner model figure without a netlist one: $key $model"
+      }
+    }
+    if {$listed > 40} { puts "handoff-check: [expr {$listed - 40}] more failures not listed" }
+
+    # sum up each kind of figure
+    foreach category [lsort -unique [lmap key [dict keys $counts] { join [lrange $key 0 1] }]] {
+      set passed [expr {[dict exists $counts "$category pass"] ? [dict get $counts "$category pass"] : 0}]
+      set missed [expr {[dict exists $counts "$category fail"] ? [dict get $counts "$category fail"] : 0}]
+      set text [format "%s %-17s %4d within %.1f ps, %d more optimistic" $corner $category $passed $tolerance $missed]
+      if {[dict exists $worst $category]} {
+        lassign [dict get $worst $category] excess port clock netlist_value model_value
+        append text [format ", worst %+.2f ps on %s %s (model %s, netlist %s)" \
+          $excess $port [string map {- ""} $clock] $model_value $netlist_value]
+      }
+      puts "handoff-check: [expr {$missed ? "FAIL" : "PASS"}] $text"
+    }
+    check {[llength $expected] > 0} "$corner: [llength $expected] netlist figures compared"
+
+    # early and late clock-to-output of the host and playback outputs
+    foreach port {host_in_ready host_out_valid host_out_data[0] play_valid play_data[0]} {
+      foreach row $expected {
+        lassign [split $row \t] kind name clock
+        if {$kind ne "arrival" || $name ne $port} continue
+        set key [join [list $kind $name $clock] \t]
+        puts [format "handoff-check: %s %-16s from %s, netlist %s, model %s (rise min max, fall min max)" \
+          $corner $port $clock [lrange [split $row \t] 3 end] [dict get $found $key]]
+      }
+    }
   }
 
   default {
