@@ -346,9 +346,12 @@ the ``clk_core`` register tree and split 1 leaf net, putting 7 registers that li
    * - ``echo_emulator.lef``
      - abstract
      - Pins, supply straps and each layer's obstructions, keep-out included
-   * - ``echo_emulator_ss.lib``, ``_tt``, ``_ff``
-     - timing models
-     - ``func`` at one corner each, written in a session of its own
+   * - ``echo_emulator_ss_late.lib``, ``_tt_late``, ``_ff_late``
+     - late timing models
+     - ``func`` at one corner each, for setup (max) analysis
+   * - ``echo_emulator_ss_early.lib``, ``_tt_early``, ``_ff_early``
+     - early timing models
+     - ``func`` at one corner each, for hold (min) analysis
    * - ``echo_emulator.v``
      - netlist
      - Without fill and tap cells, for timing and simulation
@@ -362,17 +365,30 @@ the ``clk_core`` register tree and split 1 leaf net, putting 7 registers that li
      - constraints
      - Both modes at each corner, with the arrivals as numbers
 
-The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each was written in a session of
-its own, because with several corners loaded the writer gives the fast model the slow corner's clock-to-output,
-which would hide hold at the top. They were written from constraints without ``set_driving_cell``, because the
-writer counts the clock port's driver into every arc. They contain no
-on-chip variation, because the writer sets the derates aside, so apply your derates to the instances, or time
-the block flat with its netlist and parasitics, which the block's own constraints derate by 5% (10% on the
-memory macros). The kit has one extraction model, so the three parasitics files hold the same RC.
+The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), two for each corner. Read the late
+model as the corner's max library and the early model as its min library (``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA), so that setup is timed on the late one and hold on the early one. Both have
+the same pins, the same clock tree arcs and the same input setup and hold constraints, each of which is the
+worst over the registers behind that input. They differ in the clock-to-output arcs. The writer gives each of
+them the latest path to its output, so its model serves as the late one. The early model is the late model with
+each clock-to-output table moved to the earliest arrival at that output, separately for a rising and a falling
+output. Do not time hold on a late model alone: in run release-1.1 its output hold was up to 137.9 ps
+optimistic at SS (on ``host_in_ready``).
 
-The writer gives each clock-to-output arc the latest path to its output, so a model's output hold is optimistic,
-by 18.0 to 137.9 ps at SS on the five outputs compared (most on ``host_in_ready``). Time output hold against the
-earliest clock-to-output in the table below, or flat.
+Both models of a corner were written in one session with only that corner loaded, because with several corners
+loaded the writer gives the fast model the slow corner's clock-to-output, which would hide hold at the top. They
+were written from constraints without ``set_driving_cell``, because the writer counts the clock port's driver
+into every arc. They contain no on-chip variation, because the writer sets the derates aside, so apply your
+derates to the instances, or time the block flat with its netlist and parasitics, which the block's own
+constraints derate by 5% (10% on the memory macros). A model counts the block's clock latency into every arc,
+so the bounds on the resets and scan ports, which leave that latency out, cannot be timed on it. Time those
+ports flat. The kit has one extraction model, so the three parasitics files hold the same RC.
+
+The read-back times every port but the clocks on the pair of models and on the netlist with its parasitics at
+the same corner, without derates, and fails if a late clock-to-output is more than 1 ps earlier than the latest
+path, an early one more than 1 ps later than the earliest path, or a setup or hold slack more than 1 ps larger
+than the netlist's. The 1 ps covers the interpolation of the output tables at the 4 fF load and the lumped load
+that replaces the extracted output wire. The table below gives the clock-to-output with the block's derates.
 
 .. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run release-1.1)
    :header-rows: 1

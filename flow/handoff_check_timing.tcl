@@ -174,10 +174,22 @@ switch -glob $session {
   }
 
   netlist:* {
-    # port timing of the full netlist at one corner, under the model's constraints without derates
+    # port timing of the full netlist at one corner, without derates
     set suffix [lindex [split $session :] 1]
     read_block [string toupper $suffix]
-    read_sdc $work/echo_emulator_func_${suffix}_model.sdc
+
+    # The block's bounds on the resets and scan ports leave out the clock
+    # latency, which every model arc holds, so both sides are timed here
+    # with the latency counted.
+    set file [open $work/echo_emulator_func_${suffix}_model.sdc]
+    set text [read $file]
+    close $file
+    set count [regsub -all {\s-ignore_clock_latency(?=\s)} $text "" text]
+    puts "handoff-check: -ignore_clock_latency taken out of $count constraints for the comparison"
+    set file [open $work/echo_emulator_func_${suffix}_compare.sdc w]
+    puts -nonewline $file $text
+    close $file
+    read_constraints $work/echo_emulator_func_${suffix}_compare.sdc
     unset_timing_derate
     set rows [port_timing]
     set file [open $work/netlist_ports_$suffix.tsv w]
@@ -223,7 +235,7 @@ switch -glob $session {
     close $out
     read_verilog $wrapper
     link_design echo_emulator_model_top
-    read_sdc $work/echo_emulator_func_${suffix}_model.sdc
+    read_sdc $work/echo_emulator_func_${suffix}_compare.sdc
     unset_timing_derate
 
     # the netlist's figures, and the model's in the same form
@@ -236,9 +248,10 @@ switch -glob $session {
       dict set found [join [lrange $fields 0 2] \t] [lrange $fields 3 end]
     }
 
-    # Compare each figure, allowing the model to be optimistic by at most
-    # 1 ps (a positive excess): its output tables are interpolated at the 4 fF load, and its
-    # output net is a lumped load in place of the extracted wire.
+    # Compare each figure, allowing the model to be optimistic (a positive
+    # excess) by at most 1 ps: its output tables are interpolated at the
+    # 4 fF load, and its output net is a lumped load in place of the
+    # extracted wire.
     set tolerance 1.0
     set counts [dict create]
     set worst [dict create]

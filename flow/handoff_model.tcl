@@ -29,39 +29,36 @@ puts $file [join $kept \n]
 close $file
 read_sdc $model_sdc
 
-# write the late model
+# write the model
 puts "handoff: timing model at $corner"
 set late $handoff/echo_emulator_${suffix}_late.lib
 set early $handoff/echo_emulator_${suffix}_early.lib
-write_timing_model -library_name echo_emulator_${suffix}_late -cell_name echo_emulator $late
+set written $handoff/work/echo_emulator_${suffix}_written.lib
+write_timing_model -library_name echo_emulator_${suffix}_late -cell_name echo_emulator $written
 
 # Close the area attribute with the semicolon that Liberty syntax asks for
 # and the writer leaves out.
-set file [open $late]
+set file [open $written]
 set text [read $file]
 close $file
 regsub {\n(\s*area : [0-9.]+) *\n} $text "\n\\1;\n" text
-if {![regexp {\n\s*area : [0-9.]+;\n} $text]} { error "no area attribute in $late" }
+if {![regexp {\n\s*area : [0-9.]+;\n} $text]} { error "no area attribute in $written" }
 
 # Declare the supplies as supply pins, which the writer gives as signal
 # inputs, at the corner's voltage.
-if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { error "no nominal voltage in $late" }
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { error "no nominal voltage in $written" }
 regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
 foreach {supply type} {VDD primary_power VSS primary_ground} {
   set pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
   set replacement "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }"
-  if {[regsub $pattern $text $replacement text] != 1} { error "no $supply input pin in $late" }
+  if {[regsub $pattern $text $replacement text] != 1} { error "no $supply input pin in $written" }
 }
-set file [open $late w]
-puts -nonewline $file $text
-close $file
-puts "handoff: wrote $late"
 
 # Measure each output's earliest and latest arrival from each clock edge,
 # without derates, as the writer times. An input-to-output arc would need
 # its own early value, so the block must have none.
 unset_timing_derate
-if {[regexp {timing_type : combinational} $text]} { error "$late has an input-to-output arc" }
+if {[regexp {timing_type : combinational} $text]} { error "$written has an input-to-output arc" }
 set arrivals [dict create]
 foreach port [get_ports *] {
   if {[get_property $port direction] ne "output"} continue
@@ -81,46 +78,93 @@ foreach port [get_ports *] {
 }
 puts "handoff: [dict size $arrivals] outputs with a clocked arrival"
 
-# Write the early model: each clock-to-output table of the late model moves
-# by the gap between the output's earliest and latest arrival, taken
-# separately for a rising and a falling output.
-set lines {}
-set shifted [dict create]
-lassign {"" "" ""} related type table
-set pin ""
+# The integrator's timer looks each table up at the output pin's
+# capacitance plus the load of the constraints.
+set loads [regexp -all -inline -line {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]\s*$} [join $kept \n]]
+if {[llength $loads] != 2} { error "expected one set_load on all outputs in $model_sdc" }
+set load [lindex $loads 1]
+
+# look a table up as the timer does, straight between the two nearest points
+proc table_value {axis values load} {
+  set last [expr {[llength $axis] - 1}]
+  set index 0
+  while {$index < $last - 1 && $load > [lindex $axis $index+1]} { incr index }
+  lassign [lrange $axis $index $index+1] x0 x1
+  lassign [lrange $values $index $index+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# Anchor each clock-to-output table at that load, separately for a rising
+# and a falling output. The writer builds a table from one arc of the
+# output's driver, which can fall short of the latest path, so a late table
+# is raised to it where it does, and never lowered. The early table is the
+# writer's table moved to the earliest path.
+set late_lines {}
+set early_lines {}
+set anchored [dict create]
+lassign {"" "" "" "" ""} pin capacitance related type table
 foreach line [split $text \n] {
+  set early_line $line
   if {[regexp {^library \(echo_emulator_\w+_late\)} $line]} {
-    set line "library (echo_emulator_${suffix}_early) \{"
+    set early_line "library (echo_emulator_${suffix}_early) \{"
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set capacitance ""
+  } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance]} {
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     lassign {"" "" ""} related type table
   } elseif {[regexp {^\s*related_pin : "(\w+)";} $line -> related]} {
   } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
     if {$type eq "falling_edge"} { error "$pin: falling-edge arc from $related" }
   } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> axis]} {
+    set axis [lmap value [split $axis ,] { string trim $value }]
   } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall} \
               && [regexp {^(\s*values\(")([^"]+)("\);\s*)$} $line -> head values tail]} {
     if {![dict exists $arrivals $pin $related]} { error "$pin: no arrival from $related for its arc" }
+    if {$capacitance eq ""} { error "$pin: no capacitance before its arcs" }
+    set values [lmap value [split $values ,] { string trim $value }]
+    if {[llength $values] != [llength $axis] || [llength $axis] < 2} { error "$pin: $table not a load table" }
     lassign [dict get $arrivals $pin $related] rise_min rise_max fall_min fall_max
-    set shift [expr {$table eq "cell_rise" ? $rise_min - $rise_max : $fall_min - $fall_max}]
-    set moved [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }]
-    set line "$head[join $moved {,}]$tail"
-    dict set shifted $pin $related $table $shift
+    set earliest [expr {$table eq "cell_rise" ? $rise_min : $fall_min}]
+    set latest [expr {$table eq "cell_rise" ? $rise_max : $fall_max}]
+    set found [table_value $axis $values [expr {$load + $capacitance}]]
+    set raise [expr {max(0.0, $latest - $found)}]
+    set lower [expr {$earliest - $found}]
+    set line "$head[join [lmap value $values { format %.5f [expr {$value + $raise}] }] {,}]$tail"
+    set early_line "$head[join [lmap value $values { format %.5f [expr {$value + $lower}] }] {,}]$tail"
+    dict set anchored $pin $related $table [list $found $raise $lower]
   }
-  lappend lines $line
+  lappend late_lines $line
+  lappend early_lines $early_line
 }
-if {![regexp {^library \(echo_emulator_\w+_early\)} [lindex $lines 0]]} { error "no library line in $late" }
+if {![regexp {^library \(echo_emulator_\w+_early\)} [lindex $early_lines 0]]} { error "no library line in $written" }
 dict for {name clocks} $arrivals {
   dict for {clock times} $clocks {
     foreach table {cell_rise cell_fall} {
-      if {![dict exists $shifted $name $clock $table]} { error "$name: no $table arc from $clock in $late" }
+      if {![dict exists $anchored $name $clock $table]} { error "$name: no $table arc from $clock in $written" }
     }
   }
 }
-set file [open $early w]
-puts -nonewline $file [join $lines \n]
-close $file
-puts "handoff: wrote $early"
+
+# write both models
+foreach {model lines} [list $late $late_lines $early $early_lines] {
+  set file [open $model w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts "handoff: wrote $model"
+}
+set raised 0
+set most 0.0
+dict for {name clocks} $anchored {
+  dict for {clock tables} $clocks {
+    dict for {table figures} $tables {
+      set raise [lindex $figures 1]
+      if {$raise > 0.0} { incr raised }
+      set most [expr {max($most, $raise)}]
+    }
+  }
+}
+puts [format "handoff: %d late tables raised to the latest path, by up to %.2f ps, at %.2f fF" $raised $most $load]
 
 # list the earliest and latest clock-to-output of each output
 set file [open $handoff/work/model_clock_to_output_$suffix.tsv w]

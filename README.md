@@ -69,10 +69,11 @@ power, IR drop) is an estimate.
 
 Release 1.1 is the layout of run release-1.1: the RTL of commit 8bd2ef8 with the playback realignment, the flow of
 commit 57d4ef5 and a clean checkout, recorded in runs/release_1_1.rst. The chip team receives the views that
-`make handoff` writes into build/handoff (GDS with the memory macros as abstracts, LEF abstract, Liberty models at
-SS, TT and FF for `func`, the netlist with and without physical-only cells, SPEF at each corner and the
-integrator's SDC of both modes), each read back before its manifest is written, and doc/integration.rst, the guide
-for placing four instances. The offset table in doc/clock_offsets.rst matches the routed database of that run.
+`make handoff` writes into build/handoff (GDS with the memory macros as abstracts, LEF abstract, a late Liberty
+model for setup and an early one for hold at each of SS, TT and FF for `func`, the netlist with and without
+physical-only cells, SPEF at each corner and the integrator's SDC of both modes), each read back before its
+manifest is written, and doc/integration.rst, the guide for placing four instances. The offset table in
+doc/clock_offsets.rst matches the routed database of that run.
 
 The release is not signed off: the sign-off command's rtl check stays open as a fault of the check, with the same
 check on the synthesized netlist and equiv standing in. Its pins are not where release 1.0 had them: 337 of 399
