@@ -64,9 +64,19 @@ proc output_arrivals {port} {
   return $arrivals
 }
 
+# worst slack of the paths from or to one port edge, or none
+proc edge_slack {direction port side} {
+  set worst none
+  foreach path [find_timing_paths $direction $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
 # Time every port but the clocks, whose paths inside the block a model
 # leaves out: each output's clock-to-output, and the worst setup and hold
-# slack through each port for a rising and a falling edge.
+# slack from each input and to each output, for a rising and a falling edge.
 proc port_timing {} {
   set clocks {}
   foreach clock [all_clocks] {
@@ -76,11 +86,15 @@ proc port_timing {} {
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clocks} continue
-    set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-      get_property $port $property
-    }]
+    set output [expr {[get_property $port direction] eq "output"}]
+    set slacks {}
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        lappend slacks [edge_slack [expr {$output ? "-${edge}_to" : "-${edge}_from"}] $port $side]
+      }
+    }
     lappend rows [join [concat slack $name - $slacks] \t]
-    if {[get_property $port direction] eq "output"} {
+    if {$output} {
       dict for {clock times} [output_arrivals $port] {
         lappend rows [join [concat arrival $name [list $clock] $times] \t]
       }
@@ -277,9 +291,9 @@ switch -glob $session {
         set category "$kind $name"
         if {$kind eq "slack"} {
           # the model's slack may be no larger than the netlist's
-          if {$netlist_value eq "INF"} {
-            set excess [expr {$model_value eq "INF" ? "equal" : "pessimistic"}]
-          } elseif {$model_value eq "" || $model_value eq "INF"} {
+          if {$netlist_value eq "none"} {
+            set excess [expr {$model_value eq "none" ? "equal" : "pessimistic"}]
+          } elseif {$model_value eq "" || $model_value eq "none"} {
             set excess "missing"
           } else {
             set excess [expr {$model_value - $netlist_value}]
