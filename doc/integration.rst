@@ -369,11 +369,12 @@ The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), tw
 model as the corner's max library and the early model as its min library (``read_liberty -max`` and
 ``read_liberty -min`` in OpenSTA), so that setup is timed on the late one and hold on the early one. Both have
 the same pins, the same clock tree arcs and the same input setup and hold constraints, each of which is the
-worst over the registers behind that input. They differ in the clock-to-output arcs. The writer gives each of
-them the latest path to its output, so its model serves as the late one. The early model is the late model with
-each clock-to-output table moved to the earliest arrival at that output, separately for a rising and a falling
-output. Do not time hold on a late model alone: in run release-1.1 its output hold was up to 137.9 ps
-optimistic at SS (on ``host_in_ready``).
+worst over the registers behind that input. They differ in the clock-to-output arcs, whose tables the writer
+builds from the latest path to each output. At the output pin's capacitance plus the 4 fF load, each table of the
+late model is raised where it falls short of the latest path in flat timing, and each table of the early model is
+put on the earliest path, separately for a rising and a falling output. At other loads a table keeps the writer's
+slope. Do not time hold on a late model alone: in run release-1.1 the writer's model was up to 137.9 ps
+optimistic for output hold at SS (on ``host_in_ready``).
 
 Both models of a corner were written in one session with only that corner loaded, because with several corners
 loaded the writer gives the fast model the slow corner's clock-to-output, which would hide hold at the top. They

@@ -159,12 +159,13 @@ dict for {name clocks} $anchored {
   dict for {clock tables} $clocks {
     dict for {table figures} $tables {
       set raise [lindex $figures 1]
-      if {$raise > 0.0} { incr raised }
+      if {$raise >= 0.01} { incr raised }
       set most [expr {max($most, $raise)}]
     }
   }
 }
-puts [format "handoff: %d late tables raised to the latest path, by up to %.2f ps, at %.2f fF" $raised $most $load]
+puts [format "handoff: %d late tables raised by 0.01 ps or more to the latest path, by up to %.2f ps, at %.2f fF" \
+  $raised $most $load]
 
 # list the earliest and latest clock-to-output of each output
 set file [open $handoff/work/model_clock_to_output_$suffix.tsv w]
