@@ -249,7 +249,7 @@ switch -glob $session {
     close $out
     read_verilog $wrapper
     link_design echo_emulator_model_top
-    read_sdc $work/echo_emulator_func_${suffix}_compare.sdc
+    read_constraints $work/echo_emulator_func_${suffix}_compare.sdc
     unset_timing_derate
 
     # the netlist's figures, and the model's in the same form
