@@ -368,28 +368,32 @@ the ``clk_core`` register tree and split 1 leaf net, putting 7 registers that li
 The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), two for each corner. Read the late
 model as the corner's max library and the early model as its min library (``read_liberty -max`` and
 ``read_liberty -min`` in OpenSTA), so that setup is timed on the late one and hold on the early one. Both have
-the same pins, the same clock tree arcs and the same input setup and hold constraints, each of which is the
-worst over the registers behind that input. They differ in the clock-to-output arcs, whose tables the writer
-builds from the latest path to each output. At the output pin's capacitance plus the 4 fF load, each table of the
-late model is raised where it falls short of the latest path in flat timing, and each table of the early model is
-put on the earliest path, separately for a rising and a falling output. At other loads a table keeps the writer's
-slope. Do not time hold on a late model alone: in run release-1.1 the writer's model was up to 137.9 ps
-optimistic for output hold at SS (on ``host_in_ready``).
+the same pins, clock tree arcs and input setup and hold constraints, and differ in the clock-to-output arcs.
 
-Both models of a corner were written in one session with only that corner loaded, because with several corners
-loaded the writer gives the fast model the slow corner's clock-to-output, which would hide hold at the top. They
-were written from constraints without ``set_driving_cell``, because the writer counts the clock port's driver
-into every arc. They contain no on-chip variation, because the writer sets the derates aside, so apply your
-derates to the instances, or time the block flat with its netlist and parasitics, which the block's own
-constraints derate by 5% (10% on the memory macros). A model counts the block's clock latency into every arc,
-so the bounds on the resets and scan ports, which leave that latency out, cannot be timed on it. Time those
-ports flat. The kit has one extraction model, so the three parasitics files hold the same RC.
+The writer gives each clock-to-output arc the latest path to its output and times every port with ideal input
+edges, while a real driver slows the block's first stages, the clock tree included. Each model is therefore
+fitted to flat timing of the netlist and its parasitics, once with ideal inputs and once with every input
+driven by ``BUFx4_ASAP7_75t_R``, at the 4 fF load. A late clock-to-output table is raised where it falls short of
+the latest path under either drive, an early one is put on the earliest path under either drive, and a setup or
+hold constraint is raised where the model would show more slack than the netlist. The models are thus
+pessimistic by a few picoseconds under one of the two drives. At other loads a table keeps the writer's slope,
+and an input driven more slowly than by ``BUFx4_ASAP7_75t_R`` needs more setup than its model gives. Do not time
+hold on a late model alone: in run release-1.1 the writer's model was up to 137.9 ps optimistic for output hold
+at SS (on ``host_in_ready``).
+
+Both models of a corner come from one database session with only that corner loaded, because with several
+corners loaded the writer gives the fast model the slow corner's clock-to-output, which would hide hold at the
+top. They were written from constraints without ``set_driving_cell``, because the writer counts the clock port's
+driver into every arc. They contain no on-chip variation, because the writer sets the derates aside, so apply
+your derates to the instances, or time the block flat with its netlist and parasitics, which the block's own
+constraints derate by 5% (10% on the memory macros). A model counts the block's clock latency into every arc, so
+the bounds on the resets and scan ports, which leave that latency out, cannot be timed on it. Time those ports
+flat. The kit has one extraction model, so the three parasitics files hold the same RC.
 
 The read-back times every port but the clocks on the pair of models and on the netlist with its parasitics at
-the same corner, without derates, and fails if a late clock-to-output is more than 1 ps earlier than the latest
-path, an early one more than 1 ps later than the earliest path, or a setup or hold slack more than 1 ps larger
-than the netlist's. The 1 ps covers the interpolation of the output tables at the 4 fF load and the lumped load
-that replaces the extracted output wire. The table below gives the clock-to-output with the block's derates.
+the same corner, without derates and under both drives. It fails if a late clock-to-output is more than 1 ps
+earlier than the latest path, an early one more than 1 ps later than the earliest path, or a setup or hold slack
+more than 1 ps larger than the netlist's. The table below gives the clock-to-output with the block's derates.
 
 .. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run release-1.1)
    :header-rows: 1

@@ -47,18 +47,22 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 
 # Timing models in func, one corner a session: with several corners loaded,
-# the fast model takes the slow corner's clock-to-output. The session writes
-# the late model for setup and the early model for hold.
+# the fast model takes the slow corner's clock-to-output. The writer's model
+# and the flat port timing come from the database, and a second session fits
+# the late model for setup and the early model for hold to that timing.
 $(H)/echo_emulator_%_late.lib $(H)/echo_emulator_%_early.lib: $(H)/echo_emulator_func_%.sdc \
-  $(H)/echo_emulator_%.spef flow/handoff_model.tcl flow/handoff_libs.tcl
+  $(H)/echo_emulator_%.spef $(H)/echo_emulator.v flow/handoff_model.tcl flow/handoff_model_fit.tcl \
+  flow/handoff_ports.tcl flow/handoff_libs.tcl
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/handoff_model.tcl $(call HANDOFF_LOG,model_$*)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_STA) flow/handoff_model_fit.tcl $(call HANDOFF_LOG,model_fit_$*)
 
 # Read every view back, going on past a failure so that the log shows all
 # of them. HANDOFF_CHECK_DIR points the checks at another copy of the views.
 HANDOFF_CHECK_DIR ?= $(H)
 HANDOFF_CHECK_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc:$(mode):$(corner))) \
   $(foreach corner,$(HANDOFF_CORNERS),netlist:$(corner) model:$(corner))
-HANDOFF_CHECK_FILES := flow/handoff_check_physical.tcl flow/handoff_check_timing.tcl flow/handoff_check.py
+HANDOFF_CHECK_FILES := flow/handoff_check_physical.tcl flow/handoff_check_timing.tcl flow/handoff_ports.tcl \
+  flow/handoff_check.py
 define HANDOFF_CHECKS
 failed=; \
 $(HANDOFF_ENV) HANDOFF_CHECK=$(HANDOFF_CHECK_DIR) $(HANDOFF_OPENROAD) flow/handoff_check_physical.tcl \
