@@ -218,12 +218,12 @@ if arguments.manifest:
         mode = next((mode for mode in MODES if f"_{mode}_" in name), "")
         if name.endswith("_late.lib"):
             entry = ("timing model for setup (max)", corner, "func",
-                     "write_timing_model, one corner a session, clock-to-output raised to the latest path"
-                     " at 4 fF (flow/handoff_model.tcl)")
+                     "write_timing_model, one corner a session, fitted to the latest flat paths"
+                     " (flow/handoff_model.tcl, flow/handoff_model_fit.tcl)")
         elif name.endswith("_early.lib"):
             entry = ("timing model for hold (min)", corner, "func",
-                     "write_timing_model, one corner a session, clock-to-output put on the earliest path"
-                     " at 4 fF (flow/handoff_model.tcl)")
+                     "write_timing_model, one corner a session, fitted to the earliest flat paths"
+                     " (flow/handoff_model.tcl, flow/handoff_model_fit.tcl)")
         elif name.endswith(".spef"):
             entry = ("parasitics", corner, "", "extract_parasitics with rcx_patterns.rules, write_spef"
                      " (flow/handoff_spef.tcl)")
