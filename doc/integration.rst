@@ -371,15 +371,15 @@ model as the corner's max library and the early model as its min library (``read
 the same pins, clock tree arcs and input setup and hold constraints, and differ in the clock-to-output arcs.
 
 The writer gives each clock-to-output arc the latest path to its output and times every port with ideal input
-edges, while a real driver slows the block's first stages, the clock tree included. Each model is therefore
-fitted to flat timing of the netlist and its parasitics, once with ideal inputs and once with every input
-driven by ``BUFx4_ASAP7_75t_R``, at the 4 fF load. A late clock-to-output table is raised where it falls short of
-the latest path under either drive, an early one is put on the earliest path under either drive, and a setup or
-hold constraint is raised where the model would show more slack than the netlist. The models are thus
-pessimistic by a few picoseconds under one of the two drives. At other loads a table keeps the writer's slope,
-and an input driven more slowly than by ``BUFx4_ASAP7_75t_R`` needs more setup than its model gives. Do not time
-hold on a late model alone: in run release-1.1 the writer's model was up to 137.9 ps optimistic for output hold
-at SS (on ``host_in_ready``).
+edges, while a real driver slows the block's first stages, the clock tree included. Each model is therefore fitted
+to flat timing of the netlist and its parasitics, once with ideal inputs and once with every input driven by
+``BUFx4_ASAP7_75t_R``, at the 4 fF load. A late clock-to-output table is raised where it falls short of the latest
+path under either drive, an early one is put on the earliest path under either drive, and a setup or hold
+constraint is raised where the model would show more slack than the netlist. Under the other drive a model is then
+pessimistic. At other loads a table keeps the writer's slope, and behind a driver slower than ``BUFx4_ASAP7_75t_R``
+the block's first stages are slower than either model allows for, which costs setup on the inputs and delays the
+outputs. Do not time hold on a late model alone: in run release-1.1 the writer's model was up to 137.9 ps
+optimistic for output hold at SS (on ``host_in_ready``).
 
 Both models of a corner come from one database session with only that corner loaded, because with several
 corners loaded the writer gives the fast model the slow corner's clock-to-output, which would hide hold at the
