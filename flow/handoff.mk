@@ -48,12 +48,14 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 
 # Timing models in func, one corner a session: with several corners loaded,
 # the fast model takes the slow corner's clock-to-output. The writer's model
-# and the flat port timing come from the database, and a second session fits
-# the late model for setup and the early model for hold to that timing.
+# comes from the database, the ports are timed flat in a second session, and
+# a third fits the late model for setup and the early model for hold to that
+# timing.
 $(H)/echo_emulator_%_late.lib $(H)/echo_emulator_%_early.lib: $(H)/echo_emulator_func_%.sdc \
-  $(H)/echo_emulator_%.spef $(H)/echo_emulator.v flow/handoff_model.tcl flow/handoff_model_fit.tcl \
-  flow/handoff_ports.tcl flow/handoff_libs.tcl
+  $(H)/echo_emulator_%.spef $(H)/echo_emulator.v flow/handoff_model.tcl flow/handoff_model_flat.tcl \
+  flow/handoff_model_fit.tcl flow/handoff_ports.tcl flow/handoff_libs.tcl
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/handoff_model.tcl $(call HANDOFF_LOG,model_$*)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_STA) flow/handoff_model_flat.tcl $(call HANDOFF_LOG,model_flat_$*)
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_STA) flow/handoff_model_fit.tcl $(call HANDOFF_LOG,model_fit_$*)
 
 # Read every view back, going on past a failure so that the log shows all

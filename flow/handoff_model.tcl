@@ -1,4 +1,4 @@
-# Block timing model of one corner in func, and flat timing of its ports
+# Block timing model of one corner in func
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set suffix [string tolower $corner]
 set handoff $::env(HANDOFF_DIR)
@@ -62,12 +62,3 @@ if {[regexp {timing_type : combinational} $text]} { error "$written has an input
 set file [open $written w]
 puts -nonewline $file $text
 close $file
-
-# Time the ports flat without derates, as the writer does, with ideal
-# inputs and then with the integrator's drivers.
-unset_timing_derate
-set rows [time_both_drives $handoff/echo_emulator_func_$suffix.sdc]
-set file [open $handoff/work/flat_ports_$suffix.tsv w]
-puts $file [join $rows \n]
-close $file
-puts "handoff: [llength $rows] flat port figures at $corner"
