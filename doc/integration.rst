@@ -391,9 +391,9 @@ the bounds on the resets and scan ports, which leave that latency out, cannot be
 flat. The kit has one extraction model, so the three parasitics files hold the same RC.
 
 The read-back times every port but the clocks on the pair of models and on the netlist with its parasitics at
-the same corner, without derates and under both drives. It fails if a late clock-to-output is more than 1 ps
-earlier than the latest path, an early one more than 1 ps later than the earliest path, or a setup or hold slack
-more than 1 ps larger than the netlist's. The table below gives the clock-to-output with the block's derates.
+the same corner, without derates and under both drives. It fails if a late clock-to-output is more than 0.1 ps
+earlier than the latest path, an early one more than 0.1 ps later than the earliest path, or a setup or hold
+slack more than 0.1 ps larger than the netlist's. The table below gives the clock-to-output with the block's derates.
 
 .. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run release-1.1)
    :header-rows: 1

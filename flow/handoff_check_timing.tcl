@@ -171,10 +171,10 @@ switch -glob $session {
     set found [port_table [time_both_drives $views/echo_emulator_func_$suffix.sdc]]
 
     # Compare each figure, allowing the model to be optimistic (a positive
-    # excess) by at most 1 ps: its output tables are interpolated at the
-    # 4 fF load, and its output net is a lumped load in place of the
-    # extracted wire.
-    set tolerance 1.0
+    # excess) by at most 0.1 ps. The models are fitted to the same timing,
+    # so this covers only the rounding of the Liberty values and of the
+    # reported arrivals (0.001 ps).
+    set tolerance 0.1
     set counts [dict create]
     set worst [dict create]
     set listed 0
