@@ -445,16 +445,25 @@ if {$::env(ECO_CLOCK_REPAIR)} {
   puts "clock leaves split: [llength $splits], buffers added: [llength $split_groups]"
 }
 
-# setup slack at one end pin over the corners, in ps
-proc worst_setup {pin} {
+# worst slack at one end pin over the corners, in ps: max for setup, min
+# for hold
+proc worst_slack_at {pin path_delay} {
   set worst 1e30
   foreach corner $::corners {
-    set path [find_timing_paths -path_delay max -corner $corner -to $pin -group_path_count 1]
+    set path [find_timing_paths -path_delay $path_delay -corner $corner -to $pin -group_path_count 1]
     if {$path ne ""} {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
   }
   return $worst
+}
+
+proc worst_setup {pin} {
+  return [worst_slack_at $pin max]
+}
+
+proc worst_hold {pin} {
+  return [worst_slack_at $pin min]
 }
 
 # end pins under the setup margin at any corner, with the corner of the
@@ -563,18 +572,6 @@ for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
 }
 set setup_left [dict size [setup_failures]]
 puts "eco $mode: setup: $setup_sized cells resized, $setup_left end pins still under $setup_margin ps"
-
-# worst hold at one end pin over every corner, in ps
-proc worst_hold {pin} {
-  set worst 1e30
-  foreach corner $::corners {
-    set path [find_timing_paths -path_delay min -corner $corner -to $pin -group_path_count 1]
-    if {$path ne ""} {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-  }
-  return $worst
-}
 
 # The hold margin of an end pin, in ps. A register whose clock pin the ECO
 # moved or put behind a new buffer is timed here on an unrouted clock wire,
