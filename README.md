@@ -25,6 +25,14 @@ DR-14 and DR-20 to DR-26), so four instances come back onto one beat after a lon
 without a full restart. Release 1.0 (runs/release_1_0.rst) is the layout before the realignment, and the closure
 of the pass-2 misses is recorded in runs/closure.rst.
 
+**Release 1.2 is being prepared** and has no layout yet. Since release 1.1: synthesis gives the same netlist
+byte for byte from the same inputs, every Gray pointer bit has a register of its own (design review DR-27), the
+hand-off has a late and an early model at each corner, the plan defines one `clk_core` mean arrival (doc/plan.rst,
+*Clock arrival references*), the post-route ECO repairs both modes at three corners and routes only the nets it
+touches, and an internal bench check catches mutant 103 on the RTL. A trial of the new ECO on a routed database of
+commit cc6888e is recorded in runs/eco_two_modes.rst. The release run, one `make signoff` and `make handoff` of one
+commit from a clean checkout, has not been made.
+
 **RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
 Two changes followed, each with a review finding as its reason: the host response words are sent in place (DR-19,
 commit ce37b55), which added about 440 cells, and the playback readers realign at marked beats (DR-14, merged at
@@ -69,11 +77,14 @@ power, IR drop) is an estimate.
 
 Release 1.1 is the layout of run release-1.1: the RTL of commit 8bd2ef8 with the playback realignment, the flow of
 commit 57d4ef5 and a clean checkout, recorded in runs/release_1_1.rst. The chip team receives the views that
-`make handoff` writes into build/handoff (GDS with the memory macros as abstracts, LEF abstract, a late Liberty
-model for setup and an early one for hold at each of SS, TT and FF for `func`, the netlist with and without
-physical-only cells, SPEF at each corner and the integrator's SDC of both modes), each read back before its
-manifest is written, and doc/integration.rst, the guide for placing four instances. The offset table in
-doc/clock_offsets.rst matches the routed database of that run.
+`make handoff` wrote into build/handoff (GDS with the memory macros as abstracts, LEF abstract, one Liberty model
+at each of SS, TT and FF for `func`, the netlist with and without physical-only cells, SPEF at each corner and the
+integrator's SDC of both modes), each read back before its manifest was written, and doc/integration.rst, the
+guide for placing four instances. The offset table in doc/clock_offsets.rst matches the routed database of that
+run. Release 1.1's models give each clock-to-output arc its latest path, so they are optimistic for hold at the
+host-side neighbours (by up to 157.5 ps on `host_in_ready` at SS, measured on a later layout of the same RTL):
+`make handoff` now writes a late model for setup and an early model for hold at each corner, each fitted to and
+compared with flat timing of the routed netlist.
 
 The release is not signed off: the sign-off command's rtl check stays open as a fault of the check, with the same
 check on the synthesized netlist and equiv standing in. Its pins are not where release 1.0 had them: 337 of 399
