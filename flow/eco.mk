@@ -129,9 +129,10 @@ $(B)/reports/9_eco_wires.tsv: $(R)/9_eco.odb flow/eco_wires.py
 	  --out $@.tmp $(call LOG,9_eco_wires)
 	mv $@.tmp $@
 
-# what the fill stage waits for: the timing table and, with wires kept,
-# the wire comparison
-ECO_CHECKS := $(B)/reports/9_eco_timing.rpt $(if $(filter 1,$(ECO_KEEP_WIRES)),$(B)/reports/9_eco_wires.tsv)
+# The fill stage waits for the timing table. The wire comparison is left
+# to eco-check: the router's repair passes route again untouched nets near
+# their violations, so it fails on a clean route (runs/eco_two_modes.rst).
+ECO_CHECKS := $(B)/reports/9_eco_timing.rpt
 
 $(B)/eco/9_eco.spef: $(R)/9_eco.odb flow/eco_extract.tcl
 	mkdir -p $(@D)

@@ -282,8 +282,11 @@ set split_groups {}
 if {$::env(ECO_CLOCK_REPAIR)} {
   set window $::env(ECO_CLOCK_ARRIVAL_WINDOW)
   set leaves {}
+  # Leaves of the tree builder name their tree; the leaves that the clock
+  # tree script hangs behind a clock gate take the gate's clock as theirs.
   foreach net [$block getNets] {
-    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+    set gated [regexp {^gated_leaf_\d+_clk$} [$net getName]]
+    if {!$gated && ![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
       continue
     }
     set driver {}
@@ -300,6 +303,9 @@ if {$::env(ECO_CLOCK_REPAIR)} {
     }
     if {$driver eq ""} {
       continue
+    }
+    if {$gated} {
+      set root [[[[$driver getInst] findITerm A] getNet] getName]
     }
     set pin [sta_pin $driver]
     dict set leaves [$net getName] [dict create net $net root $root driver $driver sinks $sinks \
