@@ -13,7 +13,8 @@ Run eco-trial-1.2 is a fresh clone of commit cc6888e (the RTL and flow of releas
 ``make gds FLOW_THREADS=8`` and stopped once ``9_route.odb`` was written. It is not a release: its RTL predates the
 kept Gray pointer registers (design review DR-27). Synthesis to global route took 13:51 to 15:02 and the detailed
 route 69 min (15:02 to 16:11, 0 violations). The ECO stages of the flow of commit 98a2c0e then ran on that database
-from a copy of the flow files, and its second trial with the flow of commit 4a1c9e5.
+from a copy of the flow files, and its second trial with the flow of commit 4a1c9e5. The first trial overwrote no database that the
+second needed: both start from the same ``9_route.odb``.
 
 How the ECO works now
 ---------------------
@@ -122,7 +123,40 @@ Other figures from this database
 Trial 2 (flow of commit 4a1c9e5)
 --------------------------------
 
-Not finished when this record was written.
+With the gated leaves taken in, the ``scan_shift`` session found 442 leaf nets instead of 346, split 7 leaves
+behind 9 buffers, moved the same 10 clock pins and added 161 delay cells; the ``func`` session made the same
+three changes as in trial 1. 177 changed cells were placed, none abutting a routed cell, and 357 touched nets were
+routed with every other wire kept in 31.0 min (26.2 min of passes at a 33.2 GB peak; 787, 186, 182, 2 and 0
+violations, no DRT-1231). The repair passes again routed 74 untouched nets again, 50 of them clock nets.
+
+.. list-table:: After trial 2 (ps, fF)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF
+     - Hold SS, TT, FF
+     - Worst slew
+     - Capacitance
+     - Clock pin slew SS, TT, FF
+   * - ``func``
+     - +24.2, +164.2, +231.0
+     - +26.6, +18.2, +4.9
+     - 275.7 (SS)
+     - 20.91 (FF, limit 23.04)
+     - 73.2, 70.5, 70.2
+   * - ``scan_shift``
+     - +5,442.2, +5,583.2, +5,650.0
+     - +10.2, +12.1, +4.9
+     - 275.7 (SS)
+     - 20.91 (FF)
+     -
+
+The table failed again on clock pin slew, now 70.5 ps at TT on 6 pins, all on ``clknet_leaf_210``
+(``host.do_reg_read_reg`` and five ``host.row_wdata_reg`` bits), which is the case that has no fix yet. Setup,
+hold, slew and capacitance meet the sign-off's limits in both modes at every corner. Hold at FF ends at +4.9 ps,
+under the ECO's 10 ps margin, and the ``scan_shift`` session's own log already gives +4.9 ps at FF after its
+repair without naming an end pin that stayed under the margin. Which end pin that is, and why the repair loop left
+it, was not looked into.
 
 Not run
 -------
