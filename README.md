@@ -28,9 +28,11 @@ of the pass-2 misses is recorded in runs/closure.rst.
 **Release 1.2 is being prepared** and has no layout yet. Since release 1.1: synthesis gives the same netlist
 byte for byte from the same inputs, every Gray pointer bit has a register of its own (design review DR-27), the
 hand-off has a late and an early model at each corner, the plan defines one `clk_core` mean arrival (doc/plan.rst,
-*Clock arrival references*), the post-route ECO repairs both modes at three corners and routes only the nets it
-touches, and an internal bench check catches mutant 103 on the RTL. A trial of the new ECO on a routed database of
-commit cc6888e is recorded in runs/eco_two_modes.rst. The release run, one `make signoff` and `make handoff` of one
+*Clock arrival references*), the post-route ECO repairs both modes at three corners and keeps the wires of the nets it does
+not touch (but for those that the router's repair passes take up), and an internal bench check catches mutant 103
+on the RTL. Two trials of the new ECO on a routed database of commit cc6888e are recorded in
+runs/eco_two_modes.rst: the second ends with every timing and electrical figure within the sign-off's limits but
+clock pin slew, 70.5 ps at TT on one leaf (signoff/pending). The release run, one `make signoff` and `make handoff` of one
 commit from a clean checkout, has not been made.
 
 **RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
