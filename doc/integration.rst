@@ -247,8 +247,8 @@ Start strobes across the four instances
 2. Send the first beat of the stream with ``cap_valid`` and ``cap_sync`` high, in the same ``clk_cap`` cycle at
    all four instances. Every instance flags that beat.
 3. Pulse ``play_sync`` high for one ``clk_play`` cycle between 100 ns and 256 ns after that beat. Every instance
-   starts playback at that edge at the flagged beat. At the reset values the start fill takes under 60 ns from
-   the ``cap_sync`` beat.
+   registers the pulse and starts playback at the next edge, at the flagged beat. At the reset values the start
+   fill takes under 60 ns from the ``cap_sync`` beat.
 
 To realign the instances later, send a marked beat: ``cap_sync`` high on one beat after a beat with ``cap_sync``
 low, at least 64 beats after the previous one, and pulse ``play_sync`` in the same window after it. An idle reader

@@ -186,11 +186,13 @@ Playback port
 
 The first beat of each stream and every marked beat carry a first-beat flag through the playback FIFO. The
 playback reader starts idle, with ``play_valid`` low, and holds the oldest beat of the FIFO as its head beat.
-While ``play_sync`` is low, an idle reader drops every head beat that has no flag, so it waits at the next flagged
-beat with the later beats queued behind it. It starts at a rising edge of ``clk_play`` at which ``play_sync`` is
-high and it holds at least ``PLAY_START_FILL`` beats, the head beat included. A reader that has dropped a beat since
+The block registers ``play_sync``, so the reader acts at each ``clk_play`` edge on the value taken at the edge
+before. While that value is low, an idle reader drops every head beat that has no flag, so it waits at the next
+flagged beat with the later beats queued behind it. It starts at the edge after one at which ``play_sync`` is high,
+if it then holds at least ``PLAY_START_FILL`` beats, the head beat included. A reader that has dropped a beat since
 it last started starts only at a flagged head beat. From then on it reads one beat every ``clk_play`` cycle and
-presents it on ``play_data`` with ``play_valid`` high in the next cycle, and a flagged beat does not stop it. If it
+presents it on ``play_data`` with ``play_valid`` high from the next edge, and a flagged beat does not stop it. The
+first beat therefore has ``play_valid`` high from the second edge after the edge that takes ``play_sync`` high. If it
 finds the FIFO empty, it drives ``play_valid`` low for that cycle, sets ``PLAY_UNDERRUN``, increments
 ``PLAY_UNDERRUNS`` and goes idle. A beat that the core completes while the playback FIFO is full is dropped, sets
 ``PLAY_OVERFLOW`` and increments ``PLAY_DROPS``. An idle reader holds at most 65 beats, 64 in the FIFO and its
