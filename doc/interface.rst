@@ -439,7 +439,9 @@ Unused bits read as zero. Writes to unused bits are ignored.
 The sticky bits and counters whose events happen in ``clk_cap`` or ``clk_play`` are kept in ``clk_core``: each
 event crosses as a toggle through a synchronizer, and events come at most once per converter cycle, so none is
 lost. The exception is an underrun in the few ``clk_play`` cycles before a capture reset empties the playback FIFO
-(see *Playback port*). A core reset clears every register. A reset of ``clk_cap`` or ``clk_play`` alone clears no register.
+(see *Playback port*). A core reset clears every register. A reset of ``clk_play`` alone clears no register. A reset
+of ``clk_cap`` alone restarts the stream, so ``CHIRPS``, ``LAST_RECORD``, ``CODES``, ``RECORDS`` and the lock fields
+of ``STATUS`` (``[4:0]``) read zero again, and it clears no other register.
 
 History record
 ~~~~~~~~~~~~~~

@@ -75,10 +75,10 @@ port*). Sample *n* of the stream is sample ``n mod 2`` of the ``floor(n/2)``-th 
 start (a *capture restart*) clears the stream state: the sample index, every delay line's fill, the Doppler
 accumulators, the detector's gap count, references and codes, and the tracker's records, counters and lock. A
 read-side frame switch that is still outstanding completes at once. The status registers that describe the stream
-(``CHIRPS``, ``LAST_RECORD``, ``CODES``, ``RECORDS``) read zero again. Registers, table rows, the current frame, the
-frame chirp count and a pending frame request are kept. The beats still in the core pipeline when the core sees the
-capture FIFO stop are refused by the playback FIFO (section *Playback start*). A marked beat does not restart the
-stream.
+(``CHIRPS``, ``LAST_RECORD``, ``CODES``, ``RECORDS`` and the lock fields of ``STATUS``) read zero again. Registers,
+table rows, the current frame, the frame chirp count and a pending frame request are kept. The beats still in the
+core pipeline when the core sees the capture FIFO stop are refused by the playback FIFO (section *Playback start*).
+A marked beat does not restart the stream.
 
 Monitor sum
 ~~~~~~~~~~~
