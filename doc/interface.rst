@@ -309,7 +309,7 @@ stays low until the packet's whole response has been accepted by the host.
    * - ``0x01``
      - unknown opcode; the header is taken as a packet of one word
    * - ``0x02``
-     - target not below ``TARGETS`` (row opcodes)
+     - target not below ``TARGETS`` (row opcodes), also when the row is 64 or above
    * - ``0x03``
      - address out of range: unknown register, row 64 or above, history address 512 or above
    * - ``0x04``
