@@ -378,8 +378,8 @@ Unused bits read as zero. Writes to unused bits are ignored.
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` locked, ``[4:1]`` period minus one (when locked), ``[5]`` frame active, ``[11:6]`` current frame,
-       ``[12]`` frame change pending, ``[16]`` ``CAP_OVERFLOW``, ``[17]`` ``PLAY_OVERFLOW``, ``[18]``
+     - ``[0]`` locked, ``[4:1]`` period minus one when locked and 0 otherwise, ``[5]`` frame active, ``[11:6]``
+       current frame, ``[12]`` frame change pending, ``[16]`` ``CAP_OVERFLOW``, ``[17]`` ``PLAY_OVERFLOW``, ``[18]``
        ``PLAY_UNDERRUN``
    * - ``0x11``
      - ``CAP_DROPS``
@@ -421,10 +421,11 @@ Unused bits read as zero. Writes to unused bits are ignored.
      - ``LATENCY``
      - RO
      - 0
-     - ``[7:0]`` core cycles from the capture FIFO read of the stream's first beat to the first playback FIFO
-       write that is accepted after it; 0 until measured. If no write is accepted within 255 cycles (``rst_play_n``
-       holding the playback FIFO in reset), the count stops at 255 and the register reads 255 once a write
-       is accepted
+     - ``[7:0]`` core cycles from the capture FIFO read of the stream's first beat to the first playback FIFO write
+       that is accepted after it. It reads 0 after a core reset until the first measurement, and a capture restart
+       keeps the previous figure until the new stream's is measured. If no write is accepted within 255 cycles
+       (``rst_play_n`` holding the playback FIFO in reset), the count stops at 255 and the register reads 255 once a
+       write is accepted
    * - ``0x19``
      - ``BEATS``
      - RO
