@@ -514,4 +514,6 @@ Requests that meet
    * - ``HISTORY_READ`` of the record being written
      - Order free; the read gives the old or the new record
    * - A reset during a packet
-     - The packet is lost with no response; the host restarts with a header after the reset
+     - The packet is lost with no response; the host restarts with a header after the reset. A ``ROW_WRITE``
+       whose data words have all been taken can still be written, and the row then holds either the whole new row
+       or the whole old row
