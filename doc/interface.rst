@@ -357,18 +357,21 @@ Unused bits read as zero. Writes to unused bits are ignored.
      - ``FRAME_CHIRPS``
      - RW
      - 0
-     - ``[15:0]`` chirps per frame; 0 stops the automatic frame advance
+     - ``[15:0]`` chirps per frame *N*; 0 stops the automatic frame advance. A write, 0 included, does not withdraw
+       a request already made. If the running frame has had *N* chirp starts or more, counting the one at which it
+       took effect, a write of a nonzero *N* requests the next frame at once, unless a request is pending
    * - ``0x05``
      - ``FRAME_LAST``
      - RW
      - 63
-     - ``[5:0]`` last frame of the scenario; the advance wraps to frame 0 after it
+     - ``[5:0]`` last frame of the scenario. The advance goes from this frame to frame 0 and from any other frame
+       to the next one, 63 to 0
    * - ``0x06``
      - ``FRAME_NEXT``
      - RW
      - 0
-     - ``[5:0]`` a write requests that frame at the next chirp boundary; reads give the last request and
-       ``[8]`` request pending
+     - ``[5:0]`` a write requests that frame at the next chirp boundary; reads give the last written frame and
+       ``[8]`` request pending. An automatic request sets ``[8]`` and leaves ``[5:0]`` unchanged
    * - ``0x07``
      - ``PLAY_START_FILL``
      - RW

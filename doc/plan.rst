@@ -174,11 +174,12 @@ Frames
 
 A frame change takes effect at a chirp start *W* and is *armed* when a frame is requested, its row has been fetched
 from every target table, and no read-side switch is outstanding. A request comes from a ``FRAME_NEXT`` write or from
-the automatic advance: with ``FRAME_CHIRPS = N`` not zero and a frame active, the next frame (the current one plus
-one, or 0 after ``FRAME_LAST``) is requested so that it can take effect at the ``N``-th chirp start after the start
-at which the current frame took effect. An armed change takes effect at the first chirp start at which it is armed.
-Until the first change, no frame is active and every parameter is zero. A core reset leaves no frame requested and
-no row fetched, so only a fetch that follows a request can arm a change.
+the automatic advance. With ``FRAME_CHIRPS = N`` not zero, a frame active and no request pending, the automatic
+request is made once ``N - 1`` chirp starts have followed the one at which the current frame took effect (at the
+change itself when ``N`` is 1), so that the next frame can take effect at the ``N``-th one. The next frame is 0 after
+``FRAME_LAST`` and the current one plus one after any other frame, 63 wrapping to 0. An armed change takes effect at
+the first chirp start at which it is armed. Until the first change, no frame is active and every parameter is zero. A
+core reset leaves no frame requested and no row fetched, so only a fetch that follows a request can arm a change.
 
 - The amplitude changes with sample *W*, the chirp's first written sample.
 - The delay, Doppler step and virtual-array phases change with the chirp's first echoed sample. The read side keeps
