@@ -450,8 +450,11 @@ of ``STATUS`` (``[4:0]``) read zero again, and it clears no other register.
 History record
 ~~~~~~~~~~~~~~
 
-The slot tracker writes one 32-bit record per chirp, at address *k* mod 512 for the *k*-th chirp of the stream
-(bank ``k[0]``, word ``k[8:1]``). ``HISTORY_READ`` returns the stored word at an address, written or not.
+The slot tracker writes one 32-bit record per chirp, at address *k* mod 512 for the *k*-th chirp of the stream (bank
+``k[0]``, word ``k[8:1]``). ``HISTORY_READ`` returns the stored word at an address, written or not. A chirp's record,
+``LAST_RECORD``, ``RECORDS`` and ``CODES`` change at the chirp's decision, after sample *W* + 31 and by sample *D*
+(design plan, *Slot decision*). The lock fields of ``STATUS`` are updated later, when the tracker's search for that
+record ends, which is before the next chirp start.
 
 .. list-table::
    :header-rows: 1

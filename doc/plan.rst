@@ -135,10 +135,10 @@ the beat that holds ``W+31``. This gives the detector one whole beat slot to fin
 Slot tracker
 ~~~~~~~~~~~~
 
-At each decision the tracker appends record *k* (format in the interface description). Two records *match* when
-both are decided and name the same transmitter. For each period ``P`` from 1 to 16 the tracker keeps a count:
-when record *k* is appended, ``cnt_P`` becomes ``min(cnt_P + 1, 511)`` if ``k >= P`` and record ``k-P`` matches
-record *k*, else 0. It reads the history for this search, one record per cycle.
+At each decision, after sample ``W+31`` and by sample *D*, the tracker appends record *k* (format in the interface
+description). Two records *match* when both are decided and name the same transmitter. For each period ``P`` from 1 to
+16 the tracker keeps a count: when record *k* is appended, ``cnt_P`` becomes ``min(cnt_P + 1, 511)`` if ``k >= P`` and
+record ``k-P`` matches record *k*, else 0. It reads the history for this search, one record per cycle.
 
 - When locked with period *P*, the prediction for chirp *k* was record ``k-P``. If record *k* does not match it,
   lock is dropped, and this record cannot lock again.
