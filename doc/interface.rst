@@ -170,7 +170,8 @@ two resets ends. Send the ``cap_sync`` beat at least 8 ``clk_cap`` cycles (32 ns
 ``cap_sync`` beat sent earlier than 8 cycles after the capture resets may be ignored, and the stream then starts at
 the next ``cap_sync`` beat. A beat that arrives while the capture FIFO is full is dropped, sets the sticky bit
 ``CAP_OVERFLOW`` and increments ``CAP_DROPS``. Beats are ignored, and not counted, while the capture side is in reset
-or disarmed.
+or disarmed. Beats taken at the first two ``clk_cap`` edges after ``rst_cap_n`` falls can still enter the capture
+FIFO, because the reset passes a synchronizer first, and can then be read as the old stream's last beats.
 
 In a running stream, a beat with ``cap_sync`` high that follows a beat with ``cap_sync`` low is a *marked beat*.
 The stream goes on through it, with no change to the sample index or the stream state, and the playback reader uses
