@@ -252,9 +252,10 @@ Host packets
 ------------
 
 The host streams carry packets of 32-bit words with valid/ready handshakes: a word moves at a rising edge of
-``clk_core`` at which both valid and ready are high. The first word of a packet is its header; the opcode sets how
-many data words follow. The block handles one packet at a time: after the last word of a packet, ``host_in_ready``
-stays low until the packet's whole response has been accepted by the host.
+``clk_core`` at which both valid and ready are high. Once ``host_in_valid`` is high, hold it and ``host_in_data``
+until the word moves or a core reset begins. The first word of a packet is its header; the opcode sets how many data
+words follow. The block handles one packet at a time: after the last word of a packet, ``host_in_ready`` stays low
+until the packet's whole response has been accepted by the host.
 
 .. list-table:: Header word (request and response)
    :header-rows: 1
