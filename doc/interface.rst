@@ -521,8 +521,7 @@ Requests that meet
      - Order free; the slip is either cleared or counted after the clear
    * - ``HISTORY_READ`` of the record being written
      - Order free; the read gives the old or the new record
-   * - ``REG_WRITE`` to ``DET_THRESHOLD``, ``DET_GAP``, ``LOCK_COUNT``, ``FRAME_CHIRPS`` or ``FRAME_LAST`` while a
-       stream runs
+   * - ``REG_WRITE`` to ``DET_THRESHOLD``, ``DET_GAP``, ``LOCK_COUNT``, ``FRAME_CHIRPS`` or ``FRAME_LAST``
      - The first three apply to every sample that the core reads after the write's response is accepted, and the
        other two to every automatic frame request made after that. For a sample already read, or a request made
        meanwhile, the outcome is free
