@@ -170,7 +170,8 @@ two resets ends. Send the ``cap_sync`` beat at least 8 ``clk_cap`` cycles (32 ns
 ``cap_sync`` beat sent earlier than 8 cycles after the capture resets may be ignored, and the stream then starts at
 the next ``cap_sync`` beat. A beat that arrives while the capture FIFO is full is dropped, sets the sticky bit
 ``CAP_OVERFLOW`` and increments ``CAP_DROPS``. Beats are ignored, and not counted, while the capture side is in reset
-or disarmed.
+or disarmed. Beats taken at the first two ``clk_cap`` edges after ``rst_cap_n`` falls can still enter the capture
+FIFO, because the reset passes a synchronizer first, and can then be read as the old stream's last beats.
 
 In a running stream, a beat with ``cap_sync`` high that follows a beat with ``cap_sync`` low is a *marked beat*.
 The stream goes on through it, with no change to the sample index or the stream state, and the playback reader uses
@@ -186,11 +187,13 @@ Playback port
 
 The first beat of each stream and every marked beat carry a first-beat flag through the playback FIFO. The
 playback reader starts idle, with ``play_valid`` low, and holds the oldest beat of the FIFO as its head beat.
-While ``play_sync`` is low, an idle reader drops every head beat that has no flag, so it waits at the next flagged
-beat with the later beats queued behind it. It starts at a rising edge of ``clk_play`` at which ``play_sync`` is
-high and it holds at least ``PLAY_START_FILL`` beats, the head beat included. A reader that has dropped a beat since
+The block registers ``play_sync``, so the reader acts at each ``clk_play`` edge on the value taken at the edge
+before. While that value is low, an idle reader drops every head beat that has no flag, so it waits at the next
+flagged beat with the later beats queued behind it. It starts at the edge after one at which ``play_sync`` is high,
+if it then holds at least ``PLAY_START_FILL`` beats, the head beat included. A reader that has dropped a beat since
 it last started starts only at a flagged head beat. From then on it reads one beat every ``clk_play`` cycle and
-presents it on ``play_data`` with ``play_valid`` high in the next cycle, and a flagged beat does not stop it. If it
+presents it on ``play_data`` with ``play_valid`` high from the next edge, and a flagged beat does not stop it. The
+first beat therefore has ``play_valid`` high from the second edge after the edge that takes ``play_sync`` high. If it
 finds the FIFO empty, it drives ``play_valid`` low for that cycle, sets ``PLAY_UNDERRUN``, increments
 ``PLAY_UNDERRUNS`` and goes idle. A beat that the core completes while the playback FIFO is full is dropped, sets
 ``PLAY_OVERFLOW`` and increments ``PLAY_DROPS``. An idle reader holds at most 65 beats, 64 in the FIFO and its
@@ -249,9 +252,10 @@ Host packets
 ------------
 
 The host streams carry packets of 32-bit words with valid/ready handshakes: a word moves at a rising edge of
-``clk_core`` at which both valid and ready are high. The first word of a packet is its header; the opcode sets how
-many data words follow. The block handles one packet at a time: after the last word of a packet, ``host_in_ready``
-stays low until the packet's whole response has been accepted by the host.
+``clk_core`` at which both valid and ready are high. Once ``host_in_valid`` is high, hold it and ``host_in_data``
+until the word moves or a core reset begins. The first word of a packet is its header; the opcode sets how many data
+words follow. The block handles one packet at a time: after the last word of a packet, ``host_in_ready`` stays low
+until the packet's whole response has been accepted by the host.
 
 .. list-table:: Header word (request and response)
    :header-rows: 1
@@ -307,7 +311,7 @@ stays low until the packet's whole response has been accepted by the host.
    * - ``0x01``
      - unknown opcode; the header is taken as a packet of one word
    * - ``0x02``
-     - target not below ``TARGETS`` (row opcodes)
+     - target not below ``TARGETS`` (row opcodes), also when the row is 64 or above
    * - ``0x03``
      - address out of range: unknown register, row 64 or above, history address 512 or above
    * - ``0x04``
@@ -355,18 +359,21 @@ Unused bits read as zero. Writes to unused bits are ignored.
      - ``FRAME_CHIRPS``
      - RW
      - 0
-     - ``[15:0]`` chirps per frame; 0 stops the automatic frame advance
+     - ``[15:0]`` chirps per frame *N*; 0 stops the automatic frame advance. A write, 0 included, does not withdraw
+       a request already made. If the running frame has had *N* chirp starts or more, counting the one at which it
+       took effect, a write of a nonzero *N* requests the next frame at once, unless a request is pending
    * - ``0x05``
      - ``FRAME_LAST``
      - RW
      - 63
-     - ``[5:0]`` last frame of the scenario; the advance wraps to frame 0 after it
+     - ``[5:0]`` last frame of the scenario. The advance goes from this frame to frame 0 and from any other frame
+       to the next one, 63 to 0
    * - ``0x06``
      - ``FRAME_NEXT``
      - RW
      - 0
-     - ``[5:0]`` a write requests that frame at the next chirp boundary; reads give the last request and
-       ``[8]`` request pending
+     - ``[5:0]`` a write requests that frame at the next chirp boundary; reads give the last written frame and
+       ``[8]`` request pending. An automatic request sets ``[8]`` and leaves ``[5:0]`` unchanged
    * - ``0x07``
      - ``PLAY_START_FILL``
      - RW
@@ -376,8 +383,8 @@ Unused bits read as zero. Writes to unused bits are ignored.
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` locked, ``[4:1]`` period minus one (when locked), ``[5]`` frame active, ``[11:6]`` current frame,
-       ``[12]`` frame change pending, ``[16]`` ``CAP_OVERFLOW``, ``[17]`` ``PLAY_OVERFLOW``, ``[18]``
+     - ``[0]`` locked, ``[4:1]`` period minus one when locked and 0 otherwise, ``[5]`` frame active, ``[11:6]``
+       current frame, ``[12]`` frame change pending, ``[16]`` ``CAP_OVERFLOW``, ``[17]`` ``PLAY_OVERFLOW``, ``[18]``
        ``PLAY_UNDERRUN``
    * - ``0x11``
      - ``CAP_DROPS``
@@ -419,10 +426,11 @@ Unused bits read as zero. Writes to unused bits are ignored.
      - ``LATENCY``
      - RO
      - 0
-     - ``[7:0]`` core cycles from the capture FIFO read of the stream's first beat to the first playback FIFO
-       write that is accepted after it; 0 until measured. If no write is accepted within 255 cycles (``rst_play_n``
-       holding the playback FIFO in reset), the count stops at 255 and the register reads 255 once a write
-       is accepted
+     - ``[7:0]`` core cycles from the capture FIFO read of the stream's first beat to the first playback FIFO write
+       that is accepted after it. It reads 0 after a core reset until the first measurement, and a capture restart
+       keeps the previous figure until the new stream's is measured. If no write is accepted within 255 cycles
+       (``rst_play_n`` holding the playback FIFO in reset), the count stops at 255 and the register reads 255 once a
+       write is accepted
    * - ``0x19``
      - ``BEATS``
      - RO
@@ -437,13 +445,18 @@ Unused bits read as zero. Writes to unused bits are ignored.
 The sticky bits and counters whose events happen in ``clk_cap`` or ``clk_play`` are kept in ``clk_core``: each
 event crosses as a toggle through a synchronizer, and events come at most once per converter cycle, so none is
 lost. The exception is an underrun in the few ``clk_play`` cycles before a capture reset empties the playback FIFO
-(see *Playback port*). A core reset clears every register. A reset of ``clk_cap`` or ``clk_play`` alone clears no register.
+(see *Playback port*). A core reset clears every register. A reset of ``clk_play`` alone clears no register. A reset
+of ``clk_cap`` alone restarts the stream, so ``CHIRPS``, ``LAST_RECORD``, ``CODES``, ``RECORDS`` and the lock fields
+of ``STATUS`` (``[4:0]``) read zero again, and it clears no other register.
 
 History record
 ~~~~~~~~~~~~~~
 
-The slot tracker writes one 32-bit record per chirp, at address *k* mod 512 for the *k*-th chirp of the stream
-(bank ``k[0]``, word ``k[8:1]``). ``HISTORY_READ`` returns the stored word at an address, written or not.
+The slot tracker writes one 32-bit record per chirp, at address *k* mod 512 for the *k*-th chirp of the stream (bank
+``k[0]``, word ``k[8:1]``). ``HISTORY_READ`` returns the stored word at an address, written or not. A chirp's record,
+``LAST_RECORD``, ``RECORDS`` and ``CODES`` change at the chirp's decision, after sample *W* + 31 and by sample *D*
+(design plan, *Slot decision*). The lock fields of ``STATUS`` are updated later, when the tracker's search for that
+record ends, which is before the next chirp start.
 
 .. list-table::
    :header-rows: 1
@@ -508,5 +521,11 @@ Requests that meet
      - Order free; the slip is either cleared or counted after the clear
    * - ``HISTORY_READ`` of the record being written
      - Order free; the read gives the old or the new record
+   * - ``REG_WRITE`` to ``DET_THRESHOLD``, ``DET_GAP``, ``LOCK_COUNT``, ``FRAME_CHIRPS`` or ``FRAME_LAST``
+     - The first three apply to every sample that the core reads after the write's response is accepted, and the
+       other two to every automatic frame request made after that. For a sample already read, or a request made
+       meanwhile, the outcome is free
    * - A reset during a packet
-     - The packet is lost with no response; the host restarts with a header after the reset
+     - The packet is lost with no response; the host restarts with a header after the reset. A ``ROW_WRITE``
+       whose data words have all been taken can still be written, and the row then holds either the whole new row
+       or the whole old row

@@ -75,10 +75,10 @@ port*). Sample *n* of the stream is sample ``n mod 2`` of the ``floor(n/2)``-th 
 start (a *capture restart*) clears the stream state: the sample index, every delay line's fill, the Doppler
 accumulators, the detector's gap count, references and codes, and the tracker's records, counters and lock. A
 read-side frame switch that is still outstanding completes at once. The status registers that describe the stream
-(``CHIRPS``, ``LAST_RECORD``, ``CODES``, ``RECORDS``) read zero again. Registers, table rows, the current frame, the
-frame chirp count and a pending frame request are kept. The beats still in the core pipeline when the core sees the
-capture FIFO stop are refused by the playback FIFO (section *Playback start*). A marked beat does not restart the
-stream.
+(``CHIRPS``, ``LAST_RECORD``, ``CODES``, ``RECORDS`` and the lock fields of ``STATUS``) read zero again. Registers,
+table rows, the current frame, the frame chirp count and a pending frame request are kept. The beats still in the
+core pipeline when the core sees the capture FIFO stop are refused by the playback FIFO (section *Playback start*).
+A marked beat does not restart the stream.
 
 Monitor sum
 ~~~~~~~~~~~
@@ -135,10 +135,10 @@ the beat that holds ``W+31``. This gives the detector one whole beat slot to fin
 Slot tracker
 ~~~~~~~~~~~~
 
-At each decision the tracker appends record *k* (format in the interface description). Two records *match* when
-both are decided and name the same transmitter. For each period ``P`` from 1 to 16 the tracker keeps a count:
-when record *k* is appended, ``cnt_P`` becomes ``min(cnt_P + 1, 511)`` if ``k >= P`` and record ``k-P`` matches
-record *k*, else 0. It reads the history for this search, one record per cycle.
+At each decision, after sample ``W+31`` and by sample *D*, the tracker appends record *k* (format in the interface
+description). Two records *match* when both are decided and name the same transmitter. For each period ``P`` from 1 to
+16 the tracker keeps a count: when record *k* is appended, ``cnt_P`` becomes ``min(cnt_P + 1, 511)`` if ``k >= P`` and
+record ``k-P`` matches record *k*, else 0. It reads the history for this search, one record per cycle.
 
 - When locked with period *P*, the prediction for chirp *k* was record ``k-P``. If record *k* does not match it,
   lock is dropped, and this record cannot lock again.
@@ -174,11 +174,12 @@ Frames
 
 A frame change takes effect at a chirp start *W* and is *armed* when a frame is requested, its row has been fetched
 from every target table, and no read-side switch is outstanding. A request comes from a ``FRAME_NEXT`` write or from
-the automatic advance: with ``FRAME_CHIRPS = N`` not zero and a frame active, the next frame (the current one plus
-one, or 0 after ``FRAME_LAST``) is requested so that it can take effect at the ``N``-th chirp start after the start
-at which the current frame took effect. An armed change takes effect at the first chirp start at which it is armed.
-Until the first change, no frame is active and every parameter is zero. A core reset leaves no frame requested and
-no row fetched, so only a fetch that follows a request can arm a change.
+the automatic advance. With ``FRAME_CHIRPS = N`` not zero, a frame active and no request pending, the automatic
+request is made once ``N - 1`` chirp starts have followed the one at which the current frame took effect (at the
+change itself when ``N`` is 1), so that the next frame can take effect at the ``N``-th one. The next frame is 0 after
+``FRAME_LAST`` and the current one plus one after any other frame, 63 wrapping to 0. An armed change takes effect at
+the first chirp start at which it is armed. Until the first change, no frame is active and every parameter is zero. A
+core reset leaves no frame requested and no row fetched, so only a fetch that follows a request can arm a change.
 
 - The amplitude changes with sample *W*, the chirp's first written sample.
 - The delay, Doppler step and virtual-array phases change with the chirp's first echoed sample. The read side keeps
