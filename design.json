@@ -20,9 +20,11 @@
     "rtl/sincos_table.sv",
     "rtl/echo_synth.sv",
     "rtl/event_sync.sv",
+    "rtl/value_sync.sv",
     "rtl/frame_control.sv",
     "rtl/host_if.sv",
     "rtl/monitor_front.sv",
+    "rtl/playback_gate.sv",
     "rtl/play_port.sv",
     "rtl/reset_sync.sv",
     "rtl/slot_detector.sv",

@@ -30,6 +30,9 @@ READ_ONLY = (ID, STATUS, CAP_DROPS, PLAY_DROPS, PLAY_UNDERRUNS, CHIRPS, LAST_REC
              BEATS)
 REGISTERS = READ_WRITE + READ_ONLY + (STATUS_CLEAR,)
 
+# Largest start fill that the register stores (design plan, Playback start)
+PLAY_START_FILL_MAX = 58
+
 RESET_VALUES = {
     DET_THRESHOLD: 64,
     DET_GAP: 16,
@@ -373,7 +376,7 @@ class EchoModel:
             self.registers[address] = value & 0x3F
             self.request = value & 0x3F
         elif address == PLAY_START_FILL:
-            self.registers[address] = max(value & 0x3F, 1)
+            self.registers[address] = min(max(value & 0x3F, 1), PLAY_START_FILL_MAX)
         elif address == STATUS_CLEAR:
             pass
 

@@ -447,6 +447,7 @@ def case_host():
     # Clamping and field widths
     for address, value in ((model.DET_GAP, 5), (model.DET_GAP, 0x1FF), (model.LOCK_COUNT, 0),
                            (model.LOCK_COUNT, 0xFFFF), (model.PLAY_START_FILL, 0), (model.PLAY_START_FILL, 0x47),
+                           (model.PLAY_START_FILL, 0x3B), (model.PLAY_START_FILL, 0x3A),
                            (model.DET_THRESHOLD, 0xFFFF), (model.FRAME_CHIRPS, 0x12345), (model.FRAME_LAST, 0xFF),
                            (model.FRAME_NEXT, 0x1C0)):
         case.send(reg_write(address, value))

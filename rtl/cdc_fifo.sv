@@ -11,6 +11,7 @@ module cdc_fifo #(
   output logic             write_full,
   output logic             write_stopped,
   output logic [6:0]       write_count,
+  output logic [6:0]       write_level,
 
   // read side
   input  logic             read_clk,
@@ -33,6 +34,7 @@ module cdc_fifo #(
   logic       write_clear;
   logic       write_request_out;
   logic       write_acknowledge;
+  logic [6:0] read_pointer_sync;
 
   logic       read_en;
   logic [6:0] read_pointer;
@@ -105,6 +107,15 @@ module cdc_fifo #(
   end
 
   assign write_count = write_pointer;
+
+  // Fill level seen from the write side
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      read_pointer_sync[i] = ^(read_gray_sync >> i);
+    end
+  end
+
+  assign write_level = write_pointer - read_pointer_sync;
 
   // Read pointer
   assign read_empty        = read_stopped || read_gray == write_gray_sync;

@@ -80,8 +80,8 @@ module echo_emulator #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0]   cap_level;
+  logic [6:0]   cap_write_level;
   logic         play_restart;
-  logic [6:0]   play_write_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
   cap_port capture_port (
@@ -110,6 +110,7 @@ module echo_emulator #(
     .write_full    (cap_write_full),
     .write_stopped (cap_write_stopped),
     .write_count   (cap_write_count),
+    .write_level   (cap_write_level),
     .read_clk      (clk_core),
     .read_rst      (rst_pending),
     .read_request  (cap_rd_en),
@@ -478,15 +479,32 @@ module echo_emulator #(
   );
 
   // Playback FIFO and port
+  logic         play_write_request;
   logic         play_write_full;
   logic         play_write_stopped;
+  logic [6:0]   play_write_count;
+  logic [6:0]   play_write_level;
   logic         play_read_request;
   logic [160:0] play_read_data;
   logic         play_read_empty;
   logic         play_read_stopped;
   logic [6:0]   play_level;
+  logic         play_hunting;
   logic         play_underrun_toggle;
   logic [5:0]   play_start_fill;
+  logic [5:0]   play_start_fill_copy;
+
+  playback_gate play_gate (
+    .clk           (clk_core),
+    .hunting       (play_hunting),
+    .beat_valid    (beat_valid),
+    .beat_first    (beat_first),
+    .write_request (play_write_request),
+    .write_full    (play_write_full),
+    .write_stopped (play_write_stopped),
+    .write_count   (play_write_count),
+    .write_level   (play_write_level)
+  );
 
   // Each beat carries its first-beat flag in a spare bit of the third regfile
   cdc_fifo #(
@@ -494,11 +512,12 @@ module echo_emulator #(
   ) playback_fifo (
     .write_clk     (clk_core),
     .write_rst     (rst_pending || play_flush),
-    .write_request (beat_valid),
+    .write_request (play_write_request),
     .write_data    ({beat_first, beat_data}),
     .write_full    (play_write_full),
     .write_stopped (play_write_stopped),
     .write_count   (play_write_count),
+    .write_level   (play_write_level),
     .read_clk      (clk_play),
     .read_rst      (play_rst_pending),
     .read_request  (play_read_request),
@@ -509,12 +528,23 @@ module echo_emulator #(
     .read_level    (play_level)
   );
 
+  // Carry the start fill into clk_play as one value
+  value_sync #(
+    .WIDTH (6)
+  ) start_fill_to_play (
+    .source_clk        (clk_core),
+    .source_rst        (rst),
+    .source_value      (play_start_fill),
+    .destination_clk   (clk_play),
+    .destination_value (play_start_fill_copy)
+  );
+
   play_port playback_port (
     .clk             (clk_play),
     .rst             (play_rst),
     .rst_pending     (play_rst_pending),
     .play_sync       (play_sync),
-    .start_fill      (play_start_fill),
+    .start_fill      (play_start_fill_copy),
     .play_valid      (play_valid),
     .play_data       (play_data),
     .read_request    (play_read_request),
@@ -522,6 +552,7 @@ module echo_emulator #(
     .read_empty      (play_read_empty),
     .read_stopped    (play_read_stopped),
     .read_level      (play_level),
+    .hunting         (play_hunting),
     .underrun_toggle (play_underrun_toggle)
   );
 
@@ -548,8 +579,8 @@ module echo_emulator #(
   logic beat_write;
   logic cap_read;
 
-  assign play_drop_event = beat_valid && play_write_full && !play_write_stopped;
-  assign beat_write      = beat_valid && !play_write_full && !play_write_stopped;
+  assign play_drop_event = play_write_request && play_write_full && !play_write_stopped;
+  assign beat_write      = play_write_request && !play_write_full && !play_write_stopped;
   assign cap_read        = cap_rd_en && !cap_empty;
 
   host_if #(
@@ -602,5 +633,37 @@ module echo_emulator #(
     .first_write         (beat_write),
     .stream_restart      (cap_restart)
   );
+
+`ifdef INTERNAL_CHECKS
+  // Check every beat that the gate keeps out of the playback FIFO. Unless the read side is being reset, the
+  // reader must be hunting, with no flagged beat from its head beat up to the write pointer, so that it
+  // would have dropped the beat.
+  logic       play_flags [64];
+  logic [6:0] play_head_address;
+  logic       play_flag_ahead;
+
+  always_ff @(posedge clk_core) begin
+    if (beat_write) begin
+      play_flags[play_write_count[5:0]] <= beat_first;
+    end
+  end
+
+  always_comb begin
+    play_head_address = playback_fifo.read_pointer - 7'(playback_port.head_valid);
+    play_flag_ahead = 1'b0;
+    for (int i = 0; i < 66; i++) begin
+      if (7'(i) < 7'(play_write_count - play_head_address)) begin
+        play_flag_ahead |= play_flags[6'(play_head_address + 7'(i))];
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (beat_valid && !play_write_request && !play_write_stopped && !play_read_stopped) begin
+      assert (play_hunting && !playback_port.running && !play_flag_ahead)
+        else $error("echo_emulator: a beat was kept out of the playback FIFO that the reader would not drop");
+    end
+  end
+`endif
 
 endmodule

@@ -91,6 +91,10 @@ module host_if #(
 
   localparam logic [31:0] ID_VALUE = {16'hEC01, 8'(TARGETS), 8'h00};
 
+  // Largest start fill that an idle reader with play_sync held high reaches before its FIFO fills, at one
+  // beat per beat slot
+  localparam logic [5:0] PLAY_START_FILL_MAX = 6'd58;
+
   typedef enum logic [2:0] {
     IDLE,
     CHECK,
@@ -312,7 +316,13 @@ module host_if #(
             frame_next <= write_value[5:0];
           end
           REG_PLAY_START_FILL: begin
-            play_start_fill <= (write_value[5:0] == 6'd0) ? 6'd1 : write_value[5:0];
+            if (write_value[5:0] == 6'd0) begin
+              play_start_fill <= 6'd1;
+            end else if (write_value[5:0] > PLAY_START_FILL_MAX) begin
+              play_start_fill <= PLAY_START_FILL_MAX;
+            end else begin
+              play_start_fill <= write_value[5:0];
+            end
           end
           default: begin
           end

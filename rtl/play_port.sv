@@ -15,14 +15,13 @@ module play_port (
   input  logic         read_empty,
   input  logic         read_stopped,
   input  logic [6:0]   read_level,
+  output logic         hunting,
   output logic         underrun_toggle
 );
 
   logic       sync;
-  logic [5:0] start_fill_sync;
   logic       running;
   logic       head_valid;
-  logic       skipped;
   logic       start;
   logic       discard;
   logic       underrun;
@@ -35,21 +34,11 @@ module play_port (
     end
   end
 
-  // Bring over the start fill, which changes only while the reader is idle
-  sync_2ff #(
-    .WIDTH (6)
-  ) start_fill_to_play (
-    .clk (clk),
-    .rst (1'b0),
-    .d   (start_fill),
-    .q   (start_fill_sync)
-  );
-
   // The FIFO's output register holds the head beat, read ahead while the reader is idle, so that its
   // first-beat flag is known before the beat is played; a running reader always has one. Start on
   // play_sync at the start fill, the head beat included, and after dropping beats only at a first beat.
-  assign start = !running && sync && head_valid && (read_data[160] || !skipped) && !read_stopped &&
-                 read_level + 7'd1 >= {1'b0, start_fill_sync};
+  assign start = !running && sync && head_valid && (read_data[160] || !hunting) && !read_stopped &&
+                 read_level + 7'd1 >= {1'b0, start_fill};
 
   // Drop beats up to a first beat while idle and play_sync is low
   assign discard = !running && head_valid && !read_data[160] && !sync;
@@ -57,20 +46,22 @@ module play_port (
   assign read_request = running || !head_valid || discard;
   assign underrun     = running && read_empty && !read_stopped;
 
+  // A reader that has dropped a beat since it last started is hunting for a first beat. It is always idle, and
+  // the core keeps unflagged beats out of the FIFO while it sees this level.
   always_ff @(posedge clk) begin
     if (rst || read_stopped) begin
       running    <= 1'b0;
       head_valid <= 1'b0;
-      skipped    <= 1'b0;
+      hunting    <= 1'b0;
     end else begin
       if (start) begin
         running <= 1'b1;
-        skipped <= 1'b0;
+        hunting <= 1'b0;
       end else if (underrun) begin
         running <= 1'b0;
       end
       if (discard) begin
-        skipped <= 1'b1;
+        hunting <= 1'b1;
       end
       if (read_request) begin
         head_valid <= !read_empty;
@@ -97,5 +88,12 @@ module play_port (
       underrun_toggle <= !underrun_toggle;
     end
   end
+
+`ifdef INTERNAL_CHECKS
+  // Check that a hunting reader is idle
+  always_ff @(posedge clk) begin
+    assert (!(hunting && running)) else $error("play_port: the reader is hunting while it runs");
+  end
+`endif
 
 endmodule

@@ -90,8 +90,18 @@ reason = "capture FIFO address of the marked beat, written with the mark toggle 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["host.play_start_fill_reg"]
-reason = "start fill setting, written by the host while the playback reader waits and held after"
+from = ["start_fill_to_play.request_reg", "start_fill_to_play.acknowledge_reg"]
+reason = "request and acknowledge toggles of the start fill handshake, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["start_fill_to_play.transfer_reg"]
+reason = "start fill held in the transfer register, which changes only with a new request and only after the last one is acknowledged; start_fill_to_play.destination_value_reg loads it when the synchronized request differs from the acknowledge, at least two clk_play edges after it changed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["playback_port.hunting_reg"]
+reason = "level of the playback reader that hunts for a first beat, into the write gate of the playback FIFO; its synchronizer matches that of the read pointer, which the gate uses with it"
 
 [[crossing]]
 scheme = "reset"
