@@ -26,6 +26,12 @@ module cdc_fifo #(
 
   localparam int BANKS = (WIDTH + 63) / 64;
 
+  function automatic logic [6:0] gray_to_binary(logic [6:0] gray);
+    for (int i = 0; i < 7; i++) begin
+      gray_to_binary[i] = ^(gray >> i);
+    end
+  endfunction
+
   logic       write_en;
   logic [6:0] write_pointer;
   logic [6:0] write_pointer_next;
@@ -109,13 +115,8 @@ module cdc_fifo #(
   assign write_count = write_pointer;
 
   // Fill level seen from the write side
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      read_pointer_sync[i] = ^(read_gray_sync >> i);
-    end
-  end
-
-  assign write_level = write_pointer - read_pointer_sync;
+  assign read_pointer_sync = gray_to_binary(read_gray_sync);
+  assign write_level       = write_pointer - read_pointer_sync;
 
   // Read pointer
   assign read_empty        = read_stopped || read_gray == write_gray_sync;
@@ -143,13 +144,8 @@ module cdc_fifo #(
   assign read_restart = read_stopped_last && !read_stopped;
 
   // Fill level seen from the read side
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      write_pointer_sync[i] = ^(write_gray_sync >> i);
-    end
-  end
-
-  assign read_level = write_pointer_sync - read_pointer;
+  assign write_pointer_sync = gray_to_binary(write_gray_sync);
+  assign read_level         = write_pointer_sync - read_pointer;
 
   // Storage, one word across the banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
