@@ -5,8 +5,9 @@ The plan was reviewed before any design work, against the requirements and the s
 concrete cases through it. A second reading of the plan later found five more cases (DR-13 to DR-17), the four-state
 reset simulation of the first full pass one more (DR-18), the sign-off timing of the second full pass one more
 (DR-19) and the four-instance testbench one more (DR-20). A review of the realignment of DR-14 and DR-20 found
-four more (DR-21 to DR-24), a second review of that change two more (DR-25, DR-26), and a comparison of two
-syntheses of the same RTL one more (DR-27). Each row gives
+four more (DR-21 to DR-24), a second review of that change two more (DR-25, DR-26), a comparison of two
+syntheses of the same RTL one more (DR-27), and a reading of the playback reader's RTL three more (DR-28 to
+DR-30). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -225,10 +226,9 @@ requirement was eased.
      - A reader that waits for a marked beat drops one beat per ``clk_play`` cycle. With ``clk_play`` slower than
        ``clk_cap`` its FIFO fills (12.8 ms after a playback reset at 20 ppm), sets ``PLAY_OVERFLOW`` and can drop
        the marked beat in one instance only, and the interface set no latest time for the marked beat.
-     - The interface asks for the marked beat well within 64 / (250 MHz x difference) of the wait's start, and
-       the plan derives it. A reset of one instance alone is recovered as a slip.
-     - None. The fill time follows from the two rates, and a run long enough to show it at a realistic drift
-       does not fit the bench's time limit.
+     - Superseded by DR-28: the core keeps unflagged beats out of the FIFO while the reader waits, so the wait has
+       no limit. A reset of one instance alone is recovered as a slip.
+     - See DR-28.
    * - DR-26
      - low
      - The core ignores underrun events while the playback FIFO's write side is stopped, which now includes the
@@ -249,3 +249,43 @@ requirement was eased.
        crossings entry names the Gray pointers alone. This adds four flops.
      - The sign-off crossings check on the synthesized netlist (``signoff run --only crossings -D netlist=synth``),
        11 of 11 items with 28 Gray bit crossings. No layout has been made with this RTL yet.
+   * - DR-28
+     - high
+     - A reader that waits for a marked beat drops at most one unflagged beat per ``clk_play`` cycle, because its
+       Gray-coded read pointer moves one step per cycle, while the core writes one beat per beat slot. After
+       ``rst_play_n`` alone, with ``clk_play`` 0.5% slower than ``clk_cap`` and 4,000 beats of waiting (4 ms at
+       20 ppm, inside the limit of DR-25), 20 beats stayed queued ahead of the marked beat. ``play_sync`` 100 ns
+       after it found the reader short of the beat, so it never started, its FIFO filled and ``PLAY_OVERFLOW``
+       was set. Instances with different backlogs would start on different edges.
+     - While the reader hunts (idle, having dropped a beat since it last started), the core drops unflagged beats
+       before the playback FIFO, uncounted, unless a flagged beat lies between the synchronized read pointer minus
+       one and the write pointer. The reader's hunting level crosses through a synchronizer equal to the read
+       pointer's, and the pointer leaves a flagged head beat one ``clk_play`` cycle after the level falls, so
+       every beat kept out is one that the reader would drop (design plan, *Playback start*).
+     - The check under ``INTERNAL_CHECKS`` at every beat kept out, in ``make internal-bench``: the gate acts in bench
+       runs ``+test=throughput``, ``+test=reset_phases``, ``+test=play_sync``, ``+test=resets`` and ``+test=latency``.
+       In a short run of a playback reset and a wait, the check fires on a gate without the window and on a window
+       without the extra place. The synchronizer skew is not simulated and rests on the plan's argument. The bench
+       test of this case comes with the testbench of DR-28 to DR-30.
+   * - DR-29
+     - medium
+     - With ``play_sync`` held high and ``PLAY_START_FILL`` at 63 (62), 1 or 2 (0 or 1) beats were dropped at the
+       full playback FIFO before the start. The reader compares a level built from the write pointer after its
+       synchronizer, so at those fills the 64 places filled before its first read freed one.
+     - The register stores at most 58, the largest fill that starts before the FIFO fills at one beat per beat
+       slot with a path of one core period and a metastable stage in each synchronizer (design plan, *Playback
+       start*). The interface keeps 57 as the largest fill for the ``play_sync`` window.
+     - Bench run ``+test=host`` (writes of 0x3B and 0x3A read back 58, against the model). The bench test with
+       ``play_sync`` high at a written fill of 63 comes with the testbench of DR-28 to DR-30.
+   * - DR-30
+     - medium
+     - ``PLAY_START_FILL`` crossed into ``clk_play`` as six bits through a two-flop synchronizer with no
+       qualifier, and an idle reader compares its level with it at every ``play_sync`` edge. A write from 31 to 32
+       reaching the synchronizer at the edge that registers ``play_sync`` could resolve to 63 or 0 in one
+       instance, which then stayed idle or started below its fill while the others started.
+     - The value crosses by a request and acknowledge handshake. ``clk_play`` loads its copy from a transfer
+       register that changes only after the last transfer is acknowledged, and the transfer repeats, so a reset
+       of either side needs no clearing. The crossings entry names the transfer register as qualified.
+     - Sign-off crossings check on the synthesized netlist (``signoff run --only crossings -D netlist=synth``), 13
+       of 13 items; the load check under ``INTERNAL_CHECKS`` in ``make internal-bench``. The four-instance test of
+       a write at the ``play_sync`` edge comes with the testbench of DR-28 to DR-30.

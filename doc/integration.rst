@@ -264,8 +264,7 @@ waits at the marked beat, and a running reader plays on through it. The events t
        old stream after that
    * - ``rst_play_n`` alone
      - A marked beat at least 4 ``clk_play`` cycles after ``rst_play_n`` has ended in every instance, then
-       ``play_sync``. Send it well within 12.8 ms at 20 ppm between ``clk_cap`` and ``clk_play``, or a waiting
-       FIFO fills
+       ``play_sync``
    * - A capture pause after which every reader has run dry
      - A marked beat on the first beat after the pause, then ``play_sync``
    * - A slip: ``PLAY_UNDERRUN`` or ``PLAY_OVERFLOW`` in any instance, or ``play_valid`` low in one instance while

@@ -191,8 +191,11 @@ The block registers ``play_sync``, so the reader acts at each ``clk_play`` edge 
 before. While that value is low, an idle reader drops every head beat that has no flag, so it waits at the next
 flagged beat with the later beats queued behind it. It starts at the edge after one at which ``play_sync`` is high,
 if it then holds at least ``PLAY_START_FILL`` beats, the head beat included. A reader that has dropped a beat since
-it last started starts only at a flagged head beat. From then on it reads one beat every ``clk_play`` cycle and
-presents it on ``play_data`` with ``play_valid`` high from the next edge, and a flagged beat does not stop it. The
+it last started starts only at a flagged head beat. While it waits for one, the core keeps the beats without a flag
+out of its FIFO until a flagged beat has entered it, so no backlog builds up ahead of the next marked beat however
+long the reader waits. These beats count neither in ``PLAY_DROPS`` nor in ``BEATS``. Once started, the reader
+reads one beat every ``clk_play`` cycle and presents it on ``play_data`` with ``play_valid`` high from the next
+edge, and a flagged beat does not stop it. The
 first beat therefore has ``play_valid`` high from the second edge after the edge that takes ``play_sync`` high. If it
 finds the FIFO empty, it drives ``play_valid`` low for that cycle, sets ``PLAY_UNDERRUN``, increments
 ``PLAY_UNDERRUNS`` and goes idle. A beat that the core completes while the playback FIFO is full is dropped, sets
@@ -228,8 +231,7 @@ start needs a flagged beat in these cases:
        refuse while others wait at it
      - ``rst_play_n`` in every instance, then a marked beat as after ``rst_play_n`` alone
    * - ``rst_play_n`` alone, in every instance
-     - A marked beat at least 4 ``clk_play`` cycles after ``rst_play_n`` has ended in every instance, and soon
-       enough that a waiting FIFO does not fill (below)
+     - A marked beat at least 4 ``clk_play`` cycles after ``rst_play_n`` has ended in every instance
    * - A capture pause after which every reader has run dry
      - A marked beat: ``cap_sync`` high on the first beat after the pause. The pause sets ``PLAY_UNDERRUN`` in
        every instance, as a slip does, so if you cannot tell the two apart, recover as after a slip
@@ -238,11 +240,6 @@ start needs a flagged beat in these cases:
      - ``rst_play_n`` in every instance, then a marked beat as after ``rst_play_n`` alone
 
 A reset of one instance alone leaves the others running, so it needs the recovery of a slip.
-
-A waiting reader drops at most one beat per ``clk_play`` cycle. If ``clk_play`` runs slower than ``clk_cap``, its
-FIFO gains beats at the difference of the two rates and fills 64 / (250 MHz x difference) after the reader started
-to wait, 12.8 ms at 20 ppm. A full FIFO drops beats, sets ``PLAY_OVERFLOW`` and can drop the marked beat in one
-instance only, so send the marked beat well within that time.
 
 If you tie ``play_sync`` high, each instance starts on its own as soon as its start fill is reached and never drops
 a beat while idle. After an underrun or a playback reset it goes on with its next beat at the start fill, so the
@@ -378,7 +375,10 @@ Unused bits read as zero. Writes to unused bits are ignored.
      - ``PLAY_START_FILL``
      - RW
      - 8
-     - ``[5:0]`` playback start fill in beats; a write of 0 stores 1. Change it only while playback is idle
+     - ``[5:0]`` playback start fill in beats; a write of 0 stores 1, and a write above 58 stores 58, the largest
+       fill at which a reader with ``play_sync`` held high starts before its FIFO fills (design plan, *Playback
+       start*). Change it only while playback is idle. The reader compares its level with the old value or the
+       new one, never a mixture, and uses the new one from at most 45 ns after the write's response
    * - ``0x10``
      - ``STATUS``
      - RO

@@ -247,10 +247,47 @@ at least 17.3 ns after the ``cap_sync`` beat, so the 66th is written no earlier 
 (the ``play_sync`` register, the reader's start, its first read and the read pointer's synchronizer), which leaves
 about 2 beats of margin. The latest point is later than ``T_start`` for start fills up to 57.
 
-A reader that waits for a marked beat, after a playback reset or a slip, drops one beat per ``clk_play`` cycle at
-most. With ``clk_play`` slower than ``clk_cap`` its FIFO gains beats at the difference of the two rates, 5,000 beats
-per second at 20 ppm, so the 64 places fill 12.8 ms after it began to wait. The interface asks for the marked beat
-well within that time.
+A reader that has dropped a beat since it last started is *hunting* for a flagged beat. It can drop only one beat
+per ``clk_play`` cycle, because its Gray-coded read pointer moves one step per cycle, while the core writes one beat
+per beat slot. Beats gained while it waits (after a playback reset or a slip, with ``clk_play`` slower) would
+otherwise stay queued ahead of the marked beat and delay its start past ``play_sync``, so the core keeps unflagged
+beats out of the playback FIFO while the reader hunts. The reader's ``hunting`` register crosses into ``clk_core``
+through a two-flop synchronizer. The write side holds the FIFO address of the last flagged beat that it wrote, and
+it drops an unflagged beat, counted neither as a write nor as a drop, while the synchronized level is high and that
+flagged beat does not lie between the synchronized read pointer minus one and the write pointer. The extra place
+covers the head beat in the FIFO's output register. A hunting reader thus holds only the few beats written before
+its level arrived, and it reaches the next marked beat as it would a stream's first beat.
+
+Every beat kept out is one that the reader would have dropped. The level and the read pointer cross through equal
+synchronizers, each with a path of up to one core period and a metastable first stage, so the write side sees them
+at most two core cycles apart. The level falls at the edge at which the reader starts at a flagged head beat, and
+the read pointer moves past that beat one ``clk_play`` cycle (4.5 core cycles) later. While the write side can still
+see the level high, it therefore also sees the flagged beat in its window and keeps nothing out. A reset of the read
+side clears the level at the edge that stops that side, and a reset of the write side (a core reset or the flush)
+stops the write side at once. Both pointers are then cleared before anything written in between is read. Under
+``INTERNAL_CHECKS`` the RTL checks, at every beat kept out, that the reader hunts, is idle and holds no flagged beat
+from its head beat up to the write pointer, or that its side of the FIFO is stopped. Simulation has no path delays
+and no metastable stages, so the check covers the window and the resets, and the synchronizer skew rests on the
+argument above.
+
+With ``play_sync`` held high, an idle reader starts as soon as its level reaches the start fill, but it sees the
+write pointer through the synchronizer, so ``PLAY_START_FILL`` stores at most 58. The core can write one beat per
+beat slot (3.56 ns) after a capture backlog. The write that brings the level to the start fill *F* reaches the
+reader after a path of up to 0.89 ns and up to three ``clk_play`` edges (two stages and a metastable first one). The
+reader starts at the next edge and reads its second beat at the one after, at most 0.89 + 5 x 4.0 = 20.9 ns after
+the write, and the freed place reaches the write side up to 4.4 ns later (a path of 0.89 ns and four core edges).
+The 65 places of an idle reader take beats 0 to 64 of the stream, counted from its head beat, so beat 65 must not
+come before that: (66 - *F*) x 3.56 ns >= 25.3 ns, which holds for *F* up to 58 with 3.1 ns to spare and with
+``clk_play`` periods up to 4.62 ns.
+
+The start fill reaches ``clk_play`` as one value. The core holds it in a transfer register and flips a request,
+which crosses through a two-flop synchronizer. ``clk_play`` loads its copy in the cycle after the synchronized
+request differs from its acknowledge, which then follows the request back to ``clk_core``. The transfer register
+changes only when the acknowledge has returned, so it has been stable for at least two ``clk_play`` edges at every
+load. The transfer repeats as soon as it is acknowledged. A round takes at most 21.3 ns, 16.9 ns of it on the way to
+the copy, so a new value is in use at most 21.3 + 16.9 + 4.0 = 42.2 ns after the register is written. Nothing on the
+``clk_play`` side is reset, so ``rst_play_n`` alone leaves the copy at the register's value, and a core reset only
+holds the request low until it ends.
 
 The flagged beat is common to every instance in each of these cases:
 
