@@ -36,11 +36,13 @@ clock pin slew, 70.5 ps at TT on one leaf (signoff/pending). The release run, on
 commit from a clean checkout, has not been made.
 
 **RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
-Two changes followed, each with a review finding as its reason: the host response words are sent in place (DR-19,
-commit ce37b55), which added about 440 cells, and the playback readers realign at marked beats (DR-14, merged at
-commit 8bd2ef8). Synthesis now gives 85,246 cells by the sign-off's count and 19 macros of 13,715.0 um2. The
-outline stays the one frozen at 52% starting utilization: a die of 287.442 x 181.440 um (52,153 um2) and a core of
-283.122 x 177.120 um (checks/outline.toml), now at 52.13%.
+Three changes followed, each with a review finding as its reason: the host response words are sent in place (DR-19,
+commit ce37b55), which added about 440 cells, the playback readers realign at marked beats (DR-14, merged at
+commit 8bd2ef8), and the playback start is mended (DR-28 to DR-30: the write gate of a hunting reader, the start
+fill clamp at 58 and its handshake into `clk_play`). Synthesis gave 85,246 cells by the sign-off's count at
+release-1.1 and gives 85,883 with the playback start mends (the sign-off's size check on that synthesis, which
+no layout has used yet), with 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting utilization: a die of 287.442 x 181.440 um
+(52,153 um2) and a core of 283.122 x 177.120 um (checks/outline.toml), at 52.13% in release-1.1.
 
 ## Targets and results
 
