@@ -11,6 +11,7 @@ module cdc_fifo #(
   output logic             write_full,
   output logic             write_stopped,
   output logic [6:0]       write_count,
+  output logic [6:0]       write_level,
 
   // read side
   input  logic             read_clk,
@@ -25,6 +26,12 @@ module cdc_fifo #(
 
   localparam int BANKS = (WIDTH + 63) / 64;
 
+  function automatic logic [6:0] gray_to_binary(logic [6:0] gray);
+    for (int i = 0; i < 7; i++) begin
+      gray_to_binary[i] = ^(gray >> i);
+    end
+  endfunction
+
   logic       write_en;
   logic [6:0] write_pointer;
   logic [6:0] write_pointer_next;
@@ -33,6 +40,7 @@ module cdc_fifo #(
   logic       write_clear;
   logic       write_request_out;
   logic       write_acknowledge;
+  logic [6:0] read_pointer_sync;
 
   logic       read_en;
   logic [6:0] read_pointer;
@@ -106,6 +114,10 @@ module cdc_fifo #(
 
   assign write_count = write_pointer;
 
+  // Fill level seen from the write side
+  assign read_pointer_sync = gray_to_binary(read_gray_sync);
+  assign write_level       = write_pointer - read_pointer_sync;
+
   // Read pointer
   assign read_empty        = read_stopped || read_gray == write_gray_sync;
   assign read_en           = read_request && !read_empty;
@@ -132,13 +144,8 @@ module cdc_fifo #(
   assign read_restart = read_stopped_last && !read_stopped;
 
   // Fill level seen from the read side
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      write_pointer_sync[i] = ^(write_gray_sync >> i);
-    end
-  end
-
-  assign read_level = write_pointer_sync - read_pointer;
+  assign write_pointer_sync = gray_to_binary(write_gray_sync);
+  assign read_level         = write_pointer_sync - read_pointer;
 
   // Storage, one word across the banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
