@@ -100,8 +100,9 @@ to = ["core_reset.stage1_reg", "cap_reset.stage1_reg", "play_reset.stage1_reg"]
 reason = "each reset pin enters only its own domain's reset synchronizer"
 
 # Four instances side by side on one capture stream and shared cap_sync and play_sync, each with its own
-# clock phases; every instance must present the same beat on the same clk_play edge
+# clock phases; unless play_sync is tied high, every instance must present the same beat on the same clk_play edge
 [[extra_bench]]
 top = "echo_sync_tb"
 files = ["tb/echo_tb_pkg.sv", "tb/port_rule_monitor.sv", "tb/echo_sync_tb.sv"]
-plusargs = ["+test=sync", "+test=capture_restart", "+test=playback_reset", "+test=drift_slip", "+test=late_playback"]
+plusargs = ["+test=sync", "+test=capture_restart", "+test=playback_reset", "+test=drift_slip", "+test=late_playback",
+            "+test=backlog", "+test=fill_limit", "+test=fill_change"]

@@ -32,8 +32,11 @@ module echo_sync_tb;
   // playback FIFO stop, and the output register
   localparam int OLD_BEATS_MAX = 10;
 
-  // A start follows the clk_play edge that samples play_sync within this many edges
+  // A start follows the clk_play edge that samples play_sync within this many edges. play_valid rises at the
+  // second edge after the one that samples play_sync, and the bench, which reads the ports just before each
+  // edge, sees it at the third.
   localparam int START_EDGES = 4;
+  localparam int START_DELAY = 3;
 
   real core_period = 0.8889;
   real converter_period = 4.0;
@@ -61,6 +64,7 @@ module echo_sync_tb;
   real play_stretch = 0.0;
   real core_stretch [UNITS] = '{0.0, 0.0, 0.0, 0.0};
   int play_source_edges = 0;
+  real play_rise = 0.0;
 
   initial begin : capture_source
     real edge_time;
@@ -80,7 +84,10 @@ module echo_sync_tb;
     #(edge_time);
     forever begin
       play_source = ~play_source;
-      if (play_source) play_source_edges++;
+      if (play_source) begin
+        play_source_edges++;
+        play_rise = $realtime;
+      end
       edge_time = edge_time + play_period / 2.0 + play_stretch;
       play_stretch = 0.0;
       #(edge_time - $realtime);
@@ -94,6 +101,10 @@ module echo_sync_tb;
   logic cap_sync = 1'b0;
   logic [127:0] cap_data = '0;
   logic play_sync = 1'b0;
+  bit sync_tied = 1'b0;
+
+  // A unit's own playback reset, on top of the common one
+  logic [UNITS-1:0] unit_play_reset_n = '1;
 
   // ------------------------------------------------------------------ instances
 
@@ -104,6 +115,8 @@ module echo_sync_tb;
   logic [31:0] host_value [UNITS];
   logic [11:0] unit_phases [UNITS][16];
   int play_edges [UNITS] = '{0, 0, 0, 0};
+  real core_rise [UNITS];
+  real response_rise [UNITS];
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     logic clk_core = 1'b0;
@@ -135,7 +148,7 @@ module echo_sync_tb;
       .cap_sync(cap_sync),
       .cap_data(cap_data),
       .clk_play(clk_play),
-      .rst_play_n(rst_play_n),
+      .rst_play_n(rst_play_n && unit_play_reset_n[unit]),
       .play_sync(play_sync),
       .play_valid(play_valid),
       .play_data(play_data),
@@ -161,8 +174,11 @@ module echo_sync_tb;
       end
     end
 
+    // The edge sees host_out_valid as it was before it, so a response rose one edge earlier
     always @(posedge clk_core) begin
+      core_rise[unit] = $realtime;
       if (host_in_valid && host_in_ready) host_taken <= host_taken + 1;
+      if (host_out_valid && responses.size() == 0) response_rise[unit] = $realtime - core_period;
       if (host_out_valid) responses.push_back(host_out_data);
     end
 
@@ -411,7 +427,8 @@ module echo_sync_tb;
     .clk_play(play_source),
     .play_period(converter_period),
     .enable(1'b1),
-    .play_sync_tied(1'b0),
+    .play_sync_tied(sync_tied),
+    .rst_play_n(rst_play_n && (&unit_play_reset_n)),
     .exception(""),
     .*
   );
@@ -506,7 +523,7 @@ module echo_sync_tb;
 
     // A start takes the stream and beat that the test expects; a running reader goes on with the next beat
     if (!running[unit]) begin
-      if (cycle - last_sync_edge > START_EDGES)
+      if (!sync_tied && cycle - last_sync_edge > START_EDGES)
         mismatch($sformatf("unit %0d started at clk_play edge %0d, %0d edges after the last play_sync", unit, cycle,
                            cycle - last_sync_edge));
       running[unit] = 1'b1;
@@ -566,7 +583,7 @@ module echo_sync_tb;
     #(1.2);
     cycle = play_source_edges;
     slot = cycle % HISTORY;
-    if (checking) begin
+    if (checking && !sync_tied) begin
       leader = -1;
       differ = 1'b0;
       for (int unit = 0; unit < UNITS; unit++) if (seen_valid[unit][slot] && leader < 0) leader = unit;
@@ -600,7 +617,7 @@ module echo_sync_tb;
       last_sync_edge = sync_edge;
       sync_edge_time = edge_time + converter_period;
     end else begin
-      play_sync = 1'b0;
+      play_sync = sync_tied;
     end
   end
 
@@ -910,6 +927,161 @@ module echo_sync_tb;
     if (stream_more > 0) note($sformatf("%s: %0d further mismatches", stream_what, stream_more));
   endtask
 
+  // ------------------------------------------------------------------ playback starts
+
+  // Value that PLAY_START_FILL keeps for a written one: a write of 0 stores 1
+  function automatic int stored_start_fill(int written);
+    return (written[5:0] == 6'd0) ? 1 : int'(written[5:0]);
+  endfunction
+
+  // A waiting reader gains beats behind its marked beat while clk_play runs slower than clk_cap
+  localparam int BACKLOG_PPM = 10000;
+  localparam int BACKLOG_BEATS = 20;
+
+  // Let units 0 and 1 wait from one rst_play_n in every instance until about 20 beats have piled up, and units 2
+  // and 3 from a second rst_play_n of their own halfway through, then send a marked beat and play_sync 100 ns
+  // after it. Every unit must start on the same edge at the marked beat, with nothing dropped.
+  task automatic run_backlog();
+    real wait_ns;
+    wait_ns = BACKLOG_BEATS / (1.0 / converter_period - 1.0 / play_period);
+    stream_what = "backlog";
+    stream_reported = 1'b0;
+    stream_more = 0;
+    tail_allowed = 1'b1;
+    tail_check = 1'b0;
+    note($sformatf("backlog: rst_play_n in every instance, %0.0f ns of waiting at clk_play %0.3f ns", wait_ns,
+                   play_period));
+    reset_playback();
+    #(wait_ns / 2.0);
+    note("backlog: rst_play_n again in units 2 and 3");
+    unit_play_reset_n = 4'b0011;
+    #((CONVERTER_RESET_MIN + 0.5) * converter_period);
+    unit_play_reset_n = '1;
+    reset_ends();
+    #(wait_ns / 2.0);
+    mark_pending = 1'b1;
+    wait (!mark_pending);
+    start_epoch = epoch_total - 1;
+    start_index = mark_index;
+    note($sformatf("backlog: marked beat %0d", mark_index));
+    sync_and_check(mark_time, 100.0);
+    for (int unit = 0; unit < UNITS; unit++)
+      if (!running[unit] || start_cycle[unit] != sync_edge + START_DELAY)
+        mismatch($sformatf("unit %0d did not start %0d edges after play_sync was sampled", unit, START_DELAY));
+    run_beats(60);
+    expect_register(REG_PLAY_DROPS, 0, 32'hFFFF, stream_what);
+    expect_register(REG_STATUS, 0, 32'h0002_0000, stream_what);
+  endtask
+
+  // With play_sync tied high and the largest start fill, written while every reader is idle, each unit must start
+  // on its own at beat 0 of the stream, play every beat in order and drop none
+  task automatic run_fill_limit();
+    int epoch;
+    request_frame(63);
+    expect_register(REG_PLAY_START_FILL, stored_start_fill(63), 32'h3F, "start fill 63");
+    sync_tied = 1'b1;
+    stream_what = "stream with play_sync tied high";
+    stream_reported = 1'b0;
+    stream_more = 0;
+    start_stream(1.0, epoch);
+    start_epoch = epoch;
+    start_index = 0;
+    run_beats(96);
+    capture_on = 1'b0;
+    wait_idle();
+    for (int unit = 0; unit < UNITS; unit++)
+      if (next_index[unit] != epoch_available(epoch))
+        fail($sformatf("%s: unit %0d played up to beat %0d of the %0d sent", stream_what, unit, next_index[unit] - 1,
+                       epoch_available(epoch)));
+    note($sformatf("%s: %0d beats sent", stream_what, epoch_available(epoch)));
+    expect_register(REG_PLAY_DROPS, 0, 32'hFFFF, stream_what);
+    expect_register(REG_STATUS, 0, 32'h0002_0000, stream_what);
+    sync_tied = 1'b0;
+  endtask
+
+  // Start fill of each unit, and the clk_core cycles from the negedge that presents a register write's header
+  // to the edge that raises host_out_valid for its response
+  int unit_fill [UNITS] = '{8, 8, 8, 8};
+  real write_latency = 0.0;
+
+  // Latest rising edge of a unit's clk_core before a time
+  function automatic real core_edge_before(int unit, real limit);
+    return core_rise[unit] + ($ceil((limit - core_rise[unit]) / core_period) - 1.0) * core_period;
+  endfunction
+
+  // Write PLAY_START_FILL in one unit, with the header at a clk_core negedge of that unit; the other units
+  // write the fill that they hold
+  task automatic start_fill_write(int unit, int value, real header_time);
+    for (int other = 0; other < UNITS; other++) begin
+      host_words[other][0] = {OP_REG_WRITE, 8'h00, 16'(REG_PLAY_START_FILL)};
+      host_words[other][1] = (other == unit) ? value : unit_fill[other];
+    end
+    host_count = 2;
+    if (header_time - 0.25 * core_period > $realtime) #(header_time - 0.25 * core_period - $realtime);
+    host_send();
+    unit_fill[unit] = stored_start_fill(value);
+  endtask
+
+  task automatic measure_write_latency();
+    real header_time;
+    header_time = core_edge_before(0, $realtime + 4.0 * core_period) + 0.5 * core_period;
+    start_fill_write(0, unit_fill[0], header_time);
+    write_latency = response_rise[0] - header_time;
+    note($sformatf("fill change: a register write is answered %0.1f clk_core cycles after its header",
+                   write_latency / core_period));
+  endtask
+
+  // Every unit waits at a marked beat and holds at least 32 beats when play_sync is sampled, while one unit's
+  // start fill changes between 31 and 32, which flips all six bits. The write is answered at the clk_core edge
+  // at which the register takes the new value, and that edge is aimed at the unit's last clk_core edge before
+  // its clk_play edge lead edges ahead of the one that samples play_sync. The value then changes less than one
+  // clk_core period, the maximum delay of a crossing, before that clk_play edge. Leads 0 to 2 cover a fill taken
+  // at the play_sync edge and one or two synchronizer stages before it.
+  task automatic fill_change_restart(int number, int unit, int lead);
+    real after;
+    real sync_after;
+    real sample_edge;
+    real play_edge;
+    real write_edge;
+    int value;
+    value = (unit_fill[unit] == 31) ? 32 : 31;
+    after = start_time(32) + converter_period;
+    stream_what = $sformatf("restart %0d (unit %0d start fill %0d to %0d, lead %0d)", number, unit, unit_fill[unit],
+                            value, lead);
+    stream_reported = 1'b0;
+    stream_more = 0;
+    tail_allowed = 1'b1;
+    tail_check = 1'b0;
+
+    #(0.05 + 0.001 * $urandom_range(3999));
+    fork
+      reset_playback();
+      new_phases();
+    join
+    #(MARK_AFTER_PLAYBACK_RESET * converter_period);
+    mark_pending = 1'b1;
+    wait (!mark_pending);
+    start_epoch = epoch_total - 1;
+    start_index = mark_index;
+
+    // Find the common edge that will sample play_sync, as sync_and_check raises it
+    sync_after = mark_time + after + skew_margin();
+    sample_edge = play_rise + $ceil((sync_after - play_rise) / play_period) * play_period;
+    play_edge = sample_edge - lead * play_period + PLAY_SKEW[unit];
+    write_edge = core_edge_before(unit, play_edge);
+    fork
+      sync_and_check(mark_time, after);
+      start_fill_write(unit, value, write_edge - write_latency);
+    join
+    if (response_rise[unit] < write_edge - 0.01 || response_rise[unit] > write_edge + 0.01 ||
+        sync_edge_time < sample_edge - 0.01 || sync_edge_time > sample_edge + 0.01)
+      fail($sformatf("%s: the write was answered at %0.3f ns and play_sync sampled at %0.3f ns, not at %0.3f and %0.3f ns as aimed",
+                     stream_what, response_rise[unit], sync_edge_time, write_edge, sample_edge));
+    else
+      note($sformatf("%s: new value %0.3f ns before the unit's clk_play edge", stream_what, play_edge - write_edge));
+    run_beats(24);
+  endtask
+
   // ------------------------------------------------------------------ entry
 
   initial begin : main
@@ -918,7 +1090,7 @@ module echo_sync_tb;
     string line;
     test_name = "sync";
     void'($value$plusargs("test=%s", test_name));
-    streams = (test_name == "sync") ? 20 : (test_name == "late_playback") ? 12 : 16;
+    streams = (test_name == "sync") ? 20 : (test_name == "late_playback" || test_name == "fill_change") ? 12 : 16;
     void'($value$plusargs("streams=%d", streams));
     void'($value$plusargs("period_ns=%f", core_period));
     note($sformatf("test %s: %0d instances, clk_core %0.4f ns, %0d streams", test_name, UNITS, core_period, streams));
@@ -1003,6 +1175,21 @@ module echo_sync_tb;
         run_stream(0, 0, 0.0, 1.0);
         for (int number = 1; number < streams; number++)
           run_stream(number, 2, (number % 2 == 0) ? 100.0 : 0.0, 1.0 + 0.5 * ((number - 1) / 2 % 8));
+      end
+      "backlog": begin
+        // clk_play 1% slower than clk_cap once the first stream has started
+        run_stream(0, 0, 0.0, 1.0);
+        play_period = converter_period * (1.0 + BACKLOG_PPM * 1.0e-6);
+        run_backlog();
+      end
+      "fill_limit": run_fill_limit();
+      "fill_change": begin
+        // One unit's start fill changes at each restart, while the readers wait at the marked beat
+        measure_write_latency();
+        other_fill = 31;
+        run_stream(0, 5, start_time(32) + converter_period, 1.0);
+        unit_fill = '{31, 31, 31, 31};
+        for (int number = 1; number <= streams; number++) fill_change_restart(number, number % UNITS, number % 3);
       end
       default: fail({"unknown test ", test_name});
     endcase
