@@ -166,7 +166,7 @@ flow-clean:
 	rm -rf $(B)
 
 # ---------------------------------------------------------------- model, bench, CI
-.PHONY: cases cases-check bench internal-bench early ci signoff scan-sim
+.PHONY: cases cases-check bench internal-bench crossing-bench early ci signoff scan-sim
 
 SIGNOFF_CONFIG := signoff/echo_emulator.toml
 
@@ -189,22 +189,23 @@ INTERNAL_TESTS = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 INTERNAL_SEED ?= 1
 INTERNAL_RESET ?= 2
 BENCH_JOBS ?= 3
+BENCH_VERILATOR = verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -Itb
+BENCH_PASSED = [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\| ERROR ' $$log
 
 internal-bench:
 	test -n "$(INTERNAL_RTL)" && test -n "$(INTERNAL_TESTS)"
 	@echo "internal-bench: building the bench with INTERNAL_CHECKS in $(INTERNAL_BENCH)"
 	rm -rf $(INTERNAL_BENCH)
 	mkdir -p $(INTERNAL_BENCH)
-	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -DINTERNAL_CHECKS \
-	  --Mdir $(INTERNAL_BENCH)/obj --top-module echo_emulator_tb -o bench -Itb \
+	$(BENCH_VERILATOR) -DINTERNAL_CHECKS --Mdir $(INTERNAL_BENCH)/obj --top-module echo_emulator_tb -o bench \
 	  macros/*.sv tb/clock_gate_cell.sv $(INTERNAL_RTL) tb/echo_tb_pkg.sv tb/port_rule_monitor.sv tb/echo_emulator_tb.sv \
 	  > $(INTERNAL_BENCH)/build.log 2>&1 || { tail -20 $(INTERNAL_BENCH)/build.log; exit 1; }
 	@failed=; for test in $(INTERNAL_TESTS); do \
 	  log=$(INTERNAL_BENCH)/$${test#+test=}.log; \
 	  timeout 120 $(INTERNAL_BENCH)/obj/bench +verilator+seed+$(INTERNAL_SEED) +verilator+rand+reset+$(INTERNAL_RESET) \
 	    $$test > $$log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\| ERROR ' $$log; then \
+	  if $(BENCH_PASSED); then \
 	    echo "internal-bench: $$test passed"; \
 	  else \
 	    echo "internal-bench: $$test FAILED (exit $$status, log $$log)"; grep -m 3 ' ERROR ' $$log; failed="$$failed $$test"; \
@@ -212,15 +213,44 @@ internal-bench:
 	done; \
 	if [ -n "$$failed" ]; then echo "internal-bench: FAIL$$failed"; exit 1; fi; echo "internal-bench: PASS"
 
+# The four-instance bench with tb/sync_2ff_skew.sv in place of rtl/sync_2ff.sv, once for each seed. Without
+# delays every bit of a multi-bit crossing arrives at the same time, so only this build can show a value that
+# a synchronizer takes half old and half new. The model draws each such bit with $urandom, seeded by the run.
+CROSSING_BENCH ?= build/crossing_bench
+CROSSING_RTL = $(filter-out rtl/sync_2ff.sv,$(INTERNAL_RTL)) tb/sync_2ff_skew.sv
+CROSSING_TESTS ?= +test=fill_change
+CROSSING_SEEDS ?= 1 2 3 4 5 6 7 8
+
+crossing-bench:
+	test -n "$(CROSSING_TESTS)" && test -n "$(CROSSING_SEEDS)"
+	@echo "crossing-bench: building the four-instance bench with skewed synchronizers in $(CROSSING_BENCH)"
+	rm -rf $(CROSSING_BENCH)
+	mkdir -p $(CROSSING_BENCH)
+	$(BENCH_VERILATOR) --Mdir $(CROSSING_BENCH)/obj --top-module echo_sync_tb -o bench \
+	  macros/*.sv tb/clock_gate_cell.sv $(CROSSING_RTL) tb/echo_tb_pkg.sv tb/port_rule_monitor.sv tb/echo_sync_tb.sv \
+	  > $(CROSSING_BENCH)/build.log 2>&1 || { tail -20 $(CROSSING_BENCH)/build.log; exit 1; }
+	@failed=; for test in $(CROSSING_TESTS); do for seed in $(CROSSING_SEEDS); do \
+	  log=$(CROSSING_BENCH)/$${test#+test=}_$$seed.log; \
+	  timeout 120 $(CROSSING_BENCH)/obj/bench +verilator+seed+$$seed $$test > $$log 2>&1; status=$$?; \
+	  if $(BENCH_PASSED); then \
+	    echo "crossing-bench: $$test seed $$seed passed"; \
+	  else \
+	    echo "crossing-bench: $$test seed $$seed FAILED (exit $$status, log $$log)"; grep -m 3 ' ERROR ' $$log; \
+	    failed="$$failed $$test/$$seed"; \
+	  fi; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "crossing-bench: FAIL$$failed"; exit 1; fi; echo "crossing-bench: PASS"
+
 early: $(R)/5_scan_chains.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(R)/5_scan_chains.odb --out build/signoff/early
 
-# The bench and its internal build run beside synthesis and the early stages of the flow, and the
-# flow's checks beside the early run. Each target prints its output whole when
+# The bench and its internal and crossing builds run beside synthesis and the early stages of the flow, and
+# the flow's checks beside the early run. Each target prints its output whole when
 # it ends; build/flow/logs shows the stages as they run.
 CI_JOBS ?= 3
 ci:
-	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target cases-check bench internal-bench flow-ci early
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target cases-check bench internal-bench crossing-bench \
+	  flow-ci early
 
 # ---------------------------------------------------------------- sign-off
 # Everything from a clean checkout to GDS, then the sign-off command and the
