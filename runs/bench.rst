@@ -176,3 +176,124 @@ matches the runs on commit cc6888e.
 
 Not run: the gate-level runs (``gatesim``), which need the synthesized and final netlists of a layout. The
 testbench that they build is the same as before, because ``INTERNAL_CHECKS`` stays undefined there.
+
+Playback start tests (bench-2)
+==============================
+
+Three runs of the four-instance testbench (``echo_sync_tb``) check how a waiting playback reader starts. They
+stand with its other runs under ``[[extra_bench]]`` in signoff/echo_emulator.toml, because design.json already
+lists the twelve runs that the sign-off allows. The sign-off's bench check runs design.json's runs alone, so
+these three add nothing to ``signoff run ... --only bench``. The coverage and mutant checks run them, and ``make
+crossing-bench`` runs the third with skewed synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``+test=backlog``
+     - A stream, then ``clk_play`` 1% slower (4.04 ns). ``rst_play_n`` in every instance, a second one in units
+       2 and 3 after 4.04 us, and after 8.08 us of waiting, when about 20 beats have piled up in units 0 and 1
+       and about 10 in units 2 and 3, a marked beat with ``play_sync`` 100 ns after it
+     - Every unit starts on the same edge at the marked beat, its first beat seen at the third edge after the
+       one that samples ``play_sync``, as in a start without a backlog. ``PLAY_DROPS`` reads 0 and
+       ``PLAY_OVERFLOW`` is clear in every unit
+   * - ``+test=fill_limit``
+     - ``PLAY_START_FILL`` written to 63 while every reader is idle, ``play_sync`` tied high, both converter
+       clocks at 4.0 ns, and a stream started by a ``cap_sync`` beat
+     - The register reads back what its row promises (a write of 0 stores 1). Every unit plays every beat of
+       the stream in order from beat 0. ``PLAY_DROPS`` reads 0 and ``PLAY_OVERFLOW`` is clear
+   * - ``+test=fill_change``
+     - Twelve playback restarts with ``play_sync`` about 160 ns after the marked beat, so that every reader
+       holds at least 32 beats. At each one, one unit's ``PLAY_START_FILL`` changes between 31 and 32 (all six
+       bits) while the readers wait. The write is answered at the ``clk_core`` edge at which the register changes,
+       and that edge is aimed at the unit's last ``clk_core`` edge before its ``clk_play`` edge 0, 1 or 2 edges
+       ahead of the one that samples ``play_sync``
+     - Every unit starts on the same edge at the marked beat, with the old or the new fill, and the write and
+       ``play_sync`` came at the aimed edges
+
+Results on the RTL of commit 588cc54, each run built and run as the sign-off does (Verilator 5.046, ``--binary
+--timing``, zero start, ``+verilator+seed+1 +test=NAME +period_ns=0.8889``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulated
+     - Wall time
+   * - ``+test=backlog``
+     - BENCH FAIL (seeds 1 to 10)
+     - 9.4 us
+     - 0.9 to 1.3 s
+   * - ``+test=fill_limit``
+     - BENCH FAIL (seeds 1 to 3)
+     - 1.1 us
+     - 0.15 to 0.25 s
+   * - ``+test=fill_change``
+     - BENCH PASS; fails with skewed synchronizers (below)
+     - 4.6 us
+     - 0.45 s
+
+.. code-block:: text
+
+   [8731.873 ns] ERROR backlog: clk_play edge 2162: unit 0 idle, unit 1 idle, unit 2 beat 2109 of stream 0 (start), unit 3 beat 2109 of stream 0 (start),
+   [9229.760 ns] ERROR backlog: unit 0 register 12 reads 00000053, expected 00000000 under mask 0000ffff
+   [689.537 ns] ERROR stream with play_sync tied high: unit 1: clk_play edge 173 presents beat 66 of stream 0, expected beat 65
+   [1119.683 ns] ERROR stream with play_sync tied high: unit 0 register 12 reads 00000002, expected 00000000 under mask 0000ffff
+
+In ``+test=backlog`` units 2 and 3, about 10 beats behind, start on time, and units 0 and 1 reach the marked
+beat after ``play_sync`` has gone and wait there until their FIFOs overflow. In ``+test=fill_limit`` every unit
+drops 1 or 2 beats before it starts. The five earlier runs of the same build pass.
+
+Skewed synchronizers
+~~~~~~~~~~~~~~~~~~~~
+
+Without delays, the six bits of the start fill reach their synchronizer together, so ``+test=fill_change`` cannot
+fail in the sign-off's builds. ``make crossing-bench`` builds the four-instance bench with tb/sync_2ff_skew.sv in
+place of rtl/sync_2ff.sv. In that model, every bit that changed less than one ``clk_core`` period (the crossings'
+maximum delay) before a sampling edge takes its old or its new value at random (``$urandom``, seeded by
+``+verilator+seed``). The target runs ``+test=fill_change`` with seeds 1 to 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build and runs
+     - Result
+   * - ``make crossing-bench``, seeds 1 to 8
+     - all 8 fail
+   * - The same binary, seeds 1 to 40
+     - 37 fail; 77 of the 160 restarts with lead 1 leave one unit idle, none with lead 0 or 2
+   * - The same binary with ``+sync_window_ns=0``, seeds 1 to 3
+     - all pass
+   * - The same binary, the five earlier four-instance runs, seeds 1 to 3
+     - all 15 pass
+
+.. code-block:: text
+
+   [829.693 ns] ERROR restart 1 (unit 1 start fill 31 to 32, lead 1): clk_play edge 207: unit 0 beat 116 of stream 0 (start), unit 1 idle, unit 2 beat 116 of stream 0 (start), unit 3 beat 116 of stream 0 (start),
+   [1813.569 ns] ERROR restart 4 (unit 0 start fill 31 to 32, lead 1): clk_play edge 452: unit 0 idle, unit 1 beat 362 of stream 0 (start), unit 2 beat 362 of stream 0 (start), unit 3 beat 362 of stream 0 (start),
+
+Only lead 1 fails on this RTL: the reader compares its level with the synchronizer's second stage, which during
+the ``play_sync`` cycle holds the first stage's sample from one edge before. A unit that takes a mixed fill above
+the beats it holds stays idle while the others start.
+
+To see the checks pass where the reader starts as specified, copies of the bench outside the repository with a
+backlog of 4 beats and with a start fill of 60 passed ``+test=backlog`` and ``+test=fill_limit`` on the same RTL,
+seeds 1 to 3.
+
+``signoff run signoff/echo_emulator.toml --only lock,design,bench --out build/signoff/bench`` with these runs in
+place gave SIGNOFF PARTIAL: lock N/A (no lock file to compare with), design 14 of 14, bench 17 of 17
+items in 71 s, with the same figures as before. ``--only coverage`` then built the four-instance bench the
+sign-off's way and ran all eight runs. ``+test=backlog`` and ``+test=fill_limit`` failed with the lines above and
+``+test=fill_change`` passed, so the check ended in error after 115 s and gave no coverage figure:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 115 s
+           error run: run test=backlog of echo_sync_tb does not pass: BENCH FAIL, after: [8731.873 ns] ERROR backlog: ...
+
+The mutant check will fail the same way until the reader is mended, because every run must pass with no mutant
+on. Not run here: the mutant and gate-level checks, and ``make ci``.
