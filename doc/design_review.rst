@@ -265,8 +265,9 @@ requirement was eased.
      - The check under ``INTERNAL_CHECKS`` at every beat kept out, in ``make internal-bench``: the gate acts in bench
        runs ``+test=throughput``, ``+test=reset_phases``, ``+test=play_sync``, ``+test=resets`` and ``+test=latency``.
        In a short run of a playback reset and a wait, the check fires on a gate without the window and on a window
-       without the extra place. The synchronizer skew is not simulated and rests on the plan's argument. The bench
-       test of this case comes with the testbench of DR-28 to DR-30.
+       without the extra place. The four-instance run ``+test=backlog`` (``clk_play`` 1% slower, backlogs of about
+       20 and 10 beats, ``play_sync`` 100 ns after the marked beat): every instance starts on the same edge at the
+       marked beat with nothing dropped. The synchronizer skew is not simulated and rests on the plan's argument.
    * - DR-29
      - medium
      - With ``play_sync`` held high and ``PLAY_START_FILL`` at 63 (62), 1 or 2 (0 or 1) beats were dropped at the
@@ -275,8 +276,8 @@ requirement was eased.
      - The register stores at most 58, the largest fill that starts before the FIFO fills at one beat per beat
        slot with a path of one core period and a metastable stage in each synchronizer (design plan, *Playback
        start*). The interface keeps 57 as the largest fill for the ``play_sync`` window.
-     - Bench run ``+test=host`` (writes of 0x3B and 0x3A read back 58, against the model). The bench test with
-       ``play_sync`` high at a written fill of 63 comes with the testbench of DR-28 to DR-30.
+     - Bench run ``+test=host`` (writes of 0x3B and 0x3A read back 58, against the model) and the four-instance
+       run ``+test=fill_limit`` (``play_sync`` high, a write of 63, every beat played, ``PLAY_DROPS`` 0).
    * - DR-30
      - medium
      - ``PLAY_START_FILL`` crossed into ``clk_play`` as six bits through a two-flop synchronizer with no
@@ -287,5 +288,6 @@ requirement was eased.
        register that changes only after the last transfer is acknowledged, and the transfer repeats, so a reset
        of either side needs no clearing. The crossings entry names the transfer register as qualified.
      - Sign-off crossings check on the synthesized netlist (``signoff run --only crossings -D netlist=synth``), 13
-       of 13 items; the load check under ``INTERNAL_CHECKS`` in ``make internal-bench``. The four-instance test of
-       a write at the ``play_sync`` edge comes with the testbench of DR-28 to DR-30.
+       of 13 items; the load check under ``INTERNAL_CHECKS`` in ``make internal-bench``; the four-instance run
+       ``+test=fill_change`` in ``make crossing-bench``, whose synchronizer model takes each bit that changes near a
+       sampling edge old or new at random (a write from 31 to 32 at the ``play_sync`` edge, seeds 1 to 8).

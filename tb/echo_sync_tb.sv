@@ -931,7 +931,10 @@ module echo_sync_tb;
 
   // Value that PLAY_START_FILL keeps for a written one: a write of 0 stores 1
   function automatic int stored_start_fill(int written);
-    return (written[5:0] == 6'd0) ? 1 : int'(written[5:0]);
+    if (written[5:0] == 6'd0) begin
+      return 1;
+    end
+    return (written[5:0] > 6'd58) ? 58 : int'(written[5:0]);
   endfunction
 
   // A waiting reader gains beats behind its marked beat while clk_play runs slower than clk_cap
