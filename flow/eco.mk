@@ -110,7 +110,7 @@ $(R)/9_eco_placed.odb: $(R)/9_eco_shift.odb
 # A stop with DRT-1231 lists the net whose pin lost its access, and the
 # next try removes that net's wires as well and routes again.
 $(B)/stamps/eco_route: $(R)/9_eco_placed.odb FORCE
-	$(STAMP) $< flow/eco_route.tcl $(addprefix var:,ECO_KEEP_WIRES MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(STAMP) $< flow/eco_route.tcl flow/unrouted_check.tcl $(addprefix var:,ECO_KEEP_WIRES MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(R)/9_eco.odb: $(B)/stamps/eco_route
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \

@@ -819,6 +819,47 @@ puts "eco: nets touched: [dict size $touched]"
 # Global routing routes the touched nets again. Every touched net then
 # loses its wires, and the detailed route connects it from its guides.
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+
+# The incremental global route leaves some short touched nets without a
+# guide, and the detailed router skips a net that has none, which leaves it
+# open. Such a net gets guides on M1 to M3 over the gcells around its pins,
+# in the layer pattern that the global router gives a short net.
+set pitch {}
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set pitch [expr {min([$box dx], [$box dy])}]
+    break
+  }
+  if {$pitch ne ""} {
+    break
+  }
+}
+set tech [[ord::get_db] getTech]
+set guided 0
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {[llength [$net getGuides]] || [llength $iterms] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set boxes [lmap iterm $iterms {$iterm getBBox}]
+  set x_low [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / $pitch - 1) * $pitch}]
+  set y_low [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / $pitch - 1) * $pitch}]
+  set x_high [expr {([tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / $pitch + 2) * $pitch}]
+  set y_high [expr {([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / $pitch + 2) * $pitch}]
+  set area [odb::Rect]
+  $area init $x_low $y_low $x_high $y_high
+  foreach {layer via} {M1 M2 M2 M2 M2 M3 M3 M3} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $area 0
+  }
+  incr guided
+  puts [format "eco: %s had no global route guide, given guides over (%.3f %.3f) (%.3f %.3f)" $name \
+    [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $y_low] [ord::dbu_to_microns $x_high] \
+    [ord::dbu_to_microns $y_high]]
+}
+puts "eco: touched nets given guides: $guided"
+
 dict for {name unused} $touched {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
