@@ -18,3 +18,4 @@ release-1.0,RTL of commit ce37b55 (flow of 81aa476),GDS and full sign-off from a
 release-1.1,RTL of commit 8bd2ef8 with the playback realignment (flow of 57d4ef5),GDS and full sign-off from a clean checkout with the post-route ECO,26.1,0,6.2,0,0,13417.9,"SIGNOFF OPEN: 26 checks pass, rtl open (tool); scan_shift hold +9.7 ps at SS, clock pin slew 51.6 ps at TT, worst slew 304.9 ps, clk_core port skew 26.9 ps; third ECO: 88 delay cells, 5 sized, 1 net split, 20 clock pins moved, 1 leaf split into one group of 7, detailed route 52 min; the second ECO (flow of 2e86bc3) had left hold -0.08 ps, port skew 48.7 ps and a 361.2 ps slew; mutants all 100%, control 85%; own scripts pass after the offset table rewrite (runs/release_1_1.rst)"
 eco-trial-1.2,RTL and flow of commit cc6888e to detailed route (ECO of the flow of 98a2c0e),detailed route and post-route ECO trial (no fill or sign-off),24.2,0,4.9,0,0,,"first detailed route 69 min, 0 violations; ECO in both modes at three corners: 159 + 2 delay cells, 7 sized, 1 net split, 10 clock pins moved, 7 clock buffers; 350 touched nets routed with every other wire kept in 45.9 min (804, 189, 181, 4, 0 violations, no DRT-1231), 74 untouched nets routed again by the repair passes; the ECO table failed on clock pin slew 80.5 ps at TT (runs/eco_two_modes.rst)"
 eco-trial-1.2b,the same routed database (ECO of the flow of 4a1c9e5),post-route ECO trial (no fill or sign-off),24.2,0,4.9,0,0,,"gated clock leaves taken into the clock pin repair: 161 + 2 delay cells, 9 clock buffers on 7 leaves; 357 touched nets routed with every other wire kept in 31.0 min (no DRT-1231), 74 untouched nets routed again; the ECO table failed on clock pin slew 70.5 ps at TT on 6 pins of clknet_leaf_210 (runs/eco_two_modes.rst)"
+release-1.2,RTL and flow of commit 588cc54,GDS and full sign-off from a clean checkout with the post-route ECO,31.0,0,6.1,0,0,13439.6,"SIGNOFF FAIL: routing, lvs and parasitics on 14 ECO delay cell nets left open (no global route guide, skipped by the detailed router); rtl open (tool, 657 registers); 23 checks pass; first detailed route 67 min, 0 violations; ECO: 143 delay cells, 8 sized, 2 nets split, 12 clock pins moved, 2 clock buffers, 308 touched nets routed with every other wire kept (38.1 min after one DRT-1231 stop), ECO table PASS with clock pin slew 54.0 ps at TT; two syntheses byte-identical (runs/release_1_2.rst)"

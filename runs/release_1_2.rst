@@ -1,0 +1,145 @@
+Release 1.2 (runs release-1.2 and release-1.2b)
+================================================
+
+Run release-1.2 is one ``make signoff`` and ``make handoff`` in a fresh clone of commit 588cc54, with build/ linked
+to an empty folder and ``FLOW_THREADS=8``. It reached GDS and the sign-off command, which failed on 14 nets that
+the post-route ECO had left open. Commit d007ea6 mends that in the ECO, and run release-1.2b takes the routed
+database of release-1.2 through the mended ECO, fill, GDS, the sign-off command, the project's own scripts and
+the hand-off. The RTL of both runs is that of commit 588cc54, without the playback-start mends of design review
+DR-28 to DR-30, which came later.
+
+Time
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC, 26 December
+     - Note
+   * - synthesis to floorplan and power grid
+     - 02:48 to 02:52
+     - synthesis 2 min 16 s
+   * - global placement
+     - 02:52 to 03:06
+     - 14 min 16 s; worst slack -77.2 ps, TNS -2,046.6 ps on placement parasitics
+   * - placement, clock trees, scan-shift hold
+     - 03:06 to 03:19
+     -
+   * - global route with repair
+     - 03:19 to 03:45
+     - no overflow; setup +15.9 ps, hold +14.8 ps after repair on its parasitics
+   * - detailed route
+     - 03:45 to 04:53
+     - 67 min, 34.0 GB peak, 0 violations
+   * - extraction and timing before the ECO
+     - 04:53 to 05:02
+     -
+   * - post-route ECO, two sessions
+     - 05:02 to 05:11
+     - ``scan_shift`` with the clock pin repair, then ``func``
+   * - ECO detailed route
+     - 05:11 to 06:26
+     - the first try stopped on DRT-1231 after 36 min (``gen_target[0].synth.phases_b_reg[106]/SI``, an
+       untouched net); the second, with that net's wires removed, took 38.1 min and ended with 0 violations
+   * - extraction and timing after the ECO, fill, GDS
+     - 06:26 to 06:31
+     - ECO table PASS
+   * - sign-off run
+     - 06:31 to 07:06
+     - ``SIGNOFF FAIL``: routing, lvs and parasitics on 14 open nets; rtl open
+
+Synthesis
+---------
+
+A second synthesis of commit 588cc54 in another clean clone, with ``FLOW_THREADS=2``, gave a 1_synth.v equal byte
+for byte to the release's (``FLOW_THREADS=8``), SHA-256 c2fff5bc...700bb. The sign-off counts 85,271 cells.
+
+Post-route ECO
+--------------
+
+.. code-block:: text
+
+   eco scan_shift ss before: setup 5449.1 ps, hold -7.4 ps, slew 334.8 ps at gen_target[1].synth.n9177/B (limit 320.0)
+   eco scan_shift before: clock pin slew 182.8 ps over the corners
+   split net5952: 56 of 111 loads behind eco_split_17396 at 136.132 78.3
+   eco scan_shift: electrical: 8 cells resized, 1 nets split, 0 drivers still over the margin
+   clock pins moved: 12
+   clock leaf clknet_leaf_226_clk_core_regs: 9 pins 25.8 um from the leaf buffer stay on it: ...
+   clock leaf clknet_leaf_223_clk_core_regs: 14 pins behind eco_clock_17397 at 89.167 34.868, farthest 7.9 um from it
+   clock leaf clknet_leaf_226_clk_core_regs: 6 pins behind eco_clock_17398 at 137.272 2.565, farthest 2.9 um from it
+   eco scan_shift: hold cells added: 140, setup conflicts: 0
+   eco scan_shift ff after, new wires unrouted: setup 5645.9 ps, hold 4.4 ps, ...
+   eco scan_shift after, new wires unrouted: clock pin slew 72.9 ps over the corners
+   eco func: hold cells added: 3, setup conflicts: 0
+   eco: changed cells placed: 152, routed cells abutting them: 0
+   eco: nets touched: 308
+
+The ECO table (flow/eco_table.py) on the ECO's own extraction, worst figures in ps and fF:
+
+.. code-block:: text
+
+   mode              setup     after     hold    after    slew   after     cap   after/limit clk pin
+   func       SS      -8.8      31.0     14.0     21.3   334.8   286.4   17.75   17.75/23.04     57.3
+   func       TT     160.9     161.5     12.4     14.8   333.3   278.2   18.75   18.75/23.04     54.0
+   func       FF     230.6     231.1     -1.2      6.1   349.6   287.1   20.30   20.30/23.04     53.5
+   scan_shift SS    5449.0    5448.3     -7.4     15.4   334.8   286.4   17.75   17.75/23.04      nan
+   scan_shift TT    5579.5    5579.9     -3.3     14.8   333.3   278.2   18.75   18.75/23.04      nan
+   scan_shift FF    5649.3    5649.9     -1.2      6.1   349.6   287.1   20.30   20.30/23.04      nan
+   eco_table: PASS
+
+The eight touched clock nets measured at most 41.6 ps at TT after the route (43.2 ps at SS), against 178.4 ps on
+``clknet_leaf_223`` before the ECO. The worst clock pin of the block, 54.0 ps at TT, lies on a leaf that the ECO
+did not touch. The case of run eco-trial-1.2b, a touched leaf slower after its route than the ECO had read, did
+not occur on this database.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 560 s
+           fail opens: 14 of 96810 nets open: eco_hold_net_17393 (eco_hold_17410/Y on M1 at 224.759 59.706 um does
+           not reach playback_fifo.read_handshake.remote_sync.stage1_reg[0]/D), ...
+   FAIL  parasitics   0 of 3 items passed, 770 s
+           fail SS: 14 of 96777 loaded nets have no or partial parasitics (unrouted or open?): ...
+   FAIL  routing      4 of 5 items passed, 1803 s
+   OPEN  rtl          5 of 6 items passed, 2066 s
+           fail registers: 657 of 10372 registers' next states differ from the RTL: ...
+   SIGNOFF FAIL echo_emulator-final (not signed off): 23 passed; failed: routing, lvs, parasitics; open: rtl;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +31.0 ps and hold +6.1 ps (the sign-off's worst over both modes and three
+corners), crossings 9 of 9 on the Gray pointer registers, mutants all 100% and control 85% (95, 100 and 110
+survive; 103 set aside), coverage 100% of lines and 99.4% of branches, power 147.2 mW, and IR drop.
+
+Cause of the open nets
+----------------------
+
+Each of the 14 open nets joins a delay cell of the ECO to the end pin it serves, within 0.6 um of it. In
+9_eco_placed.odb these nets had no global route guide, and the detailed router skips a net without a guide and
+does not count it as a violation. The ECO route and the ECO table passed, and only the sign-off's routing, lvs
+and parasitics checks found them.
+
+Commit d007ea6 gives every touched net with two pins or more and no guide a guide on M1 to M3 over the gcells
+around its pins, as the global router does for a short net, and the ECO route now stops on any net with two pins
+or more and no wires (flow/unrouted_check.tcl). That check fails on release-1.2's final.odb, on the same 14
+nets, and passes on its 9_route.odb. On the same routed database, the last ECO session of the new flow gave 15
+nets guides of its own.
+
+Also changed before release-1.2b
+--------------------------------
+
+The ECO of commit 8c6df7f times the touched clock leaves on their global routes, not on the extraction's old
+wires (on this database: 8 touched leaves, none over 58 ps, every clock pin at most 57.2 ps; the old flow's
+session read 72.9 ps from the stale wires), and repairs hold in passes: the ``scan_shift`` session of
+release-1.2 left hold at +4.4 ps at FF, under its 10 ps margin, on ``host.row_wdata_reg[3]/SI``, an end pin that
+came under its margin when a delay cell took a load off its driver. With passes: 142, then 3, then 0 end pins
+under their margin, and +10.0 ps at FF after the repair.
+
+Router and ECO wires
+--------------------
+
+``flow/eco_wires.py`` on release-1.2's routed and ECO databases: 96,428 of 96,661 nets kept their wires, 380
+differ, 71 of them nets that the ECO did not touch (19 of those are clock nets), which the router's repair passes
+took up. The check fails on those, as in the ECO trials, and stays out of the fill stage.

@@ -25,24 +25,33 @@ DR-14 and DR-20 to DR-26), so four instances come back onto one beat after a lon
 without a full restart. Release 1.0 (runs/release_1_0.rst) is the layout before the realignment, and the closure
 of the pass-2 misses is recorded in runs/closure.rst.
 
-**Release 1.2 is being prepared** and has no layout yet. Since release 1.1: synthesis gives the same netlist
-byte for byte from the same inputs, every Gray pointer bit has a register of its own (design review DR-27), the
-hand-off has a late and an early model at each corner, the plan defines one `clk_core` mean arrival (doc/plan.rst,
-*Clock arrival references*), the post-route ECO repairs both modes at three corners and keeps the wires of the nets it does
-not touch (but for those that the router's repair passes take up), and an internal bench check catches mutant 103
-on the RTL. Two trials of the new ECO on a routed database of commit cc6888e are recorded in
-runs/eco_two_modes.rst: the second ends with every timing and electrical figure within the sign-off's limits but
-clock pin slew, 70.5 ps at TT on one leaf (signoff/pending). The release run, one `make signoff` and `make handoff` of one
-commit from a clean checkout, has not been made.
+**Release 1.2 is not signed off.** Run release-1.2, one `make signoff` of commit 588cc54 from a clean checkout
+(runs/release_1_2.rst), reached GDS and failed the sign-off's routing, lvs and parasitics checks on 14 nets that
+its post-route ECO had left open: the ECO's incremental global route gave 14 new delay cell nets no guide, and the
+detailed router skipped them. Every other check passed but rtl, which stays open as before, with setup +31.0 ps
+and hold +6.1 ps over both modes and three corners, and the ECO table passed (clock pin slew 54.0 ps at TT). The
+ECO now gives such nets guides and stops on any net left open (commit d007ea6). Run release-1.2b takes
+release-1.2's routed database through the mended ECO and sign-off again; it had not finished when this was
+written. Since release 1.1, synthesis gives the same netlist byte for byte from the same inputs (two syntheses of
+commit 588cc54 compared), every Gray pointer bit has a register of its own (design review DR-27), the hand-off
+has a late and an early model at each corner, the plan defines one `clk_core` mean arrival (doc/plan.rst, *Clock
+arrival references*), and the post-route ECO repairs both modes at three corners and keeps the wires of the nets
+it does not touch, but for those that the router's repair passes take up.
+
+**The RTL on main is newer than any layout.** The playback-start mends of design review DR-28 to DR-30 (a write
+gate that keeps unflagged beats out of the playback FIFO while its reader hunts, the start fill clamp at 58 and
+its handshake into `clk_play`) have passed the testbench, the mutants and the crossings check on the synthesized
+netlist, but no layout has been made with them. The next release run takes them in.
 
 **RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
 Three changes followed, each with a review finding as its reason: the host response words are sent in place (DR-19,
 commit ce37b55), which added about 440 cells, the playback readers realign at marked beats (DR-14, merged at
 commit 8bd2ef8), and the playback start is mended (DR-28 to DR-30: the write gate of a hunting reader, the start
-fill clamp at 58 and its handshake into `clk_play`). Synthesis gave 85,246 cells by the sign-off's count at
-release-1.1 and gives 85,883 with the playback start mends (the sign-off's size check on that synthesis, which
-no layout has used yet), with 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting utilization: a die of 287.442 x 181.440 um
-(52,153 um2) and a core of 283.122 x 177.120 um (checks/outline.toml), at 52.13% in release-1.1.
+fill clamp at 58 and its handshake into `clk_play`). Synthesis gives 85,271 cells by the sign-off's count for
+the RTL of release 1.2 and 85,883 with the playback-start mends (the sign-off's size check on a synthesis that no
+layout has used yet), with 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting
+utilization: a die of 287.442 x 181.440 um (52,153 um2) and a core of 283.122 x 177.120 um (checks/outline.toml),
+at 52.13% in release-1.1.
 
 ## Targets and results
 
