@@ -123,7 +123,7 @@ synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the f
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (23 min 40 s for `.ci/run` in a clean clone of commit 8b6dd48, 17 min of it in global placement, on a machine whose full detailed route takes 69 min; 18 min 15 s for commit 69a47fb on the machine before; the aim is 20): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, `make internal-bench`, `make crossing-bench`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
+| `make ci` | The test command (the aim is 20 min; 23 min 40 s for `.ci/run` in a clean clone of commit 8b6dd48 with the machine nearly idle, 17 min of it in global placement; 32 min 23 s for commit ad3dda3 beside a detailed route on 8 threads, 20 min of it in global placement): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, `make internal-bench`, `make crossing-bench`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
 | `make bench` | The testbench, its mutants and coverage on the RTL, through `signoff` |
 | `make internal-bench` | The testbench's twelve runs on the RTL with its checks inside the design (`INTERNAL_CHECKS`), which the sign-off's builds leave out; `INTERNAL_SEED` and `INTERNAL_RESET` (Verilator's start, 2 for random) choose the start |
 | `make crossing-bench` | The four-instance testbench with a synchronizer model whose bits, when they change within one clk_core period of a sampling edge, each take the old or the new value at random; `CROSSING_TESTS` and `CROSSING_SEEDS` choose the runs (default `+test=fill_change`, seeds 1 to 8) |
