@@ -143,3 +143,52 @@ Router and ECO wires
 ``flow/eco_wires.py`` on release-1.2's routed and ECO databases: 96,428 of 96,661 nets kept their wires, 380
 differ, 71 of them nets that the ECO did not touch (19 of those are clock nets), which the router's repair passes
 took up. The check fails on those, as in the ECO trials, and stays out of the fill stage.
+
+Run release-1.2b
+----------------
+
+Commit 9c1fb43 is commit 588cc54 with the ECO files of main at d007ea6 (flow/eco.tcl, flow/eco.mk,
+flow/eco_route.tcl and flow/unrouted_check.tcl) and nothing else. ``make signoff`` ran in a clone of it whose
+build folder is a copy of release-1.2's. The content stamps showed only the ECO stage changed, so every stage up
+to the routed database is release-1.2's, and make re-ran the ECO from the same 9_route.odb. This is not a release
+from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC, 26 December
+     - Note
+   * - extraction and timing before the ECO, post-route ECO
+     - 06:55 to 07:10
+     - rerun because the clone's script files are newer than the copied results
+   * - ECO detailed route
+     - 07:10 to 08:18
+     - the first try stopped on DRT-1231 on the same untouched net as in release-1.2 after 35 min; the second took
+       30.4 min, 0 violations, and every net with two pins or more has wires
+   * - extraction and timing after the ECO, fill, GDS
+     - 08:18 to 08:20
+     - ECO table PASS
+
+.. code-block:: text
+
+   clock round 1: 0 of 8 touched leaves over 58.0 ps on their global routes; worst clock pin slew of every register 57.2 ps
+   eco scan_shift: hold pass 1: 142 end pins under their margin
+   eco scan_shift: hold pass 2: 3 end pins under their margin
+   eco scan_shift: hold pass 3: 0 end pins under their margin
+   eco scan_shift: hold cells added: 145, setup conflicts: 0
+   eco func: hold pass 1: 2 end pins under their margin
+   eco: touched nets given guides: 15
+   eco: nets touched: 313
+
+   mode              setup     after     hold    after    slew   after     cap   after/limit clk pin
+   func       SS      -8.8      29.3     14.0     21.3   334.8   286.3   17.75   17.75/23.04     57.3
+   func       TT     160.9     161.6     12.4     14.8   333.3   278.2   18.75   18.75/23.04     54.0
+   func       FF     230.6     230.6     -1.2      9.6   349.6   287.0   20.30   20.30/23.04     53.5
+   scan_shift SS    5449.0    5447.2     -7.4     15.4   334.8   286.3   17.75   17.75/23.04      nan
+   scan_shift TT    5579.5    5579.9     -3.3     14.8   333.3   278.2   18.75   18.75/23.04      nan
+   scan_shift FF    5649.3    5649.9     -1.2      9.6   349.6   287.0   20.30   20.30/23.04      nan
+   eco_table: PASS
+
+Hold at FF ends at +9.6 ps in both modes, against +6.1 ps in release-1.2. runs/routed_release_1_2b.png is the
+routed layout of this run (``make route-image`` on its final.def).
