@@ -192,3 +192,61 @@ from a clean checkout.
 
 Hold at FF ends at +9.6 ps in both modes, against +6.1 ps in release-1.2. runs/routed_release_1_2b.png is the
 routed layout of this run (``make route-image`` on its final.def).
+
+Sign-off of release-1.2b
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 380 s
+   PASS  parasitics   3 of 3 items passed, 565 s
+   PASS  slack        36 of 36 items passed, 569 s
+   PASS  routing      5 of 5 items passed, 1354 s
+   OPEN  rtl          5 of 6 items passed, 1491 s
+           fail registers: 657 of 10372 registers' next states differ from the RTL: ... [open: tool: ...]
+   SIGNOFF OPEN echo_emulator-final (not signed off): 26 passed; open: rtl; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record
+
+Every check of the sign-off command passes but rtl, which stays open as a fault of the check (signoff/pending).
+The recorded figures (runs/signoff.csv): setup +29.3 ps and hold +9.6 ps over both modes and three corners,
+85,271 synthesized cells, 13,440 um2 of cell area, 629,919 um of wire and 147.2 mW. Mutants all 100% and control
+85% (95, 100 and 110 survive; 103 set aside), coverage 100% of lines and 99.4% of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - release-1.1
+     - release-1.2
+     - release-1.2b
+   * - Verdict
+     - ``SIGNOFF OPEN``, rtl
+     - ``SIGNOFF FAIL``: routing, lvs, parasitics; rtl open
+     - ``SIGNOFF OPEN``, rtl
+   * - Setup, hold (worst over modes and corners)
+     - +26.1 ps, +6.2 ps
+     - +31.0 ps, +6.1 ps
+     - +29.3 ps, +9.6 ps
+   * - Open nets
+     - 0
+     - 14
+     - 0
+   * - Synthesized cells, cell area
+     - 85,246, 13,417.9 um2
+     - 85,271, 13,439.6 um2
+     - 85,271, 13,440 um2
+   * - Power at TT
+     - 147.0 mW
+     - 147.2 mW
+     - 147.2 mW
+
+What was not run or not finished
+--------------------------------
+
+- Release-1.2 from a clean checkout failed, and release-1.2b reuses its routed database, so no run of one commit
+  from a clean checkout has ended in ``SIGNOFF OPEN`` with only the rtl row for release 1.2.
+- The project's own scripts on release-1.2 passed but the offset table, which still held release-1.1's table;
+  ``make handoff`` was not run on release-1.2. On release-1.2b, ``make rtl-synth``, the own scripts and
+  ``make handoff`` had not ended at the time of this record.
+- The README's table of targets keeps release-1.1's figures, which come with a complete set of own scripts and
+  hand-off views.

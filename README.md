@@ -7,7 +7,7 @@ tester ASIC serve the 16 receive channels. It is one flat level, `echo_emulator`
 (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous clocks (`clk_core`, `clk_cap`, `clk_play`), 4 targets
 and 19 SRAM macros.
 
-<img src="runs/routed_release_1_1.png" width="800" alt="Routed layout of run release-1.1: macros, keep-out, cells and the three clock trees">
+<img src="runs/routed_release_1_2b.png" width="800" alt="Routed layout of run release-1.2b: macros, keep-out, cells and the three clock trees">
 
 The specification is in [doc/plan.rst](doc/plan.rst) (function, clocks, resets, memories, latency, floorplan and
 clock trees) and [doc/interface.rst](doc/interface.rst) (ports, host packets, registers). The review of the plan is
@@ -28,15 +28,16 @@ of the pass-2 misses is recorded in runs/closure.rst.
 **Release 1.2 is not signed off.** Run release-1.2, one `make signoff` of commit 588cc54 from a clean checkout
 (runs/release_1_2.rst), reached GDS and failed the sign-off's routing, lvs and parasitics checks on 14 nets that
 its post-route ECO had left open: the ECO's incremental global route gave 14 new delay cell nets no guide, and the
-detailed router skipped them. Every other check passed but rtl, which stays open as before, with setup +31.0 ps
-and hold +6.1 ps over both modes and three corners, and the ECO table passed (clock pin slew 54.0 ps at TT). The
-ECO now gives such nets guides and stops on any net left open (commit d007ea6). Run release-1.2b takes
-release-1.2's routed database through the mended ECO and sign-off again; it had not finished when this was
-written. Since release 1.1, synthesis gives the same netlist byte for byte from the same inputs (two syntheses of
-commit 588cc54 compared), every Gray pointer bit has a register of its own (design review DR-27), the hand-off
-has a late and an early model at each corner, the plan defines one `clk_core` mean arrival (doc/plan.rst, *Clock
-arrival references*), and the post-route ECO repairs both modes at three corners and keeps the wires of the nets
-it does not touch, but for those that the router's repair passes take up.
+detailed router skipped them. The ECO now gives such nets guides and stops on any net left open (commit d007ea6).
+Run release-1.2b re-ran that ECO on release-1.2's routed database (commit 9c1fb43, which is 588cc54 with the new
+ECO files) and gave `SIGNOFF OPEN`: every check of the sign-off command passes but rtl, with setup +29.3 ps and
+hold +9.6 ps over both modes and three corners. It is not a run of one commit from a clean checkout, and its own
+scripts and hand-off views had not ended when this was written, so the table below keeps release-1.1's figures.
+Since release 1.1, synthesis gives the same netlist byte for byte from the same inputs (two syntheses of commit
+588cc54 compared), every Gray pointer bit has a register of its own (design review DR-27), the hand-off has a late
+and an early model at each corner, the plan defines one `clk_core` mean arrival (doc/plan.rst, *Clock arrival
+references*), and the post-route ECO repairs both modes at three corners and keeps the wires of the nets it does
+not touch, but for those that the router's repair passes take up.
 
 **The RTL on main is newer than any layout.** The playback-start mends of design review DR-28 to DR-30 (a write
 gate that keeps unflagged beats out of the playback FIFO while its reader hunts, the start fill clamp at 58 and
@@ -55,9 +56,9 @@ at 52.13% in release-1.1.
 
 ## Targets and results
 
-Figures come from run release-1.1 unless another run is named; each run is in runs/runs.csv with a record, and the
-sign-off's own figures are also in runs/signoff.csv. The mutant, coverage, cycle and latency figures come from the
-bench runs inside that sign-off run.
+Figures come from run release-1.1 unless another run is named; each run is in runs/runs.csv with a record.
+runs/signoff.csv holds the sign-off's own figures of its latest recorded run, release-1.2b. The mutant, coverage,
+cycle and latency figures come from the bench runs inside release-1.1's sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
