@@ -240,13 +240,40 @@ The recorded figures (runs/signoff.csv): setup +29.3 ps and hold +9.6 ps over bo
      - 147.2 mW
      - 147.2 mW
 
+Own scripts on release-1.2b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rtl-synth`` passed 7 of 7 items. Every own script passed but the offset table, which still held
+release-1.1's table; ``make offset-table-update RUN=release-1.2b`` then rewrote doc/clock_offsets.rst from this
+database, and ``make offset-table`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Figure
+   * - scan shift simulation
+     - 16 chains, 12,461 flops shifted through, 991 shift cycles
+   * - four-state simulation
+     - no unknown ``host_in_ready``, ``host_out_valid`` or ``play_valid`` in 4,000 ``clk_core`` cycles
+   * - cell mix
+     - 94,704 standard cells, 13,440.0 um2; SLVT 22.30% (at most 35%); 8,137 hold buffers and ECO delay cells,
+       597.5 um2, 4.45% of cell area (under 10%)
+   * - floorplan figures
+     - starting utilization 52.14%, die and core equal to the frozen outline
+   * - clock figures
+     - ``clk_core`` latest arrival 300.9 ps at SS (at most 350); every sink within 80 ps of its schedule (worst
+       60.3 ps at SS, 65.7 ps at FF); ``clk_core`` mean arrival 236.8 ps at SS, 18.4 ps before the schedule
+       reference; ``clk_play`` insertion 229.3 ps at FF; ``clk_cap`` 77.9 ps
+
 What was not run or not finished
 --------------------------------
 
 - Release-1.2 from a clean checkout failed, and release-1.2b reuses its routed database, so no run of one commit
   from a clean checkout has ended in ``SIGNOFF OPEN`` with only the rtl row for release 1.2.
 - The project's own scripts on release-1.2 passed but the offset table, which still held release-1.1's table;
-  ``make handoff`` was not run on release-1.2. On release-1.2b, ``make rtl-synth``, the own scripts and
-  ``make handoff`` had not ended at the time of this record.
+  ``make handoff`` was not run on release-1.2.
+- ``make handoff`` on release-1.2b had not ended at the time of this record, so no hand-off view of release 1.2
+  has been read back.
 - The README's table of targets keeps release-1.1's figures, which come with a complete set of own scripts and
   hand-off views.

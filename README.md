@@ -31,8 +31,9 @@ its post-route ECO had left open: the ECO's incremental global route gave 14 new
 detailed router skipped them. The ECO now gives such nets guides and stops on any net left open (commit d007ea6).
 Run release-1.2b re-ran that ECO on release-1.2's routed database (commit 9c1fb43, which is 588cc54 with the new
 ECO files) and gave `SIGNOFF OPEN`: every check of the sign-off command passes but rtl, with setup +29.3 ps and
-hold +9.6 ps over both modes and three corners. It is not a run of one commit from a clean checkout, and its own
-scripts and hand-off views had not ended when this was written, so the table below keeps release-1.1's figures.
+hold +9.6 ps over both modes and three corners, and every own script passed (doc/clock_offsets.rst is its
+table). It is not a run of one commit from a clean checkout, and its hand-off views had not been read back when
+this was written, so the table below keeps release-1.1's figures.
 Since release 1.1, synthesis gives the same netlist byte for byte from the same inputs (two syntheses of commit
 588cc54 compared), every Gray pointer bit has a register of its own (design review DR-27), the hand-off has a late
 and an early model at each corner, the plan defines one `clk_core` mean arrival (doc/plan.rst, *Clock arrival
