@@ -71,8 +71,8 @@ cycle and latency figures come from the bench runs inside release-1.1's sign-off
 | Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.1 |
 | Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.1, +test=throughput |
 | Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.1, +test=latency |
-| `clk_core` insertion | at most 350 ps at SS | 311.1 ps latest arrival, offsets included | release-1.1 |
-| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 55.9 ps at SS, 60.7 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst) | release-1.1 |
+| `clk_core` insertion | at most 350 ps at SS | 300.9 ps latest arrival, offsets included (311.1 ps in release-1.1) | release-1.2b |
+| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 60.3 ps at SS, 65.7 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst) | release-1.2b |
 | `clk_play` insertion at FF | at least 160 ps | 229.6 ps | release-1.1 |
 | Clock pin slew at TT | at most 60 ps | 51.6 ps, none over | release-1.1 |
 | Host port skew | the sign-off's bar | 26.9 ps at SS (at most 44.4) | release-1.1 |
