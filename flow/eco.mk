@@ -10,6 +10,7 @@ export ECO_HOLD_MARGIN ?= 10.0
 export ECO_HOLD_MOVED_MARGIN ?= 20.0
 export ECO_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
 export ECO_HOLD_CELLS_PER_PATH ?= 4
+export ECO_HOLD_PASSES ?= 3
 export ECO_SETUP_ROUNDS ?= 6
 export ECO_SETUP_PATHS ?= 200
 
@@ -34,6 +35,9 @@ export ECO_CLOCK_MOVE_GAIN ?= 10.0
 export ECO_CLOCK_LEAF_SINKS ?= 34
 export ECO_CLOCK_SPLIT_CELL ?= BUFx4f_ASAP7_75t_SL
 export ECO_CLOCK_SPLIT_REACH ?= 20.0
+
+# rounds of splits after the first, each on the touched leaves' global routes
+export ECO_CLOCK_ROUNDS ?= 2
 
 # free sites kept on either side of each new or resized cell
 export ECO_PAD_SITES ?= 2
@@ -78,10 +82,10 @@ ECO_SUMMARIES = $(foreach mode,scan_shift func,$(foreach corner,SS TT FF,$(B)/re
 $(B)/stamps/eco: $(R)/9_route.odb FORCE
 	$(STAMP) $< flow/platform.tcl flow/eco.tcl flow/eco_checks.tcl flow/eco_extract.tcl constraints/scan_shift.sdc constraints/func.sdc \
 	  $(addprefix var:,DONT_USE_PNR MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_LOW GRT_ADJUST_HIGH \
-	  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_MOVED_MARGIN ECO_HOLD_CELL ECO_HOLD_CELLS_PER_PATH ECO_SETUP_ROUNDS \
+	  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_MOVED_MARGIN ECO_HOLD_CELL ECO_HOLD_CELLS_PER_PATH ECO_HOLD_PASSES ECO_SETUP_ROUNDS \
 	  ECO_SETUP_PATHS ECO_SLEW_LIMIT ECO_CAP_MARGIN ECO_CHECK_PINS ECO_SLEW_ROUNDS CLOCK_SLEW_LIMIT \
 	  ECO_CLOCK_SLEW_MARGIN ECO_CLOCK_ARRIVAL_WINDOW ECO_CLOCK_MOVE_GAIN ECO_CLOCK_LEAF_SINKS ECO_CLOCK_SPLIT_CELL \
-	  ECO_CLOCK_SPLIT_REACH ECO_PAD_SITES)
+	  ECO_CLOCK_SPLIT_REACH ECO_CLOCK_ROUNDS ECO_PAD_SITES)
 
 # Timing before the ECO, each mode and corner in a session of its own as in
 # the sign-off, three at a time
@@ -106,7 +110,7 @@ $(R)/9_eco_placed.odb: $(R)/9_eco_shift.odb
 # A stop with DRT-1231 lists the net whose pin lost its access, and the
 # next try removes that net's wires as well and routes again.
 $(B)/stamps/eco_route: $(R)/9_eco_placed.odb FORCE
-	$(STAMP) $< flow/eco_route.tcl $(addprefix var:,ECO_KEEP_WIRES MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(STAMP) $< flow/eco_route.tcl flow/unrouted_check.tcl $(addprefix var:,ECO_KEEP_WIRES MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(R)/9_eco.odb: $(B)/stamps/eco_route
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \

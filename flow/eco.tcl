@@ -89,14 +89,17 @@ proc report_figures {label} {
 }
 report_figures "before"
 
-# The last session routes globally. Nets that an earlier session changed
-# have stale guides, so one pin of each is taken off and put back, which
-# marks the net for the incremental route.
+# The last session routes globally, and so does the clock pin repair. Nets
+# that an earlier session changed have stale guides, so one pin of each is
+# taken off and put back, which marks the net for the incremental route.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 set_global_routing_layer_adjustment M2-M3 $::env(GRT_ADJUST_LOW)
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_HIGH)
 set_macro_extension 2
-if {$last_session} {
+if {$last_session && $::env(ECO_CLOCK_REPAIR)} {
+  error "the clock pin repair belongs to a session before the last"
+}
+if {$last_session || $::env(ECO_CLOCK_REPAIR)} {
   global_route -start_incremental
   dict for {name unused} $touched {
     set net [$block findNet $name]
@@ -399,16 +402,15 @@ if {$::env(ECO_CLOCK_REPAIR)} {
   # farthest group gets a buffer of its own at its centre, which adds its
   # delay to their arrival. A further group gets one only if its centre lies
   # more than twice that reach from the leaf buffer: pins nearer in are slow
-  # mostly from the far group's wire, which the split takes away. (Release
-  # 1.1 hung one buffer at the centre of every stranded pin of a leaf, and a
-  # port register 21.8 um from its leaf buffer came to sit 61 um behind it.)
-  set reach_um $::env(ECO_CLOCK_SPLIT_REACH)
-  foreach entry $splits {
-    lassign $entry name stranded
-    set driver_point [dict get $leaves $name point]
+  # mostly from the far group's wire, which the split takes away. One buffer
+  # for pins far apart would leave some of them far behind it. With
+  # keep_near 0 every group gets a buffer.
+  proc stranded_groups {name stranded driver_point keep_near} {
+    set reach_um $::env(ECO_CLOCK_SPLIT_REACH)
     set left [lsort -real -decreasing -index 0 [lmap iterm $stranded {
       list [distance_um [pin_point $iterm] $driver_point] $iterm
     }]]
+    set groups {}
     set first 1
     while {[llength $left]} {
       set seed [pin_point [lindex $left 0 1]]
@@ -425,30 +427,93 @@ if {$::env(ECO_CLOCK_REPAIR)} {
       set centre [centre_of $group]
       set centre_distance [distance_um $centre $driver_point]
       set names [lmap iterm $group {[$iterm getInst] getName}]
-      if {$first || $centre_distance > 2 * $reach_um} {
-        lappend split_groups [list $name $group $centre]
+      if {$first || !$keep_near || $centre_distance > 2 * $reach_um} {
+        lappend groups [list $name $group $centre]
       } else {
         puts [format "clock leaf %s: %d pins %.1f um from the leaf buffer stay on it: %s" $name \
           [llength $group] $centre_distance [join $names]]
       }
       set first 0
     }
+    return $groups
   }
-  foreach entry $split_groups {
-    lassign $entry name group centre
+
+  proc buffer_group {name group centre} {
     set location [lmap coordinate $centre {ord::dbu_to_microns $coordinate}]
     set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_SPLIT_CELL) -net [get_nets $name] \
       -load_pins [lmap iterm $group {sta_pin $iterm}] -location $location \
       -buffer_name eco_clock_ -net_name eco_clock_net_]
     touch_inst [sta::sta_to_db_inst $buffer]
     foreach iterm $group {
-      dict set moved_clock_insts [[$iterm getInst] getName] 1
+      dict set ::moved_clock_insts [[$iterm getInst] getName] 1
     }
     set spread [tcl::mathfunc::max {*}[lmap iterm $group {distance_um [pin_point $iterm] $centre}]]
     puts [format "clock leaf %s: %d pins behind %s at %s, farthest %.1f um from it: %s" $name [llength $group] \
       [get_full_name $buffer] $location $spread [join [lmap iterm $group {[$iterm getInst] getName}]]]
   }
+
+  foreach entry $splits {
+    lassign $entry name stranded
+    set groups [stranded_groups $name $stranded [dict get $leaves $name point] 1]
+    foreach group $groups {
+      buffer_group {*}$group
+    }
+    lappend split_groups {*}$groups
+  }
   puts "clock leaves split: [llength $splits], buffers added: [llength $split_groups]"
+
+  # Time the touched leaves on their global routes, since the extraction
+  # keeps a touched leaf's old wire, which can be faster than its new route.
+  # Every other net keeps its extracted parasitics. A leaf still over the
+  # limit gets its slow pins split off. Single nets can be estimated only
+  # after one estimate of the whole block, and a new cell is legalized at
+  # once unless the parasitics source is placement, which crashes here.
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  read_parasitics
+  for {set round 1} {1} {incr round} {
+    est::set_parasitics_src global_routing
+    set clock_nets {}
+    dict for {name unused} $touched {
+      if {[dict exists $leaves $name] || [string match eco_clock_net_* $name]} {
+        lappend clock_nets $name
+        est::estimate_parasitic_net [get_nets $name]
+      }
+    }
+    est::set_parasitics_src placement
+    set slow {}
+    foreach name $clock_nets {
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isOutputSignal] && [get_property [sta_pin $iterm] slew_max] > $clock_limit} {
+          dict lappend slow $name $iterm
+        }
+      }
+    }
+    dict for {name pins} $slow {
+      puts [format "clock round %d: %s has %d pins over %.1f ps on its global route, worst %.1f ps" $round $name \
+        [llength $pins] $clock_limit [tcl::mathfunc::max {*}[lmap iterm $pins {get_property [sta_pin $iterm] slew_max}]]]
+    }
+    puts [format "clock round %d: %d of %d touched leaves over %.1f ps on their global routes; worst clock pin\
+      slew of every register %.1f ps" $round [dict size $slow] [llength $clock_nets] $clock_limit \
+      [worst_clock_pin_slew]]
+    if {![dict size $slow] || $round > $::env(ECO_CLOCK_ROUNDS)} {
+      break
+    }
+    global_route -start_incremental
+    dict for {name pins} $slow {
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_point [pin_point $iterm]
+        }
+      }
+      set groups [stranded_groups $name $pins $driver_point 0]
+      foreach group $groups {
+        buffer_group {*}$group
+      }
+      lappend split_groups {*}$groups
+    }
+    global_route -end_incremental
+  }
 }
 
 # worst slack at one end pin over the corners, in ps: max for setup, min
@@ -628,40 +693,54 @@ set cell $::env(ECO_HOLD_CELL)
 unset_dont_use [get_lib_cells */$cell]
 set added {}
 set conflicts 0
-dict for {end_name pin} [failing_ends] {
-  set margin [hold_margin $pin]
-  for {set count 0} {$count < $::env(ECO_HOLD_CELLS_PER_PATH)} {incr count} {
-    set slack [worst_hold $pin]
-    if {$slack >= $margin} {
-      break
-    }
-    # Place the cell at the end pin itself: a macro's origin can lie 50 um from its data pins
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL"} {
-      set box [$iterm getBBox]
-    } else {
-      set box [[$block findBTerm [get_full_name $pin]] getBBox]
-    }
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set setup_before [worst_setup $pin]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_ -net_name eco_hold_net_ \
-      -location [lmap coordinate $location { ord::dbu_to_microns $coordinate }]]
-    set inst [sta::sta_to_db_inst $buffer]
-    set setup_after [worst_setup $pin]
-    if {$setup_after < $setup_margin && $setup_after < $setup_before} {
-      remove_delay_cell $inst
-      incr conflicts
-      puts [format "%s: hold %.1f ps, a delay cell would leave setup at %.1f ps, none added" $end_name $slack \
-        $setup_after]
-      break
-    }
-    lappend added $inst
-    touch_inst $inst
-    puts [format "%s: %.1f ps, added %s" $end_name $slack [get_full_name $buffer]]
+# A delay cell takes a load off its driver, which can bring another end
+# pin of that driver under its margin, so the end pins are read again until
+# a pass finds none. A pin that ran out of cells or met a setup conflict is
+# not tried again.
+set given_up {}
+for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
+  set ends [dict filter [failing_ends] script {name pin} {expr {![dict exists $given_up $name]}}]
+  puts "eco $mode: hold pass $pass: [dict size $ends] end pins under their margin"
+  if {![dict size $ends]} {
+    break
   }
-  set slack [worst_hold $pin]
-  if {$slack < $margin} {
-    puts [format "%s: %.1f ps after %d cells" $end_name $slack $count]
+  dict for {end_name pin} $ends {
+    set margin [hold_margin $pin]
+    for {set count 0} {$count < $::env(ECO_HOLD_CELLS_PER_PATH)} {incr count} {
+      set slack [worst_hold $pin]
+      if {$slack >= $margin} {
+        break
+      }
+      # Place the cell at the end pin itself: a macro's origin can lie 50 um from its data pins
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        set box [$iterm getBBox]
+      } else {
+        set box [[$block findBTerm [get_full_name $pin]] getBBox]
+      }
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set setup_before [worst_setup $pin]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_ -net_name eco_hold_net_ \
+        -location [lmap coordinate $location { ord::dbu_to_microns $coordinate }]]
+      set inst [sta::sta_to_db_inst $buffer]
+      set setup_after [worst_setup $pin]
+      if {$setup_after < $setup_margin && $setup_after < $setup_before} {
+        remove_delay_cell $inst
+        incr conflicts
+        puts [format "%s: hold %.1f ps, a delay cell would leave setup at %.1f ps, none added" $end_name $slack \
+          $setup_after]
+        dict set given_up $end_name 1
+        break
+      }
+      lappend added $inst
+      touch_inst $inst
+      puts [format "%s: %.1f ps, added %s" $end_name $slack [get_full_name $buffer]]
+    }
+    set slack [worst_hold $pin]
+    if {$slack < $margin} {
+      puts [format "%s: %.1f ps after %d cells" $end_name $slack $count]
+      dict set given_up $end_name 1
+    }
   }
 }
 puts "eco $mode: hold cells added: [llength $added], setup conflicts: $conflicts"
@@ -740,6 +819,47 @@ puts "eco: nets touched: [dict size $touched]"
 # Global routing routes the touched nets again. Every touched net then
 # loses its wires, and the detailed route connects it from its guides.
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+
+# The incremental global route leaves some short touched nets without a
+# guide, and the detailed router skips a net that has none, which leaves it
+# open. Such a net gets guides on M1 to M3 over the gcells around its pins,
+# in the layer pattern that the global router gives a short net.
+set pitch {}
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set pitch [expr {min([$box dx], [$box dy])}]
+    break
+  }
+  if {$pitch ne ""} {
+    break
+  }
+}
+set tech [[ord::get_db] getTech]
+set guided 0
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {[llength [$net getGuides]] || [llength $iterms] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set boxes [lmap iterm $iterms {$iterm getBBox}]
+  set x_low [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / $pitch - 1) * $pitch}]
+  set y_low [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / $pitch - 1) * $pitch}]
+  set x_high [expr {([tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / $pitch + 2) * $pitch}]
+  set y_high [expr {([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / $pitch + 2) * $pitch}]
+  set area [odb::Rect]
+  $area init $x_low $y_low $x_high $y_high
+  foreach {layer via} {M1 M2 M2 M2 M2 M3 M3 M3} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $area 0
+  }
+  incr guided
+  puts [format "eco: %s had no global route guide, given guides over (%.3f %.3f) (%.3f %.3f)" $name \
+    [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $y_low] [ord::dbu_to_microns $x_high] \
+    [ord::dbu_to_microns $y_high]]
+}
+puts "eco: touched nets given guides: $guided"
+
 dict for {name unused} $touched {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {

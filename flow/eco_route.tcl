@@ -63,5 +63,9 @@ if {$failed} {
   error "DRT-1231 on [$net getName] (pin $pin_name): listed in $rerouted, run the stage again"
 }
 puts [format "eco route: detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+
+# Stop on a net that the router left open, which it does not count as a
+# violation
+source $::env(FLOW_DIR)/unrouted_check.tcl
 global_connect
 write_db $::env(FLOW_RESULTS)/9_eco.odb
