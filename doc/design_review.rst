@@ -6,8 +6,8 @@ concrete cases through it. A second reading of the plan later found five more ca
 reset simulation of the first full pass one more (DR-18), the sign-off timing of the second full pass one more
 (DR-19) and the four-instance testbench one more (DR-20). A review of the realignment of DR-14 and DR-20 found
 four more (DR-21 to DR-24), a second review of that change two more (DR-25, DR-26), a comparison of two
-syntheses of the same RTL one more (DR-27), and a reading of the playback reader's RTL three more (DR-28 to
-DR-30). Each row gives
+syntheses of the same RTL one more (DR-27), a reading of the playback reader's RTL three more (DR-28 to
+DR-30), and the first layout of their mends one more (DR-31). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -291,3 +291,19 @@ requirement was eased.
        of 13 items; the load check under ``INTERNAL_CHECKS`` in ``make internal-bench``; the four-instance run
        ``+test=fill_change`` in ``make crossing-bench``, whose synchronizer model takes each bit that changes near a
        sampling edge old or new at random (a write from 31 to 32 at the ``play_sync`` edge, seeds 1 to 8).
+   * - DR-31
+     - medium
+     - The write gate of DR-28 put the Gray decode of the synchronized read pointer, two subtractions, an
+       addition and a comparison ahead of the playback FIFO's write enable, and the write enable into the enables of
+       ``BEATS``, ``PLAY_DROPS`` and the latency counter. In run play-start-1 (the layout of that RTL) the path
+       from ``playback_fifo.read_gray_sync_reg[4]`` to ``host.beats_reg[30]`` missed setup by 39.7 ps at SS after
+       the clock trees and their repair and by 54.4 ps after repair at global route, where the same flow met
+       setup with 15.9 ps to spare on the RTL before DR-28.
+     - The FIFO's write side registers its window base, the synchronized read pointer minus one, so the Gray
+       decode ends at a register. The gate takes the flagged beat's offset from the base and the window's size
+       from the base, both from registers, and compares them. The base is one core cycle older than the
+       synchronizer's output, which only widens the window, so every beat kept out is still one that the reader
+       would drop (design plan, *Playback start*). This adds seven flops.
+     - The runs and checks of DR-28 (``make internal-bench`` with its check at every beat kept out, the
+       four-instance runs ``+test=backlog`` and ``+test=fill_limit``, ``make crossing-bench``), and the setup
+       slack of the next layout.

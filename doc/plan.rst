@@ -254,15 +254,18 @@ otherwise stay queued ahead of the marked beat and delay its start past ``play_s
 beats out of the playback FIFO while the reader hunts. The reader's ``hunting`` register crosses into ``clk_core``
 through a two-flop synchronizer. The write side holds the FIFO address of the last flagged beat that it wrote, and
 it drops an unflagged beat, counted neither as a write nor as a drop, while the synchronized level is high and that
-flagged beat does not lie between the synchronized read pointer minus one and the write pointer. The extra place
-covers the head beat in the FIFO's output register. A hunting reader thus holds only the few beats written before
+flagged beat does not lie between the window base and the write pointer. The base is the synchronized read
+pointer minus one, held in a register one core cycle after the synchronizer, so that the Gray decode ends at a
+register and the comparison takes its two differences from registers. The extra place covers the head beat in the
+FIFO's output register. A hunting reader thus holds only the few beats written before
 its level arrived, and it reaches the next marked beat as it would a stream's first beat.
 
 Every beat kept out is one that the reader would have dropped. The level and the read pointer cross through equal
 synchronizers, each with a path of up to one core period and a metastable first stage, so the write side sees them
 at most two core cycles apart. The level falls at the edge at which the reader starts at a flagged head beat, and
 the read pointer moves past that beat one ``clk_play`` cycle (4.5 core cycles) later. While the write side can still
-see the level high, it therefore also sees the flagged beat in its window and keeps nothing out. A reset of the read
+see the level high, it therefore also sees the flagged beat in its window and keeps nothing out. The base register
+makes the pointer that the window uses one core cycle older still, which can only widen the window. A reset of the read
 side clears the level at the edge that stops that side, and a reset of the write side (a core reset or the flush)
 stops the write side at once. Both pointers are then cleared before anything written in between is read. Under
 ``INTERNAL_CHECKS`` the RTL checks, at every beat kept out, that the reader hunts, is idle and holds no flagged beat

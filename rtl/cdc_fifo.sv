@@ -11,7 +11,7 @@ module cdc_fifo #(
   output logic             write_full,
   output logic             write_stopped,
   output logic [6:0]       write_count,
-  output logic [6:0]       write_level,
+  output logic [6:0]       write_base,
 
   // read side
   input  logic             read_clk,
@@ -114,9 +114,14 @@ module cdc_fifo #(
 
   assign write_count = write_pointer;
 
-  // Fill level seen from the write side
+  // Base of the write side's window: the synchronized read pointer minus one, registered once more so that
+  // the Gray decode ends at a register. The base is one write clock older than the synchronizer's output and
+  // never ahead of the read pointer.
   assign read_pointer_sync = gray_to_binary(read_gray_sync);
-  assign write_level       = write_pointer - read_pointer_sync;
+
+  always_ff @(posedge write_clk) begin
+    write_base <= read_pointer_sync - 7'd1;
+  end
 
   // Read pointer
   assign read_empty        = read_stopped || read_gray == write_gray_sync;

@@ -80,7 +80,7 @@ module echo_emulator #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0]   cap_level;
-  logic [6:0]   cap_write_level;
+  logic [6:0]   cap_write_base;
   logic         play_restart;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -110,7 +110,7 @@ module echo_emulator #(
     .write_full    (cap_write_full),
     .write_stopped (cap_write_stopped),
     .write_count   (cap_write_count),
-    .write_level   (cap_write_level),
+    .write_base    (cap_write_base),
     .read_clk      (clk_core),
     .read_rst      (rst_pending),
     .read_request  (cap_rd_en),
@@ -483,7 +483,7 @@ module echo_emulator #(
   logic         play_write_full;
   logic         play_write_stopped;
   logic [6:0]   play_write_count;
-  logic [6:0]   play_write_level;
+  logic [6:0]   play_write_base;
   logic         play_read_request;
   logic [160:0] play_read_data;
   logic         play_read_empty;
@@ -503,7 +503,7 @@ module echo_emulator #(
     .write_full    (play_write_full),
     .write_stopped (play_write_stopped),
     .write_count   (play_write_count),
-    .write_level   (play_write_level)
+    .write_base    (play_write_base)
   );
 
   // Each beat carries its first-beat flag in a spare bit of the third regfile
@@ -517,7 +517,7 @@ module echo_emulator #(
     .write_full    (play_write_full),
     .write_stopped (play_write_stopped),
     .write_count   (play_write_count),
-    .write_level   (play_write_level),
+    .write_base    (play_write_base),
     .read_clk      (clk_play),
     .read_rst      (play_rst_pending),
     .read_request  (play_read_request),
