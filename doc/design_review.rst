@@ -306,4 +306,5 @@ requirement was eased.
        would drop (design plan, *Playback start*). This adds seven flops.
      - The runs and checks of DR-28 (``make internal-bench`` with its check at every beat kept out, the
        four-instance runs ``+test=backlog`` and ``+test=fill_limit``, ``make crossing-bench``), and the setup
-       slack of the next layout.
+       slack of the next layout. With the base at the read pointer itself (no extra place), or with the window
+       left out, the check fires in five of the twelve runs of ``make internal-bench``.

@@ -266,6 +266,37 @@ database, and ``make offset-table`` passed.
        60.3 ps at SS, 65.7 ps at FF); ``clk_core`` mean arrival 236.8 ps at SS, 18.4 ps before the schedule
        reference; ``clk_play`` insertion 229.3 ps at FF; ``clk_cap`` 77.9 ps
 
+Run play-start-1
+----------------
+
+``make signoff`` in a fresh clone of main at commit 4148307, the first layout of the playback-start mends of
+design review DR-28 to DR-30, with build/ linked to an empty folder and ``FLOW_THREADS=8``. Synthesis gave 85,902
+cells (Yosys' count). Setup did not close on one path that the mends had added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup at SS (flow log)
+     - Same stage in release-1.2
+   * - placement, before and after repair
+     - -286.1 ps, -72.9 ps (``host.beats_reg[23]``, then ``host.beats_reg[30]``)
+     - -78.7 ps, +3.2 ps
+   * - clock trees, before and after repair
+     - -83.8 ps, -39.7 ps (``host.beats_reg[30]``)
+     - -25.9 ps, +14.5 ps
+   * - global route, after repair
+     - -54.4 ps (``host.beats_reg[30]``), no overflow
+     - +15.9 ps
+
+The path starts at ``playback_fifo.read_gray_sync_reg[4]``, the second stage of the read pointer's synchronizer,
+and runs through the Gray decode, the fill level's subtraction, the +1 and the comparison of the playback gate
+into the write enable, and from there into the enables of the 32-bit ``BEATS`` counter, ``PLAY_DROPS`` and the
+latency counter: 830 ps of data path at SS on the clock tree's database, launched by a leaf 158 ps later than the
+capturing one. The run was stopped at 11:09 UTC in its first detailed route, because a miss of 54 ps at global
+route is more than the post-route ECO had recovered on any run (-8.8 to +31.0 ps in release-1.2). Commit edb957f
+registers the window base so that the Gray decode ends at a register (design review DR-31).
+
 What was not run or not finished
 --------------------------------
 
