@@ -38,6 +38,10 @@ export ECO_CLOCK_SPLIT_REACH ?= 20.0
 
 # rounds of splits after the first, each on the touched leaves' global routes
 export ECO_CLOCK_ROUNDS ?= 2
+# Ports whose registers a clock leaf split leaves on their leaf, so that their
+# arrivals keep within the port skew bar around their mean
+export ECO_PORT_INPUTS ?= host_in_valid host_in_data[*] host_out_ready
+export ECO_PORT_OUTPUTS ?= host_in_ready host_out_valid host_out_data[*]
 
 # free sites kept on either side of each new or resized cell
 export ECO_PAD_SITES ?= 2
@@ -85,7 +89,7 @@ $(B)/stamps/eco: $(R)/9_route.odb FORCE
 	  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_MOVED_MARGIN ECO_HOLD_CELL ECO_HOLD_CELLS_PER_PATH ECO_HOLD_PASSES ECO_SETUP_ROUNDS \
 	  ECO_SETUP_PATHS ECO_SLEW_LIMIT ECO_CAP_MARGIN ECO_CHECK_PINS ECO_SLEW_ROUNDS CLOCK_SLEW_LIMIT \
 	  ECO_CLOCK_SLEW_MARGIN ECO_CLOCK_ARRIVAL_WINDOW ECO_CLOCK_MOVE_GAIN ECO_CLOCK_LEAF_SINKS ECO_CLOCK_SPLIT_CELL \
-	  ECO_CLOCK_SPLIT_REACH ECO_CLOCK_ROUNDS ECO_PAD_SITES)
+	  ECO_CLOCK_SPLIT_REACH ECO_CLOCK_ROUNDS ECO_PORT_INPUTS ECO_PORT_OUTPUTS ECO_PAD_SITES)
 
 # Timing before the ECO, each mode and corner in a session of its own as in
 # the sign-off, three at a time

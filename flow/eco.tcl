@@ -396,6 +396,28 @@ if {$::env(ECO_CLOCK_REPAIR)} {
   }
   puts "clock pins moved: [llength $moves]"
 
+  # Registers that launch to or capture from the ports of ECO_PORT_INPUTS and
+  # ECO_PORT_OUTPUTS (the host ports, timed against the clk_core mean arrival)
+  set port_registers {}
+  foreach path [find_timing_paths -from [get_ports $::env(ECO_PORT_INPUTS)] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [get_ports $::env(ECO_PORT_OUTPUTS)] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 100] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  puts "port registers: [dict size $port_registers]"
+  if {![dict size $port_registers]} {
+    error "no register found on the paths of the ports in ECO_PORT_INPUTS and ECO_PORT_OUTPUTS"
+  }
+
   # Pins over the limit far from their leaf buffer, with no leaf near enough
   # in time, are grouped, farthest from the leaf buffer first: a group holds
   # the stranded pins within ECO_CLOCK_SPLIT_REACH of its farthest pin. The
@@ -407,6 +429,20 @@ if {$::env(ECO_CLOCK_REPAIR)} {
   # keep_near 0 every group gets a buffer.
   proc stranded_groups {name stranded driver_point keep_near} {
     set reach_um $::env(ECO_CLOCK_SPLIT_REACH)
+    # A port register keeps its leaf: a split buffer would add its delay to
+    # that register's arrival, and the port registers must stay within the
+    # port skew bar of their mean arrival.
+    set kept {}
+    set stranded [lmap iterm $stranded {
+      if {[dict exists $::port_registers [[$iterm getInst] getName]]} {
+        lappend kept [[$iterm getInst] getName]
+        continue
+      }
+      set iterm
+    }]
+    if {[llength $kept]} {
+      puts "clock leaf $name: [llength $kept] port registers stay on it: [join $kept]"
+    }
     set left [lsort -real -decreasing -index 0 [lmap iterm $stranded {
       list [distance_um [pin_point $iterm] $driver_point] $iterm
     }]]
