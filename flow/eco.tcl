@@ -403,17 +403,22 @@ if {$::env(ECO_CLOCK_REPAIR)} {
       -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+      dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
   }
   foreach path [find_timing_paths -to [get_ports $::env(ECO_PORT_OUTPUTS)] -path_delay max \
       -group_path_count 100000 -endpoint_path_count 100] {
     set pin [get_property $path startpoint]
     if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+      dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
   }
   puts "port registers: [dict size $port_registers]"
+  dict for {name unused} $port_registers {
+    if {[$block findInst $name] eq "NULL"} {
+      error "port register $name is not an instance of the database"
+    }
+  }
   if {![dict size $port_registers]} {
     error "no register found on the paths of the ports in ECO_PORT_INPUTS and ECO_PORT_OUTPUTS"
   }
