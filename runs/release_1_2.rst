@@ -1,5 +1,5 @@
-Release 1.2 (runs release-1.2 and release-1.2b)
-================================================
+Release 1.2 (runs release-1.2, release-1.2b, play-start-1 and release-1.2c)
+===========================================================================
 
 Run release-1.2 is one ``make signoff`` and ``make handoff`` in a fresh clone of commit 588cc54, with build/ linked
 to an empty folder and ``FLOW_THREADS=8``. It reached GDS and the sign-off command, which failed on 14 nets that
@@ -297,14 +297,127 @@ capturing one. The run was stopped at 11:09 UTC in its first detailed route, bec
 route is more than the post-route ECO had recovered on any run (-8.8 to +31.0 ps in release-1.2). Commit edb957f
 registers the window base so that the Gray decode ends at a register (design review DR-31).
 
+Run release-1.2c
+----------------
+
+``make signoff`` and then ``make handoff`` in a fresh clone of commit edb957f (main, with the playback-start
+mends of design review DR-28 to DR-31), build/ linked to an empty folder, ``FLOW_THREADS=8``, nothing run by
+hand. Until 12:09 UTC a detailed route left over from run play-start-1 ran beside it on 8 threads, so its
+placement, clock tree and global route steps took longer than they would alone; no figure but time depends on
+that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC, 26 December
+     - Note
+   * - synthesis to global placement and scan stitching
+     - 11:14 to 11:30
+     - 85,902 cells (Yosys' count); global placement worst slack -105.4 ps on placement parasitics
+   * - placement, clock trees, scan-shift hold
+     - 11:30 to 11:54
+     - setup +8.4 ps after placement, +17.2 ps after the clock trees' repair (release-1.2: +3.3, +14.5)
+   * - global route with repair
+     - 11:54 to 12:17
+     - no overflow; setup +15.0 ps, hold +13.1 ps after repair on its parasitics
+   * - detailed route
+     - 12:17 to 13:17
+     - 60 min, 0 violations
+   * - extraction and timing before the ECO, post-route ECO (two sessions)
+     - 13:17 to 13:34
+     -
+   * - ECO detailed route
+     - 13:34 to 14:35
+     - the first try stopped on DRT-1231 after 28 min (``gen_target[3].table_ram.pending_phases_reg[2]/SE`` on
+       net9518, a net that the ECO had not touched); the second, with that net's wires removed, took 32.4 min,
+       0 violations, and every net with two pins or more has wires
+   * - extraction and timing after the ECO, fill, GDS
+     - 14:35 to 14:40
+     - ECO table PASS
+   * - sign-off run
+     - 14:40 to 15:10
+     - ``SIGNOFF FAIL``: clocks (``clk_core`` port skew at SS); rtl open
+
+Post-route ECO
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   eco scan_shift: electrical: 7 cells resized, 0 nets split, 0 drivers still over the margin
+   clock pins moved: 29
+   clock leaf clknet_leaf_211_clk_core_regs: 12 pins behind eco_clock_17639 at 147.87 41.535, farthest 6.1 um
+     from it: host.words_left_reg[3] host.status_reg[1] host.state_reg[2] host.do_row_reg ...
+   clock leaves split: 3, buffers added: 4
+   clock round 1: 3 of 14 touched leaves over 58.0 ps on their global routes; worst clock pin slew of every register 64.1 ps
+   clock round 2: 0 of 18 touched leaves over 58.0 ps on their global routes; worst clock pin slew of every register 49.0 ps
+   eco scan_shift: hold pass 1: 181 end pins under their margin
+   eco scan_shift: hold pass 2: 0 end pins under their margin
+   eco func: hold pass 1: 11 end pins under their margin
+   eco: changed cells placed: 205, routed cells abutting them: 0
+   eco: nets touched: 412
+   eco: touched nets given guides: 25
+
+   mode              setup     after     hold    after    slew   after     cap   after/limit clk pin
+   func       SS      22.6      22.7     18.9     24.7   318.2   271.2   19.09   19.09/23.04     49.0
+   func       TT     159.1     159.4     13.1     17.4   283.9   265.8   20.10   20.10/23.04     46.1
+   func       FF     227.7     228.3     -1.1      7.6   293.1   276.3   21.64   21.64/23.04     46.2
+   scan_shift SS    5441.2    5441.3     -5.1     10.6   318.2   271.2   19.09   19.09/23.04      nan
+   scan_shift TT    5577.8    5577.8     -1.8     11.2   283.9   265.8   20.10   20.10/23.04      nan
+   scan_shift FF    5639.5    5638.9     -1.1      7.6   293.1   276.3   21.64   21.64/23.04      nan
+   eco_table: PASS
+
+Sign-off of release-1.2c
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 1221 s
+           fail port_skew/func/SS/clk_core: 0.047275 ns (at most 0.044445), host.words_left_reg[3]/CLK at 0.2922,
+           mean 0.2449; 2 of 83 port registers over
+   OPEN  rtl          5 of 6 items passed, 1770 s
+           fail registers: 706 of 9946 registers' next states differ from the RTL: ... [open: tool: ...]
+   SIGNOFF FAIL echo_emulator-final (not signed off): 25 passed; failed: clocks; open: rtl; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +22.7 ps and hold +7.6 ps (worst over both modes and three corners; func SS
++22.7 / +24.7, TT +159.4 / +17.4, FF +228.3 / +7.6 ps; scan_shift hold +10.6, +11.2 and +7.6 ps), crossings 11 of
+11 (the start fill's transfer register qualified, the hunting level and the handshake's request synchronized),
+bench 17 of 17 (``+test=backlog``, ``+test=fill_limit`` and ``+test=fill_change`` among them), mutants all 100%
+and control 85% (95, 100 and 110 survive; 103 set aside), coverage 100% of lines and 99.4% of branches, routing
+and lvs with 0 opens on 97,467 nets, clock pin slew 46.1 ps at TT, slew 271.2 ps and capacitance 21.64 fF at FF
+(at most 23.04), IR drop 0.84% on VDD and 0.83% on VSS, and 147.1 mW. The sign-off counts 85,883 synthesized
+cells, 95,357 placed cells and 13,513.4 um2 of cell area.
+
+Cause of the port skew miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two registers over the bar are host port registers that the post-route ECO put behind a new clock buffer.
+Its ``scan_shift`` session found 13 pins of ``clknet_leaf_211_clk_core_regs`` over its 58 ps clock pin slew
+margin (59.1 ps at worst, on the leaf's global route) and split off the 12 pins farthest from the leaf buffer,
+``host.words_left_reg[3]`` among them, behind ``eco_clock_17639``. The buffer's delay moved those registers'
+arrival to 292.2 ps at SS against a mean of 244.9 ps over the 83 port registers, 47.3 ps from it where the bar is
+44.4 ps (at TT 43.9 ps and at FF 42.3 ps, both just under). The ECO times the moves of clock pins against an
+arrival window, but it did not look at arrivals when it split a leaf.
+
+Commit c8c247d makes the ECO find the registers on the paths of the host ports (``ECO_PORT_INPUTS``,
+``ECO_PORT_OUTPUTS``; 83 on this routed database, the sign-off's count, in both modes) and leave them on their
+leaf in every split. No layout has been made with it yet.
+
+rtl on this run: 706 of 9,946 registers listed by the check on the final database (the 'tool:' row), while equiv
+passes 6 of 6 on the same database.
+
+
 What was not run or not finished
 --------------------------------
 
-- Release-1.2 from a clean checkout failed, and release-1.2b reuses its routed database, so no run of one commit
-  from a clean checkout has ended in ``SIGNOFF OPEN`` with only the rtl row for release 1.2.
-- The project's own scripts on release-1.2 passed but the offset table, which still held release-1.1's table;
-  ``make handoff`` was not run on release-1.2.
-- ``make handoff`` on release-1.2b had not ended at the time of this record, so no hand-off view of release 1.2
-  has been read back.
-- The README's table of targets keeps release-1.1's figures, which come with a complete set of own scripts and
-  hand-off views.
+- No run has ended in ``SIGNOFF OPEN`` with only the rtl row from one commit and a clean checkout since release
+  1.1: release-1.2 failed on open nets, release-1.2b reuses release-1.2's routed database, play-start-1 was
+  stopped on setup, and release-1.2c failed the ``clk_core`` port skew.
+- The ECO change of commits c8c247d and 050c1c4 (port registers stay on their clock leaf) has been run only
+  through its ``scan_shift`` session on release-1.2c's routed database; no route, sign-off or layout has been made
+  with it.
+- ``make rtl-synth`` and the project's own scripts on release-1.2c had not ended when this record was written.
+  ``make handoff`` on release-1.2c ended with handoff-check PASS (every view written and read back).
+- doc/integration.rst keeps release-1.1's figures and doc/clock_offsets.rst release-1.2b's table, since no later
+  layout is signed off.

@@ -7,88 +7,93 @@ tester ASIC serve the 16 receive channels. It is one flat level, `echo_emulator`
 (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous clocks (`clk_core`, `clk_cap`, `clk_play`), 4 targets
 and 19 SRAM macros.
 
-<img src="runs/routed_release_1_2b.png" width="800" alt="Routed layout of run release-1.2b: macros, keep-out, cells and the three clock trees">
+<img src="runs/routed_release_1_2c.png" width="800" alt="Routed layout of run release-1.2c: macros, keep-out, cells and the three clock trees">
 
 The specification is in [doc/plan.rst](doc/plan.rst) (function, clocks, resets, memories, latency, floorplan and
 clock trees) and [doc/interface.rst](doc/interface.rst) (ports, host packets, registers). The review of the plan is
 in [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) is the guide for
 the chip team that places four instances.
 
-**Status: release 1.1, not signed off on one check.** Run release-1.1 (a clean checkout of commit 8bd2ef8 laid out
-with the flow of commit 57d4ef5, whose post-route ECO ran three times on the same routed database;
-runs/release_1_1.rst) passed every check of the sign-off command but rtl, at SS, TT and FF in both modes, and
-every own script. The rtl check stays open as a fault of the check: on the final database it
-loses its register pairing after the resizer's edits, while the same check passes on the synthesized netlist
-and equiv proves the final netlist equal to that one (signoff/pending). Because of that item the verdict is
-`SIGNOFF OPEN`, not `SIGNOFF PASS`. Release 1.1 carries the playback realignment at marked beats (design review
-DR-14 and DR-20 to DR-26), so four instances come back onto one beat after a lone converter reset or a slip
-without a full restart. Release 1.0 (runs/release_1_0.rst) is the layout before the realignment, and the closure
-of the pass-2 misses is recorded in runs/closure.rst.
+**Status: not signed off. The latest layout, run release-1.2c, fails one sign-off check.** Run release-1.2c is one
+`make signoff` and one `make handoff` of commit edb957f from a clean checkout, with build/ linked to an empty
+folder and `FLOW_THREADS=8` (runs/release_1_2.rst). It is the layout of the playback-start mends of design review
+DR-28 to DR-31: the write gate that keeps unflagged beats out of the playback FIFO while its reader hunts, the
+start fill clamp at 58, the handshake that carries the start fill into `clk_play`, and the window base register
+that keeps the gate's path within the clock. The sign-off command gave `SIGNOFF FAIL`: 25 checks pass, at SS, TT
+and FF in both modes, with setup +22.7 ps and hold +7.6 ps; clocks fails on the `clk_core` port skew at SS (47.3
+ps from the mean of the 83 host port registers, at most 44.4), and rtl stays open as a fault of the check. The
+port skew miss comes from the post-route ECO, which put two host port registers behind a clock buffer that it
+added for clock pin slew; commit c8c247d keeps port registers on their leaf, and no layout has been made with it
+yet. The rtl check loses its register pairing on the final database after the resizer's edits, while the same
+check passes on the synthesized netlist and equiv proves the final netlist equal to that one (signoff/pending).
+`make handoff` on release-1.2c wrote every view and read each one back (handoff-check PASS).
 
-**Release 1.2 is not signed off.** Run release-1.2, one `make signoff` of commit 588cc54 from a clean checkout
-(runs/release_1_2.rst), reached GDS and failed the sign-off's routing, lvs and parasitics checks on 14 nets that
-its post-route ECO had left open: the ECO's incremental global route gave 14 new delay cell nets no guide, and the
-detailed router skipped them. The ECO now gives such nets guides and stops on any net left open (commit d007ea6).
-Run release-1.2b re-ran that ECO on release-1.2's routed database (commit 9c1fb43, which is 588cc54 with the new
-ECO files) and gave `SIGNOFF OPEN`: every check of the sign-off command passes but rtl, with setup +29.3 ps and
-hold +9.6 ps over both modes and three corners, and every own script passed (doc/clock_offsets.rst is its
-table). It is not a run of one commit from a clean checkout, and its hand-off views had not been read back when
-this was written, so the table below keeps release-1.1's figures.
+Earlier layouts: release 1.1 (runs/release_1_1.rst) is the RTL with the playback realignment at marked beats
+(design review DR-14 and DR-20 to DR-26), before the playback-start mends; release 1.0 (runs/release_1_0.rst) is
+the layout before the realignment, and the closure of the pass-2 misses is recorded in runs/closure.rst. Run
+release-1.2 of commit 588cc54 failed the sign-off on 14 nets that its post-route ECO had left open, and run
+release-1.2b (commit 9c1fb43) re-ran the mended ECO on its routed database (runs/release_1_2.rst). Run
+play-start-1, the first layout of the playback-start mends, missed setup by 54.4 ps at global route on the
+gate's path into the beat counters and was stopped (design review DR-31).
 Since release 1.1, synthesis gives the same netlist byte for byte from the same inputs (two syntheses of commit
 588cc54 compared), every Gray pointer bit has a register of its own (design review DR-27), the hand-off has a late
 and an early model at each corner, the plan defines one `clk_core` mean arrival (doc/plan.rst, *Clock arrival
 references*), and the post-route ECO repairs both modes at three corners and keeps the wires of the nets it does
 not touch, but for those that the router's repair passes take up.
 
-**The RTL on main is newer than any layout.** The playback-start mends of design review DR-28 to DR-30 (a write
-gate that keeps unflagged beats out of the playback FIFO while its reader hunts, the start fill clamp at 58 and
-its handshake into `clk_play`) have passed the testbench, the mutants and the crossings check on the synthesized
-netlist, but no layout has been made with them. The next release run takes them in.
+No ECO script or metal patch outside the flow belongs to an earlier layout: the post-route ECO is a stage of the
+flow (`make eco`) and runs in every layout.
 
 **RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
-Three changes followed, each with a review finding as its reason: the host response words are sent in place (DR-19,
+Four changes followed, each with a review finding as its reason: the host response words are sent in place (DR-19,
 commit ce37b55), which added about 440 cells, the playback readers realign at marked beats (DR-14, merged at
-commit 8bd2ef8), and the playback start is mended (DR-28 to DR-30: the write gate of a hunting reader, the start
-fill clamp at 58 and its handshake into `clk_play`). Synthesis gives 85,271 cells by the sign-off's count for
-the RTL of release 1.2 and 85,883 with the playback-start mends (the sign-off's size check on a synthesis that no
-layout has used yet), with 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting
+commit 8bd2ef8), the playback start is mended (DR-28 to DR-30: the write gate of a hunting reader, the start fill
+clamp at 58 and its handshake into `clk_play`), and the gate's window base is registered (DR-31, commit edb957f),
+after run play-start-1 missed setup on the gate's path. Synthesis gives 85,883 cells by the sign-off's count for
+the RTL of release-1.2c, with 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting
 utilization: a die of 287.442 x 181.440 um (52,153 um2) and a core of 283.122 x 177.120 um (checks/outline.toml),
-at 52.13% in release-1.1.
+at 52.14% in release-1.2b.
 
 ## Targets and results
 
-Figures come from run release-1.1 unless another run is named; each run is in runs/runs.csv with a record.
-runs/signoff.csv holds the sign-off's own figures of its latest recorded run, release-1.2b. The mutant, coverage,
-cycle and latency figures come from the bench runs inside release-1.1's sign-off run.
+Figures come from run release-1.2c unless another run is named; each run is in runs/runs.csv with a record. The
+rows from the project's own scripts give release-1.2b's figures: those scripts had not ended on release-1.2c when
+this table was written.
+runs/signoff.csv holds the sign-off's own figures of release-1.2c. The mutant, coverage, cycle and latency figures
+come from the bench runs inside release-1.2c's sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup +26.1 ps at SS, +154.0 ps at TT, +215.4 ps at FF | release-1.1 |
-| Hold, `func` | 0 | +19.0 ps at SS, +13.1 ps at TT, +6.2 ps at FF | release-1.1 |
-| `scan_shift` | 10 ns | setup +5,444 ps at SS; hold +9.7 ps at SS, +9.8 ps at TT, +6.2 ps at FF | release-1.1 |
-| Standard cells | about 50,000 (ceiling 100,000) | 85,246 after synthesis at `TARGETS = 4` (doc/plan.rst, *Size*); 94,480 placed | release-1.1 |
-| Starting utilization | 52% | 52.13% of the frozen outline; die 287.442 x 181.440 um | release-1.1 |
-| Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.1 |
-| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.1, +test=throughput |
-| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.1, +test=latency |
-| `clk_core` insertion | at most 350 ps at SS | 300.9 ps latest arrival, offsets included (311.1 ps in release-1.1) | release-1.2b |
+| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup +22.7 ps at SS, +159.4 ps at TT, +228.3 ps at FF | release-1.2c |
+| Hold, `func` | 0 | +24.7 ps at SS, +17.4 ps at TT, +7.6 ps at FF | release-1.2c |
+| `scan_shift` | 10 ns | setup +5,441 ps at SS; hold +10.6 ps at SS, +11.2 ps at TT, +7.6 ps at FF | release-1.2c |
+| Standard cells | about 50,000 (ceiling 100,000) | 85,883 after synthesis at `TARGETS = 4` (doc/plan.rst, *Size*); 95,357 placed | release-1.2c |
+| Starting utilization | 52% | 52.14% of the frozen outline; die 287.442 x 181.440 um | release-1.2b |
+| Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.2c |
+| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.2c, +test=throughput |
+| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.2c, +test=latency |
+| `clk_core` insertion | at most 350 ps at SS | 300.9 ps latest arrival, offsets included | release-1.2b |
 | Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 60.3 ps at SS, 65.7 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst) | release-1.2b |
-| `clk_play` insertion at FF | at least 160 ps | 229.6 ps | release-1.1 |
-| Clock pin slew at TT | at most 60 ps | 51.6 ps, none over | release-1.1 |
-| Host port skew | the sign-off's bar | 26.9 ps at SS (at most 44.4) | release-1.1 |
-| Slew, capacitance | at most 320 ps | 304.9 ps at FF; 22.85 fF at FF (at most 23.04) | release-1.1 |
-| Routing | no marker | 0 violations, opens and shorts on 96,590 nets | release-1.1 |
-| Hold buffers | under 10% of cell area | 4.37% (586.4 um2, the ECO's 88 delay cells included) | release-1.1 |
-| SLVT share of cells | at most 35% | 22.33% | release-1.1 |
-| Static IR drop | 2% per rail | 0.87% on VDD, 0.83% on VSS (macro power as the specification assumes) | release-1.1 |
-| Power at TT | estimate | 147.0 mW on the bench workload | release-1.1 |
-| Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 85% (95, 100 and 110 survive, signoff/pending); 100% of lines, 99.37% of branches | release-1.1 |
-| Four instances on one beat | every channel on the same `clk_play` beat | met in all five runs of the four-instance bench (start, capture reset, playback reset, slip, late playback reset) at seeds 1 to 5 | release-1.1 and seeds 2 to 5 beside it |
+| `clk_play` insertion at FF | at least 160 ps | 229.3 ps | release-1.2b |
+| Clock pin slew at TT | at most 60 ps | 46.1 ps, none over | release-1.2c |
+| Host port skew | the sign-off's bar | **missed**: 47.3 ps at SS (at most 44.4), 2 of 83 port registers over; 43.9 ps at TT, 42.3 ps at FF | release-1.2c |
+| Slew, capacitance | at most 320 ps | 276.3 ps at FF; 21.64 fF at FF (at most 23.04) | release-1.2c |
+| Routing | no marker | 0 violations, 0 opens and shorts on 97,467 nets | release-1.2c |
+| Hold buffers | under 10% of cell area | 4.45% (597.5 um2, the ECO's delay cells included) | release-1.2b |
+| SLVT share of cells | at most 35% | 22.30% | release-1.2b |
+| Static IR drop | 2% per rail | 0.84% on VDD, 0.83% on VSS (macro power as the specification assumes) | release-1.2c |
+| Power at TT | estimate | 147.1 mW on the bench workload | release-1.2c |
+| Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 85% (95, 100 and 110 survive, signoff/pending); 100% of lines, 99.38% of branches | release-1.2c |
+| Four instances on one beat | every channel on the same `clk_play` beat | met in the four-instance runs of the sign-off's bench: start, capture reset, playback reset, slip, late playback reset, a hunting reader's backlog (`+test=backlog`), start fill 63 with `play_sync` high (`+test=fill_limit`) and a start fill change at the `play_sync` edge (`+test=fill_change`); `make crossing-bench` passes `+test=fill_change` at seeds 1 to 8 with random synchronizer resolution | release-1.2c (bench 17 of 17); crossing-bench on commit edb957f |
 
 The memory macros have abstract and typical-only views, so every figure that involves them (timing through them,
 power, IR drop) is an estimate.
 
 ## Release 1.1
+
+Release 1.1 remains the released layout. Run release-1.2c wrote its hand-off views and read each one back
+(handoff-check PASS), but its layout fails the sign-off's port skew check, so it is not handed off, and
+doc/integration.rst and doc/clock_offsets.rst keep the figures of their named runs (release-1.1 and release-1.2b).
 
 Release 1.1 is the layout of run release-1.1: the RTL of commit 8bd2ef8 with the playback realignment, the flow of
 commit 57d4ef5 and a clean checkout, recorded in runs/release_1_1.rst. The chip team receives the views that
@@ -125,7 +130,7 @@ synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the f
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (the aim is 20 min; 23 min 40 s for `.ci/run` in a clean clone of commit 8b6dd48 with the machine nearly idle, 17 min of it in global placement; 32 min 23 s for commit ad3dda3 beside a detailed route on 8 threads, 20 min of it in global placement): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, `make internal-bench`, `make crossing-bench`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
+| `make ci` | The test command (the aim is 20 min; 23 min 40 s for `.ci/run` in a clean clone of commit 8b6dd48 with the machine nearly idle, 17 min of it in global placement; 32 min 23 s for commit ad3dda3 beside a detailed route on 8 threads, 20 min of it in global placement; 24 min 51 s in the CI run of the landing at commit 4148307): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, `make internal-bench`, `make crossing-bench`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
 | `make bench` | The testbench, its mutants and coverage on the RTL, through `signoff` |
 | `make internal-bench` | The testbench's twelve runs on the RTL with its checks inside the design (`INTERNAL_CHECKS`), which the sign-off's builds leave out; `INTERNAL_SEED` and `INTERNAL_RESET` (Verilator's start, 2 for random) choose the start |
 | `make crossing-bench` | The four-instance testbench with a synchronizer model whose bits, when they change within one clk_core period of a sampling edge, each take the old or the new value at random; `CROSSING_TESTS` and `CROSSING_SEEDS` choose the runs (default `+test=fill_change`, seeds 1 to 8) |
