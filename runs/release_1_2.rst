@@ -415,8 +415,13 @@ What was not run or not finished
   1.1: release-1.2 failed on open nets, release-1.2b reuses release-1.2's routed database, play-start-1 was
   stopped on setup, and release-1.2c failed the ``clk_core`` port skew.
 - The ECO change of commits c8c247d and 050c1c4 (port registers stay on their clock leaf) has been run only
-  through its ``scan_shift`` session on release-1.2c's routed database; no route, sign-off or layout has been made
-  with it.
+  through its ``scan_shift`` session on release-1.2c's routed database, in a copy of its build folder: 83 port
+  registers found, ``host.state_reg[4]`` and ``host.words_left_reg[3]`` stay on ``clknet_leaf_211_clk_core_regs``
+  while 11 other pins go behind the split buffer, no touched leaf over 58 ps after the second clock round (worst
+  clock pin 55.0 ps on the global routes), 177 hold cells. No route, sign-off or layout has been made with it, and
+  the arrivals of the port registers after it have not been timed. The first version of the change, which keyed
+  the registers by STA's names, left both registers behind the buffer; the session now stops on a port register
+  name that is not an instance of the database.
 - ``make rtl-synth`` and the project's own scripts on release-1.2c had not ended when this record was written.
   ``make handoff`` on release-1.2c ended with handoff-check PASS (every view written and read back).
 - doc/integration.rst keeps release-1.1's figures and doc/clock_offsets.rst release-1.2b's table, since no later
