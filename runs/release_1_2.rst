@@ -400,7 +400,7 @@ arrival to 292.2 ps at SS against a mean of 244.9 ps over the 83 port registers,
 44.4 ps (at TT 43.9 ps and at FF 42.3 ps, both just under). The ECO times the moves of clock pins against an
 arrival window, but it did not look at arrivals when it split a leaf.
 
-Commit c8c247d makes the ECO find the registers on the paths of the host ports (``ECO_PORT_INPUTS``,
+Commits c8c247d and 050c1c4 make the ECO find the registers on the paths of the host ports (``ECO_PORT_INPUTS``,
 ``ECO_PORT_OUTPUTS``; 83 on this routed database, the sign-off's count, in both modes) and leave them on their
 leaf in every split. No layout has been made with it yet.
 

@@ -15,18 +15,19 @@ in [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc
 the chip team that places four instances.
 
 **Status: not signed off. The latest layout, run release-1.2c, fails one sign-off check.** Run release-1.2c is one
-`make signoff` and one `make handoff` of commit edb957f from a clean checkout, with build/ linked to an empty
-folder and `FLOW_THREADS=8` (runs/release_1_2.rst). It is the layout of the playback-start mends of design review
-DR-28 to DR-31: the write gate that keeps unflagged beats out of the playback FIFO while its reader hunts, the
-start fill clamp at 58, the handshake that carries the start fill into `clk_play`, and the window base register
-that keeps the gate's path within the clock. The sign-off command gave `SIGNOFF FAIL`: 25 checks pass, at SS, TT
-and FF in both modes, with setup +22.7 ps and hold +7.6 ps; clocks fails on the `clk_core` port skew at SS (47.3
-ps from the mean of the 83 host port registers, at most 44.4), and rtl stays open as a fault of the check. The
-port skew miss comes from the post-route ECO, which put two host port registers behind a clock buffer that it
-added for clock pin slew; commit c8c247d keeps port registers on their leaf, and no layout has been made with it
-yet. The rtl check loses its register pairing on the final database after the resizer's edits, while the same
-check passes on the synthesized netlist and equiv proves the final netlist equal to that one (signoff/pending).
-`make handoff` on release-1.2c wrote every view and read each one back (handoff-check PASS).
+`make signoff` and one `make handoff` of commit edb957f from a clean checkout, with build/ linked to an empty folder
+and `FLOW_THREADS=8` (runs/release_1_2.rst). It is the layout of the playback-start mends of design review DR-28 to
+DR-31: the write gate that keeps unflagged beats out of the playback FIFO while its reader hunts, the start fill
+clamp at 58, the handshake that carries the start fill into `clk_play`, and the window base register that keeps the
+gate's path within the clock. The sign-off command gave `SIGNOFF FAIL`: 25 checks pass, at SS, TT and FF in both
+modes, with setup +22.7 ps and hold +7.6 ps; clocks fails on the `clk_core` port skew at SS (47.3 ps from the mean
+of the 83 host port registers, at most 44.4), and rtl stays open as a fault of the check. The port skew miss comes
+from the post-route ECO, which put two host port registers behind a clock buffer that it added for clock pin slew;
+commits c8c247d and 050c1c4 keep port registers on their leaf, and no layout has been made with them yet. The rtl
+check loses its register pairing on the final database after the resizer's edits, while equiv proves the final
+netlist equal to the synthesized one and the same check passed on the synthesized netlist of earlier runs (7 of 7
+in release-1.2b; `make rtl-synth` had not ended on release-1.2c when this was written; signoff/pending). `make handoff` on
+release-1.2c wrote every view and read each one back (handoff-check PASS).
 
 Earlier layouts: release 1.1 (runs/release_1_1.rst) is the RTL with the playback realignment at marked beats
 (design review DR-14 and DR-20 to DR-26), before the playback-start mends; release 1.0 (runs/release_1_0.rst) is
