@@ -421,8 +421,10 @@ What was not run or not finished
   clock pin 55.0 ps on the global routes), 177 hold cells. No route, sign-off or layout has been made with it, and
   the arrivals of the port registers after it have not been timed. The first version of the change, which keyed
   the registers by STA's names, left both registers behind the buffer; the session now stops on a port register
-  name that is not an instance of the database.
-- ``make rtl-synth`` and the project's own scripts on release-1.2c had not ended when this record was written.
+  name that is not an instance of the database: with STA's names put back, the session stops with "port register
+  host.host_out_data_reg[27] is not an instance of the database".
+- ``make rtl-synth`` on release-1.2c passed 7 of 7 items (19 of 40,745 points on 20,000 random cycles). The
+  project's own scripts on release-1.2c had not ended when this record was written.
   ``make handoff`` on release-1.2c ended with handoff-check PASS (every view written and read back).
 - doc/integration.rst keeps release-1.1's figures and doc/clock_offsets.rst release-1.2b's table, since no later
   layout is signed off.
