@@ -423,8 +423,12 @@ What was not run or not finished
   the registers by STA's names, left both registers behind the buffer; the session now stops on a port register
   name that is not an instance of the database: with STA's names put back, the session stops with "port register
   host.host_out_data_reg[27] is not an instance of the database".
-- ``make rtl-synth`` on release-1.2c passed 7 of 7 items (19 of 40,745 points on 20,000 random cycles). The
-  project's own scripts on release-1.2c had not ended when this record was written.
+- ``make rtl-synth`` on release-1.2c passed 7 of 7 items (19 of 40,745 points on 20,000 random cycles). Of the
+  project's own scripts on release-1.2c, these passed: scan-shift simulation (16 chains, 12,484 flops, 993 shift
+  cycles), four-state simulation, cell mix (SLVT 20.39%, 8,231 hold buffers and ECO delay cells, 605.7 um2, 4.48%),
+  floorplan figures (52.27%), clock figures (``clk_core`` latest 319.8 ps at SS, every sink within 80 ps of its
+  schedule, worst 59.2 ps at SS and 66.8 ps at FF, ``clk_play`` 232.3 ps at FF). The offset table had not ended when
+  this record was written; it is expected to fail, since doc/clock_offsets.rst holds release-1.2b's table.
   ``make handoff`` on release-1.2c ended with handoff-check PASS (every view written and read back).
 - doc/integration.rst keeps release-1.1's figures and doc/clock_offsets.rst release-1.2b's table, since no later
   layout is signed off.

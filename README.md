@@ -53,13 +53,12 @@ clamp at 58 and its handshake into `clk_play`), and the gate's window base is re
 after run play-start-1 missed setup on the gate's path. Synthesis gives 85,883 cells by the sign-off's count for
 the RTL of release-1.2c, with 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting
 utilization: a die of 287.442 x 181.440 um (52,153 um2) and a core of 283.122 x 177.120 um (checks/outline.toml),
-at 52.14% in release-1.2b.
+at 52.27% in release-1.2c.
 
 ## Targets and results
 
-Figures come from run release-1.2c unless another run is named; each run is in runs/runs.csv with a record. The
-rows from the project's own scripts give release-1.2b's figures: those scripts had not ended on release-1.2c when
-this table was written.
+Figures come from run release-1.2c unless another run is named; each run is in runs/runs.csv with a record. Its
+own scripts passed but the offset table, which still holds release-1.2b's (see below), when this was written.
 runs/signoff.csv holds the sign-off's own figures of release-1.2c. The mutant, coverage, cycle and latency figures
 come from the bench runs inside release-1.2c's sign-off run.
 
@@ -69,19 +68,19 @@ come from the bench runs inside release-1.2c's sign-off run.
 | Hold, `func` | 0 | +24.7 ps at SS, +17.4 ps at TT, +7.6 ps at FF | release-1.2c |
 | `scan_shift` | 10 ns | setup +5,441 ps at SS; hold +10.6 ps at SS, +11.2 ps at TT, +7.6 ps at FF | release-1.2c |
 | Standard cells | about 50,000 (ceiling 100,000) | 85,883 after synthesis at `TARGETS = 4` (doc/plan.rst, *Size*); 95,357 placed | release-1.2c |
-| Starting utilization | 52% | 52.14% of the frozen outline; die 287.442 x 181.440 um | release-1.2b |
+| Starting utilization | 52% | 52.27% of the frozen outline; die 287.442 x 181.440 um | release-1.2c |
 | Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.2c |
 | Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.2c, +test=throughput |
 | Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.2c, +test=latency |
-| `clk_core` insertion | at most 350 ps at SS | 300.9 ps latest arrival, offsets included | release-1.2b |
-| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 60.3 ps at SS, 65.7 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst) | release-1.2b |
-| `clk_play` insertion at FF | at least 160 ps | 229.3 ps | release-1.2b |
+| `clk_core` insertion | at most 350 ps at SS | 319.8 ps latest arrival, offsets included | release-1.2c |
+| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 59.2 ps at SS, 66.8 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst, of release-1.2b) | release-1.2c |
+| `clk_play` insertion at FF | at least 160 ps | 232.3 ps | release-1.2c |
 | Clock pin slew at TT | at most 60 ps | 46.1 ps, none over | release-1.2c |
 | Host port skew | the sign-off's bar | **missed**: 47.3 ps at SS (at most 44.4), 2 of 83 port registers over; 43.9 ps at TT, 42.3 ps at FF | release-1.2c |
 | Slew, capacitance | at most 320 ps | 276.3 ps at FF; 21.64 fF at FF (at most 23.04) | release-1.2c |
 | Routing | no marker | 0 violations, 0 opens and shorts on 97,467 nets | release-1.2c |
-| Hold buffers | under 10% of cell area | 4.45% (597.5 um2, the ECO's delay cells included) | release-1.2b |
-| SLVT share of cells | at most 35% | 22.30% | release-1.2b |
+| Hold buffers | under 10% of cell area | 4.48% (605.7 um2, the ECO's 192 delay cells included) | release-1.2c |
+| SLVT share of cells | at most 35% | 20.39% | release-1.2c |
 | Static IR drop | 2% per rail | 0.84% on VDD, 0.83% on VSS (macro power as the specification assumes) | release-1.2c |
 | Power at TT | estimate | 147.1 mW on the bench workload | release-1.2c |
 | Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 85% (95, 100 and 110 survive, signoff/pending); 100% of lines, 99.38% of branches | release-1.2c |
