@@ -58,7 +58,8 @@ at 52.27% in release-1.2c.
 ## Targets and results
 
 Figures come from run release-1.2c unless another run is named; each run is in runs/runs.csv with a record. Its
-own scripts passed but the offset table, which still holds release-1.2b's (see below), when this was written.
+own scripts that had ended when this was written passed (scan shift, four-state, cell mix, floorplan and clock
+figures); the offset table had not ended, and doc/clock_offsets.rst holds release-1.2b's table.
 runs/signoff.csv holds the sign-off's own figures of release-1.2c. The mutant, coverage, cycle and latency figures
 come from the bench runs inside release-1.2c's sign-off run.
 
