@@ -524,7 +524,7 @@ Requests that meet
    * - ``REG_WRITE`` to ``DET_THRESHOLD``, ``DET_GAP``, ``LOCK_COUNT``, ``FRAME_CHIRPS`` or ``FRAME_LAST``
      - The first three apply to every sample that the core reads after the write's response is accepted, and the
        other two to every automatic frame request made after that. For a sample already read, or a request made
-       meanwhile, the outcome is free
+       meanwhile, the order is free: it sees the old value or the new one
    * - A reset during a packet
      - The packet is lost with no response; the host restarts with a header after the reset. A ``ROW_WRITE``
        whose data words have all been taken can still be written, and the row then holds either the whole new row

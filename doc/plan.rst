@@ -93,7 +93,8 @@ DET_THRESHOLD``. The detector keeps a gap count *g*, the number of consecutive i
 255), which starts at 0 with the stream. Sample *n* is a chirp start *W* when the detector is idle, sample *n* is
 active and ``g >= DET_GAP``. The detector then collects the 32 samples ``W`` to ``W+31`` (its window), and is
 idle again from sample ``W+32`` with ``g = 0``. Samples inside the window do not change *g*. ``CHIRPS`` counts chirp
-starts.
+starts. One comparison with ``DET_GAP`` decides each sample for the front end and the detector alike, so a write
+of ``DET_GAP`` that meets a sample gives it the old value's outcome or the new one's in every unit.
 
 Slot decision
 ~~~~~~~~~~~~~

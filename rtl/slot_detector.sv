@@ -115,8 +115,9 @@ module slot_detector (
   assign last0 = in_window & (position == 5'd31);
   assign last1 = in_window & (position == 5'd30);
 
-  // Update the beat state a cycle later from the registered activity. The state holds
-  // still until then, so the starts found again here are those sent to the front end.
+  // Update the beat state a cycle later from the registered activity and the registered
+  // starts. The one comparison with det_gap in the beat's cycle decides each chirp start for
+  // the front end and for the detector alike, whatever det_gap holds a cycle later.
   always_ff @(posedge clk) begin
     if (clear) begin
       beat_done <= 1'b0;
@@ -129,8 +130,8 @@ module slot_detector (
     active_done <= active;
   end
 
-  assign begun0 = ~in_window & active_done[0] & (gap >= det_gap);
-  assign begun1 = ~in_window & ~active_done[0] & active_done[1] & (gap_step >= det_gap);
+  assign begun0 = flag_first[0];
+  assign begun1 = flag_first[1];
 
   always_comb begin
     if (active_done[1]) begin
