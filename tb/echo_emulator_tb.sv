@@ -135,6 +135,7 @@ module echo_emulator_tb;
 
   logic [31:0] response_queue[$];
   int host_accepted = 0;
+  real host_taken_time = 0.0;
   bit host_busy = 1'b0;
   bit host_backpressure = 1'b0;
   bit host_out_hold = 1'b0;
@@ -158,6 +159,7 @@ module echo_emulator_tb;
     if (host_out_valid && host_out_ready) response_queue.push_back(host_out_data);
     if (host_in_valid && host_in_ready) begin
       host_accepted <= host_accepted + 1;
+      host_taken_time = $realtime;
       if (rst_core_n && !core_release_pending) host_out_quiet = 1'b0;
     end
     if (!rst_core_n) begin
@@ -469,6 +471,8 @@ module echo_emulator_tb;
   int epoch_tag_start [0:LIVE_EPOCHS-1];
   int epoch_second_start [0:LIVE_EPOCHS-1];
   int epoch_second_tag [0:LIVE_EPOCHS-1];
+  int epoch_option_second [0:LIVE_EPOCHS-1][0:1];
+  int epoch_option_second_tag [0:LIVE_EPOCHS-1][0:1];
   real epoch_sync_time [0:LIVE_EPOCHS-1];
   int epoch_total = 0;
   bit live_start_pending = 1'b0;
@@ -493,6 +497,20 @@ module echo_emulator_tb;
   int live_pause_cycles = 0;
   int live_pause_left = 0;
   int live_limit = LIVE_BEATS;
+
+  // Chirps for a DET_GAP change: transmitter 0 from sample 80 and transmitter 1 from sample 144, 40 samples
+  // each. The 24 quiet samples before 144 make it a chirp start under DET_GAP 16 and not under 40. Option 0
+  // of such a stream is the outcome of the old value and option 1 that of the new one, each with the second
+  // chirp start that its value gives, or -1.
+  localparam int GAP_FIRST = 80;
+  localparam int GAP_SECOND = 144;
+  localparam int GAP_CHIRP = 40;
+  bit live_gap_pattern = 1'b0;
+  int live_gap_second [0:1] = '{-1, -1};
+
+  longint cap_cycles = 0;
+
+  always @(negedge clk_cap) cap_cycles++;
 
   function automatic int magnitude(int value);
     return (value < 0) ? -value : value;
@@ -519,12 +537,37 @@ module echo_emulator_tb;
     return sample;
   endfunction
 
+  // The transmitter's channel at amplitude 100 and the others at 20, on one rotating phase, so that every
+  // sample of the chirp is active
+  function automatic logic [63:0] gap_pattern_sample(int n);
+    logic [63:0] sample;
+    int transmitter;
+    int in_phase;
+    int quadrature;
+    real amplitude;
+    real angle;
+    sample = '0;
+    if (n >= GAP_FIRST && n < GAP_FIRST + GAP_CHIRP) transmitter = 0;
+    else if (n >= GAP_SECOND && n < GAP_SECOND + GAP_CHIRP) transmitter = 1;
+    else return sample;
+    angle = 2.0 * 3.14159265358979323846 * n / 13.0;
+    for (int channel = 0; channel < 4; channel++) begin
+      amplitude = (channel == transmitter) ? 100.0 : 20.0;
+      in_phase = int'($floor(amplitude * $cos(angle) + 0.5));
+      quadrature = int'($floor(amplitude * $sin(angle) + 0.5));
+      sample[16 * channel + 8 +: 8] = in_phase[7:0];
+      sample[16 * channel +: 8] = quadrature[7:0];
+    end
+    return sample;
+  endfunction
+
   // Sample n of the newest stream
   function automatic logic [63:0] live_sample(int n);
     int epoch;
     int second;
     int source;
     epoch = epoch_total - 1;
+    if (live_gap_pattern) return gap_pattern_sample(n);
     if (epoch < 0) return live_active_sample();
     if (n < epoch_window[epoch]) return '0;
     second = epoch_second_start[epoch];
@@ -542,6 +585,7 @@ module echo_emulator_tb;
     logic [127:0] beat;
     int window_start;
     int second;
+    int second_option;
     int position;
     sync = 1'b0;
     if (live_count >= LIVE_BEATS) begin
@@ -560,8 +604,14 @@ module echo_emulator_tb;
       second = (live_second_beat >= 0) ? 2 * live_second_beat + SECOND_GAP : -1;
       epoch_second_start[epoch_total] = second;
       epoch_second_tag[epoch_total] = 2 * ((second + 31) / 2 + 2);
+      for (int option = 0; option < 2; option++) begin
+        epoch_option_second[epoch_total][option] = live_gap_pattern ? live_gap_second[option] : second;
+        second_option = epoch_option_second[epoch_total][option];
+        epoch_option_second_tag[epoch_total][option] = 2 * ((second_option + 31) / 2 + 2);
+      end
       epoch_sync_time[epoch_total] = $realtime + cap_period / 2.0;
       live_snapshot(epoch_total);
+      if (live_gap_pattern) epoch_viable[epoch_total][1] = 1'b1;
       epoch_total++;
       live_start_pending = 1'b0;
       live_sync_count = live_count;
@@ -688,11 +738,15 @@ module echo_emulator_tb;
     return live_count - epoch_base[epoch];
   endfunction
 
-  // A sample carries the tag of transmitter 0, code 0, from each decision to the next chirp start
-  function automatic bit live_tagged(int epoch, int sample_index);
+  // A sample carries the tag of transmitter 0, code 0, from each decision to the next chirp start. Only the
+  // phases of transmitter 0 are modelled, so a stream with a chirp of another transmitter needs rows that
+  // give it the same phases.
+  function automatic bit live_tagged(int epoch, int option, int sample_index);
+    int second;
+    second = epoch_option_second[epoch][option];
     if (sample_index < epoch_tag_start[epoch]) return 1'b0;
-    if (epoch_second_start[epoch] >= 0 && sample_index >= epoch_second_start[epoch] &&
-        sample_index < epoch_second_tag[epoch]) return 1'b0;
+    if (second >= 0 && sample_index >= second && sample_index < epoch_option_second_tag[epoch][option])
+      return 1'b0;
     return 1'b1;
   endfunction
 
@@ -712,7 +766,7 @@ module echo_emulator_tb;
       for (int sample = 0; sample < 2; sample++) begin
         sample_index = 2 * index + sample - live_delay[target];
         position = epoch_base[epoch] * 2 + sample_index;
-        present[2 * target + sample] = live_tagged(epoch, sample_index);
+        present[2 * target + sample] = live_tagged(epoch, option, sample_index);
         sums_i[2 * target + sample] = present[2 * target + sample] ? live_sum_i[position] : 0;
         sums_q[2 * target + sample] = present[2 * target + sample] ? live_sum_q[position] : 0;
       end
@@ -759,6 +813,11 @@ module echo_emulator_tb;
   int core_fall_play_edges = -1;
   bit expect_start_exact = 1'b0;
   int play_rises = 0;
+
+  // A run that judges each stream as a whole counts the beats that match no option, instead of failing on each
+  bit expect_count_misses = 1'b0;
+  int expect_misses = 0;
+  int expect_first_miss = -1;
 
   function automatic logic [159:0] expected_beat(int index);
     if (expect_source == EXPECT_CASE) return case_expect[index];
@@ -836,9 +895,14 @@ module echo_emulator_tb;
 
     expected = expected_beat(expect_next);
     if (!stream_matches(expect_next, beat, 1'b1)) begin
-      fail($sformatf("%s: stream beat %0d differs from the expected beat", case_name, expect_next));
-      $display("    got     %040h%s", beat, describe_beat(beat));
-      $display("    expected %040h%s", expected, describe_beat(expected));
+      if (expect_count_misses) begin
+        if (expect_misses == 0) expect_first_miss = expect_next;
+        expect_misses++;
+      end else begin
+        fail($sformatf("%s: stream beat %0d differs from the expected beat", case_name, expect_next));
+        $display("    got     %040h%s", beat, describe_beat(beat));
+        $display("    expected %040h%s", expected, describe_beat(expected));
+      end
     end
     expect_next++;
     expect_matched++;
@@ -2240,53 +2304,215 @@ module echo_emulator_tb;
     wait_play_idle();
   endtask
 
+  // ------------------------------------------------------------------ DET_GAP write at a chirp start
+
+  // Register outcome of each option of a gap stream
+  function automatic int gap_chirps(int option);
+    return (live_gap_second[option] >= 0) ? 2 : 1;
+  endfunction
+
+  function automatic logic [31:0] gap_record(int option);
+    if (live_gap_second[option] < 0) return 32'h0000_0010;
+    return {16'(live_gap_second[option] - GAP_FIRST), 16'h0011};
+  endfunction
+
+  // One fresh stream with old_gap in place and a write of new_gap whose data word is taken about offset core
+  // cycles from the clk_cap edge of beat 72, which holds sample 144. The outcome is 0 for the old value, 1
+  // for the new one and -1 for neither.
+  task automatic gap_write_step(int old_gap, int new_gap, int offset, int parity, output int outcome,
+                                output real taken_offset);
+    int epoch;
+    int played;
+    int registers;
+    real beat_edge;
+    real call_time;
+    logic [31:0] chirps;
+    logic [31:0] record;
+    string what;
+    string played_text;
+
+    // Restart the stream with the old value in place
+    capture_mode = CAPTURE_OFF;
+    wait_play_idle();
+    reg_write(REG_DET_GAP, old_gap);
+    reset_capture(3.0);
+    for (int option = 0; option < 2; option++)
+      live_gap_second[option] = ((option == 0 ? old_gap : new_gap) <= GAP_SECOND - GAP_FIRST - GAP_CHIRP) ?
+                                GAP_SECOND : -1;
+
+    // Take the sync beat at a clk_cap edge of the given parity. A clk_cap cycle is 4.5 core cycles, so the
+    // two parities put the core edges half a cycle apart against beat 72.
+    while ($realtime < capture_arm_time() || (cap_cycles + 1) % 2 != parity) @(posedge clk_cap);
+    expect_misses = 0;
+    expect_first_miss = -1;
+    live_start($realtime, GAP_FIRST / 2, 1'b0, epoch);
+
+    // Present the header two cycles ahead, so that the data word is taken within half a cycle of the aim
+    beat_edge = epoch_sync_time[epoch] + (GAP_SECOND / 2) * cap_period;
+    call_time = beat_edge + (offset - 2) * core_period;
+    fork
+      play_sync_after(epoch_sync_time[epoch], 100.0, 1'b1);
+      begin
+        #(call_time - $realtime);
+        reg_write(REG_DET_GAP, new_gap);
+        taken_offset = host_taken_time - beat_edge;
+      end
+    join
+    what = $sformatf("DET_GAP %0d to %0d, parity %0d, data word %0.2f ns from the beat 72 edge", old_gap, new_gap,
+                     parity, taken_offset);
+    if (taken_offset < (offset - 0.5) * core_period - 0.05 || taken_offset > (offset + 0.5) * core_period + 0.05)
+      fail($sformatf("%s: taken outside the aimed core cycle %0d", what, offset));
+
+    // Judge the registers and the played samples up to 191
+    wait_matched(96, what);
+    reg_read(REG_CHIRPS, chirps);
+    reg_read(REG_LAST_RECORD, record);
+    registers = -1;
+    for (int option = 0; option < 2; option++)
+      if (chirps[15:0] == 16'(gap_chirps(option)) && record == gap_record(option)) registers = option;
+    played = -1;
+    if (expect_misses == 0 && epoch_viable[epoch][0] != epoch_viable[epoch][1]) played = epoch_viable[epoch][1];
+    if (played >= 0) played_text = $sformatf("DET_GAP %0d", played ? new_gap : old_gap);
+    else if (expect_misses > 0) played_text = $sformatf("neither value from stream beat %0d", expect_first_miss);
+    else played_text = "either value";
+    outcome = (registers == played) ? played : -1;
+    if (outcome >= 0)
+      note($sformatf("%s: outcome of DET_GAP %0d", what, outcome ? new_gap : old_gap));
+    else
+      fail($sformatf("%s: outcome of neither value, CHIRPS %0d and LAST_RECORD %08h (%s), playback as %s", what,
+                     chirps[15:0], record, registers < 0 ? "neither value" :
+                     $sformatf("DET_GAP %0d", registers ? new_gap : old_gap), played_text));
+  endtask
+
+  // Step the write one core cycle at a time across beat 72, from each value to the other and at both clk_cap
+  // parities. Every step must give the whole outcome of one value, and each direction must give both.
+  localparam int GAP_WRITE_REACH = 12;
+
+  task automatic test_det_gap_write();
+    int delays[4];
+    int amplitudes[4];
+    int gaps[2];
+    int outcome;
+    int counts[3];
+    real taken_offset;
+    real first_old;
+    real last_new;
+    delays = '{0, 0, 0, 0};
+    amplitudes = '{256, 0, 0, 0};
+    live_configure(delays, amplitudes);
+    for (int target = 0; target < MAX_TARGETS; target++) begin
+      for (int index = 0; index < 16; index++) live_phases[target][index] = '0;
+      live_rows[target] = make_row(0, 32'h0, 16'(live_amplitude[target]), live_phases[target], 6'($urandom));
+    end
+    live_program(0);
+    live_gap_pattern = 1'b1;
+    expect_count_misses = 1'b1;
+    gaps = '{40, 16};
+
+    for (int direction = 0; direction < 2; direction++) begin
+      note($sformatf("det_gap_write: DET_GAP %0d to %0d, data word from %0d to %0d core cycles around beat 72",
+                     gaps[direction], gaps[1 - direction], -GAP_WRITE_REACH, GAP_WRITE_REACH));
+      counts = '{0, 0, 0};
+      first_old = 1.0e6;
+      last_new = -1.0e6;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int offset = -GAP_WRITE_REACH; offset <= GAP_WRITE_REACH; offset++) begin
+          gap_write_step(gaps[direction], gaps[1 - direction], offset, parity, outcome, taken_offset);
+          counts[outcome + 1]++;
+          if (outcome == 0 && taken_offset < first_old) first_old = taken_offset;
+          if (outcome == 1 && taken_offset > last_new) last_new = taken_offset;
+        end
+      end
+      note($sformatf("det_gap_write: DET_GAP %0d to %0d, %0d steps: %0d old value, %0d new value, %0d neither",
+                     gaps[direction], gaps[1 - direction], counts[0] + counts[1] + counts[2], counts[1], counts[2],
+                     counts[0]));
+      if (counts[1] > 0 && counts[2] > 0)
+        note($sformatf("det_gap_write: new value up to %0.2f ns, old value from %0.2f ns after the beat 72 edge",
+                       last_new, first_old));
+      if (counts[1] == 0 || counts[2] == 0)
+        fail($sformatf("det_gap_write: DET_GAP %0d to %0d never gave the %s value's outcome, so the steps %s",
+                       gaps[direction], gaps[1 - direction], counts[1] == 0 ? "old" : "new", "miss the beat"));
+    end
+
+    capture_mode = CAPTURE_OFF;
+    wait_play_idle();
+    live_gap_pattern = 1'b0;
+    expect_count_misses = 1'b0;
+  endtask
+
   // ------------------------------------------------------------------ entry
 
   string test_name;
+  string test_names[$];
 
   initial begin : main
+    int first;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
     note($sformatf("test %s, clk_core %0.4f ns", test_name, core_period));
-    case (test_name)
+
+    // Split a comma-separated list of tests, which run in turn with every domain reset between them. The
+    // sign-off takes at most twelve runs, so short tests share one.
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_names.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    if (!$test$plusargs("timeout_us")) begin
+      watchdog_us = 0.0;
+      foreach (test_names[index]) watchdog_us += (test_names[index] == "det_gap_write") ? 200.0 : 100.0;
+    end
+
+    // Set the converter clocks of the first test
+    case (test_names[0])
       "throughput": begin
         cap_period = 3.2;
         play_period = 3.2;
       end
       default: ;
     endcase
-    if (test_name == "drift_fast" || test_name == "drift_slow") begin
+    if (test_names[0] == "drift_fast" || test_names[0] == "drift_slow") begin
       int ppm;
       ppm = 500;
       void'($value$plusargs("ppm=%d", ppm));
-      play_period = 4.0 * (1.0 + (test_name == "drift_fast" ? -1.0 : 1.0) * ppm * 1.0e-6);
+      play_period = 4.0 * (1.0 + (test_names[0] == "drift_fast" ? -1.0 : 1.0) * ppm * 1.0e-6);
     end
 
-    power_up(test_name == "resets");
-    case_name = test_name;
-
-    case (test_name)
-      "workload": test_cases('{"workload"}, 1'b1);
-      "latency": begin
-        test_cases('{"zero_delay"}, 1'b1);
-        test_latency_refused();
+    power_up(test_names[0] == "resets");
+    foreach (test_names[index]) begin
+      if (index > 0) begin
+        note($sformatf("reset before test %s", test_names[index]));
+        reset_all(32.0, 4.0, 4.0);
+        repeat (16) @(negedge clk_cap);
+        play_falls = 0;
       end
-      "delays": test_cases('{"delays_short", "delays_long"}, 1'b0);
-      "frames": test_cases('{"frame_change"}, 1'b0);
-      "slots": test_cases('{"slots_lock", "slots_detect"}, 1'b0);
-      "throughput": begin
-        test_throughput();
-        test_dropped_marks();
-      end
-      "drift_fast": test_drift(1'b1);
-      "drift_slow": test_drift(1'b0);
-      "resets": test_resets();
-      "reset_phases": test_reset_phases();
-      "host": test_host();
-      "play_sync": test_play_sync();
-      default: fail({"unknown test ", test_name});
-    endcase
+      case_name = test_names[index];
+      case (test_names[index])
+        "workload": test_cases('{"workload"}, 1'b1);
+        "latency": begin
+          test_cases('{"zero_delay"}, 1'b1);
+          test_latency_refused();
+        end
+        "delays": test_cases('{"delays_short", "delays_long"}, 1'b0);
+        "frames": test_cases('{"frame_change"}, 1'b0);
+        "slots": test_cases('{"slots_lock", "slots_detect"}, 1'b0);
+        "throughput": begin
+          test_throughput();
+          test_dropped_marks();
+        end
+        "drift_fast": test_drift(1'b1);
+        "drift_slow": test_drift(1'b0);
+        "resets": test_resets();
+        "reset_phases": test_reset_phases();
+        "host": test_host();
+        "play_sync": test_play_sync();
+        "det_gap_write": test_det_gap_write();
+        default: fail({"unknown test ", test_names[index]});
+      endcase
+    end
 
     if (errors == 0) begin
       note($sformatf("test %s passed", test_name));
