@@ -7,7 +7,8 @@ reset simulation of the first full pass one more (DR-18), the sign-off timing of
 (DR-19) and the four-instance testbench one more (DR-20). A review of the realignment of DR-14 and DR-20 found
 four more (DR-21 to DR-24), a second review of that change two more (DR-25, DR-26), a comparison of two
 syntheses of the same RTL one more (DR-27), a reading of the playback reader's RTL three more (DR-28 to
-DR-30), and the first layout of their mends one more (DR-31). Each row gives
+DR-30), the first layout of their mends one more (DR-31), and a sweep of ``DET_GAP`` writes across a chirp start
+one more (DR-32). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. No
 requirement was eased.
 
@@ -308,3 +309,18 @@ requirement was eased.
        four-instance runs ``+test=backlog`` and ``+test=fill_limit``, ``make crossing-bench``), and the setup
        slack of the next layout. With the base at the read pointer itself (no extra place), or with the window
        left out, the check fires in five of the twelve runs of ``make internal-bench``.
+   * - DR-32
+     - medium
+     - The slot detector compared the gap count with ``DET_GAP`` twice for each beat: once in the beat's cycle for
+       the front end's chirp start, and again a cycle later for its own window, gap count and ``CHIRPS``. A
+       ``DET_GAP`` write between the two gave a chirp that the detector collected and the front end never started
+       (``CHIRPS`` 2 and an undecided record, the samples left with the earlier tag), or one that the front end
+       started and the detector never collected (the whole chirp played as zero).
+     - The detector takes its starts from the registered comparison that the front end got, so one comparison
+       decides each sample in every unit (design plan, *Chirp start*). ``DET_THRESHOLD``, ``LOCK_COUNT``,
+       ``FRAME_CHIRPS`` and ``FRAME_LAST`` are each compared once for a sample or a request. The interface's
+       *Requests that meet* gives a sample already read the old value or the new one.
+     - Bench run ``+test=slots,det_gap_write``: 100 writes of ``DET_GAP`` stepped one core cycle apart across the
+       beat of a chirp start that one value makes and the other does not, in both directions and at both
+       ``clk_cap`` parities, each judged by ``CHIRPS``, ``LAST_RECORD`` and the played samples against both
+       values' outcomes. Before the fix 4 of the 100 give neither.
