@@ -297,3 +297,51 @@ sign-off's way and ran all eight runs. ``+test=backlog`` and ``+test=fill_limit`
 
 The mutant check will fail the same way until the reader is mended, because every run must pass with no mutant
 on. Not run here: the mutant and gate-level checks, and ``make ci``.
+
+DET_GAP write across a chirp start (bench-3)
+--------------------------------------------
+
+``+test=det_gap_write`` streams a chirp of transmitter 0 from sample 80 and one of transmitter 1 from sample 144,
+24 quiet samples after the first one ends, so that sample 144 is a chirp start under ``DET_GAP`` 16 and not under
+40. Each step restarts the stream with one value and writes the other, with the write's data word taken from 12
+core cycles before to 12 after the ``clk_cap`` edge of the beat of sample 144, one core cycle apart. The sweep runs
+at both ``clk_cap`` parities of the stream's first beat, which moves the core edges by half a cycle, and in both
+directions: 100 steps. Each step must give ``CHIRPS``, ``LAST_RECORD`` and the played samples of one value, and
+each direction must give both values. The sign-off takes at most twelve bench runs, so ``+test=`` takes a list,
+with every domain reset between its tests, and the test runs as ``+test=slots,det_gap_write``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot detector
+     - 40 to 16
+     - 16 to 40
+   * - Before the fix of design review DR-32 (commit 5a47238)
+     - 36 new, 12 old, 2 neither (5.58 and 5.37 ns after the edge: ``CHIRPS`` 2, ``LAST_RECORD`` 0x00400000,
+       played as 40)
+     - 36 new, 12 old, 2 neither (5.16 and 4.96 ns: ``CHIRPS`` 1, the second chirp played as zero)
+   * - Commit 8199615
+     - 36 new, 14 old
+     - 36 new, 14 old
+
+The test takes about 2 s of the bench's 40 s. On main with the test in place, ``make bench`` (lock, design, bench,
+coverage and mutants, with Verilator on 3 jobs beside a layout run on 8 threads) gave bench 17 of 17 in 123 s,
+coverage 100% of lines and 99.4% of branches, mutants 100% and control 85.0% (survivors 95, 100 and 110, 103 set
+aside), the same figures as before.
+
+Weaknesses found while writing it:
+
+- The test holds every virtual-array phase at 0 and the bench models only transmitter 0's phases, so a tag of
+  transmitter 0 in place of 1 from sample 178 would not show in the played samples. Only ``LAST_RECORD`` checks
+  that decision.
+- It asks for whole outcomes and for both values in each direction, but not for the new value at every step whose
+  response is accepted before the sample is read.
+- The bench's ``clk_core`` period of 0.8889 ns drifts against the 4 ns ``clk_cap`` by about 12.5 ps a
+  microsecond, so the steps are only about one core cycle apart. Each direction is sure to meet the window only
+  while it is wider than the 0.44 ns between the two parities (about 0.7 ns here).
+- ``make internal-bench INTERNAL_SEED=2`` fails all twelve runs at 0 ns: the checks inside the design
+  (``delay_line`` ``beat_spacing`` and the check that ``play_port`` never hunts while it runs) act on the random
+  start-up state before any reset has been applied, since they are disabled only while their reset is high. The
+  default, seed 1 with random start-up (``INTERNAL_RESET=2``), does not show it, and passes the twelve runs on
+  main with this test. ``make internal-bench INTERNAL_RESET=1`` (all ones at start-up) fails all twelve the same
+  way at 2 ns, on the ``play_port`` check.
