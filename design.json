@@ -87,7 +87,7 @@
       "+test=latency",
       "+test=delays",
       "+test=frames",
-      "+test=slots,det_gap_write",
+      "+test=slots",
       "+test=drift_fast",
       "+test=drift_slow",
       "+test=resets",

@@ -2453,11 +2453,13 @@ module echo_emulator_tb;
     note($sformatf("test %s, clk_core %0.4f ns", test_name, core_period));
 
     // Split a comma-separated list of tests, which run in turn with every domain reset between them. The
-    // sign-off takes at most twelve runs, so short tests share one.
+    // sign-off takes at most twelve runs, so short tests share one, and the slot detector's run also sweeps
+    // a DET_GAP write across a chirp start.
     first = 0;
     for (int index = 0; index <= test_name.len(); index++) begin
       if (index == test_name.len() || test_name[index] == ",") begin
         test_names.push_back(test_name.substr(first, index - 1));
+        if (test_names[$] == "slots") test_names.push_back("det_gap_write");
         first = index + 1;
       end
     end
