@@ -132,7 +132,8 @@ eco-check: $(if $(filter 1,$(ECO_KEEP_WIRES)),eco-wires) $(B)/reports/9_eco_timi
 eco-wires: $(B)/reports/9_eco_wires.tsv
 
 $(B)/reports/9_eco_wires.tsv: $(R)/9_eco.odb flow/eco_wires.py
-	cat $(B)/reports/9_eco_nets.txt $(wildcard $(B)/reports/9_eco_rerouted_nets.txt) > $(B)/eco/allowed_nets.txt
+	cat $(B)/reports/9_eco_nets.txt $(B)/reports/9_eco_scan_enable_nets.txt \
+	  $(wildcard $(B)/reports/9_eco_rerouted_nets.txt) > $(B)/eco/allowed_nets.txt
 	$(OPENROAD_PY) flow/eco_wires.py $(R)/9_route.odb $< --touched $(B)/eco/allowed_nets.txt \
 	  --out $@.tmp $(call LOG,9_eco_wires)
 	mv $@.tmp $@

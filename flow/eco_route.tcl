@@ -20,6 +20,32 @@ if {!$::env(ECO_KEEP_WIRES)} {
   puts "wires removed from $cleared nets"
 }
 
+# Scan enable nets lose their wires and are routed again from their guides.
+# The SE pin of the scan flops has few access points, and with its wires
+# kept the router stopped on one with DRT-1231 in each of three tries,
+# each time on another scan enable net that the ECO had not touched.
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    dict set scan_enable_nets [[$pin getNet] getName] [$pin getNet]
+  }
+}
+if {[dict size $scan_enable_nets] == 0} {
+  error "no scan enable net found on an SE pin"
+}
+set cleared 0
+dict for {name net} $scan_enable_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "scan enable nets: [dict size $scan_enable_nets], wires removed from $cleared"
+set listing [open $reports/9_eco_scan_enable_nets.txt w]
+puts $listing [join [dict keys $scan_enable_nets] \n]
+close $listing
+
 # Nets that stopped an earlier try with DRT-1231 lose their wires too, so
 # that the router connects them again from their own guides.
 if {[file exists $rerouted]} {
