@@ -22,3 +22,4 @@ release-1.2,RTL and flow of commit 588cc54,GDS and full sign-off from a clean ch
 release-1.2b,RTL of commit 588cc54 with the ECO of d007ea6 (commit 9c1fb43),"post-route ECO again on release-1.2's routed database, fill, GDS and the sign-off command",29.3,0,9.6,0,0,13440,"SIGNOFF OPEN: 26 checks pass, rtl open (tool, 657 registers); not a clean checkout: every stage to the routed database is release-1.2's (same content stamps); ECO: 8 touched clock leaves, none over 58 ps on their global routes; hold in passes (142, 3, 0 end pins), 145 + 2 delay cells; 15 touched nets given guides; 313 touched nets routed in 30.4 min after one DRT-1231 stop on the same untouched net, 0 violations, no net left open; ECO table PASS, clock pin slew 54.0 ps at TT (runs/release_1_2.rst)"
 play-start-1,RTL and flow of commit 4148307 (the playback-start mends of DR-28 to DR-30),global route; stopped in the first detailed route,-54.4,-1076.5,13.4,0,,,"setup missed on playback_fifo.read_gray_sync_reg[4] to host.beats_reg[30] through the playback gate's window (-39.7 ps after the clock trees, -54.4 ps after repair at global route); stopped at 11:09 UTC; the window base is registered in commit edb957f, design review DR-31 (runs/release_1_2.rst)"
 release-1.2c,RTL and flow of commit edb957f (playback-start mends of DR-28 to DR-31),"GDS, full sign-off and hand-off from a clean checkout with the post-route ECO",22.7,0,7.6,0,0,13513.4,"SIGNOFF FAIL: clocks, clk_core port skew 47.3 ps at SS (at most 44.4) on 2 of 83 host port registers that the ECO put behind a clock split buffer (mended in the ECO of commits c8c247d and 050c1c4, not yet laid out); rtl open (tool, 706 registers); 25 checks pass; first detailed route 60 min, 0 violations; ECO: 192 delay cells, 7 resized, 29 clock pins moved, 8 clock buffers, 412 touched nets routed with every other wire kept (32.4 min after one DRT-1231 stop on untouched net9518); ECO table PASS; handoff-check PASS (runs/release_1_2.rst)"
+release-1.3,RTL of commit 8199615 (DR-32 with the playback-start mends of DR-28 to DR-31) and the ECO route of commit 078b7c2,"GDS, full sign-off and hand-off from a clean checkout with the post-route ECO",41.3,0,4.8,0,0,13490.4,"SIGNOFF OPEN: 26 checks pass, rtl open (tool, 651 of 10,394 registers); clk_core port skew 13.5 ps at SS (at most 44.4); detailed route 66 min, 0 violations; ECO: 118 delay cells, 1 resized, 17 clock pins moved, 9 clock buffers, 255 touched nets; ECO route with wires kept stopped three times with DRT-1231 on untouched scan enable nets (commit 8199615), then routed 490 nets with every scan enable net from its guide in 42.6 min, 0 violations (commit 078b7c2); ECO table PASS; handoff-check PASS (runs/release_1_3.rst)"

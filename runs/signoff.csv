@@ -22,16 +22,16 @@ echo_emulator-final,bench_cycles_per_sample,2
 echo_emulator-final,bench_latency_cycles,14
 echo_emulator-final,bench_workload_end_ns,6575.5
 echo_emulator-final,bench_workload_start_ns,394.4
-echo_emulator-final,cell_area_um2,13513.4
+echo_emulator-final,cell_area_um2,13490.4
 echo_emulator-final,core_area_um2,50146.6
 echo_emulator-final,die_area_um2,52153.5
 echo_emulator-final,excepted_endpoints,180
 echo_emulator-final,exceptions,11
-echo_emulator-final,hold_slack_ns,0.007588
+echo_emulator-final,hold_slack_ns,0.004848
 echo_emulator-final,max_delays_ns,0.8889
 echo_emulator-final,period_ns,0.8889
-echo_emulator-final,power_mw,147.103
-echo_emulator-final,setup_slack_ns,0.02269
-echo_emulator-final,synth_cells,85883
+echo_emulator-final,power_mw,147.23
+echo_emulator-final,setup_slack_ns,0.041328
+echo_emulator-final,synth_cells,86005
 echo_emulator-final,timed_endpoints,54605
-echo_emulator-final,wire_length_um,636225
+echo_emulator-final,wire_length_um,632483

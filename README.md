@@ -7,27 +7,28 @@ tester ASIC serve the 16 receive channels. It is one flat level, `echo_emulator`
 (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous clocks (`clk_core`, `clk_cap`, `clk_play`), 4 targets
 and 19 SRAM macros.
 
-<img src="runs/routed_release_1_2c.png" width="800" alt="Routed layout of run release-1.2c: macros, keep-out, cells and the three clock trees">
+<img src="runs/routed_release_1_3.png" width="800" alt="Routed layout of run release-1.3: macros, keep-out, cells and the three clock trees">
 
 The specification is in [doc/plan.rst](doc/plan.rst) (function, clocks, resets, memories, latency, floorplan and
 clock trees) and [doc/interface.rst](doc/interface.rst) (ports, host packets, registers). The review of the plan is
 in [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) is the guide for
 the chip team that places four instances.
 
-**Status: not signed off. The latest layout, run release-1.2c, fails one sign-off check.** Run release-1.2c is one
-`make signoff` and one `make handoff` of commit edb957f from a clean checkout, with build/ linked to an empty folder
-and `FLOW_THREADS=8` (runs/release_1_2.rst). It is the layout of the playback-start mends of design review DR-28 to
-DR-31: the write gate that keeps unflagged beats out of the playback FIFO while its reader hunts, the start fill
-clamp at 58, the handshake that carries the start fill into `clk_play`, and the window base register that keeps the
-gate's path within the clock. The sign-off command gave `SIGNOFF FAIL`: 25 checks pass, at SS, TT and FF in both
-modes, with setup +22.7 ps and hold +7.6 ps; clocks fails on the `clk_core` port skew at SS (47.3 ps from the mean
-of the 83 host port registers, at most 44.4), and rtl stays open as a fault of the check. The port skew miss comes
-from the post-route ECO, which put two host port registers behind a clock buffer that it added for clock pin slew;
-commits c8c247d and 050c1c4 keep port registers on their leaf, and no layout has been made with them yet. The rtl
-check loses its register pairing on the final database after the resizer's edits, while equiv proves the final
-netlist equal to the synthesized one and the same check passes on the synthesized netlist (`make rtl-synth` 7 of 7
-on release-1.2c, 19 of 40,745 points on random cycles; signoff/pending). `make handoff` on
-release-1.2c wrote every view and read each one back (handoff-check PASS).
+**Status: not signed off. The latest layout, run release-1.3, ends in `SIGNOFF OPEN` with only the rtl check
+open, as a fault of the check.** Run release-1.3 is one `make signoff` of a clean checkout of commit 8199615, with
+build/ linked to an empty folder and `FLOW_THREADS=8`, continued at commit 078b7c2 in the same clone from the
+post-route ECO's detailed route, and one `make handoff` of the result (runs/release_1_3.rst). Between the two
+commits only the testbench, the ECO route and the documents changed, so by the content stamps only the ECO route
+and the stages after it ran again. It is the layout of the slot detector mend of design review DR-32 (one
+comparison with `DET_GAP` decides each chirp start for the front end and the detector) and of the playback-start
+mends of DR-28 to DR-31: the write gate that keeps unflagged beats out of the playback FIFO while its reader hunts,
+the start fill clamp at 58, the handshake that carries the start fill into `clk_play`, and the window base
+register that keeps the gate's path within the clock. The sign-off command gave `SIGNOFF OPEN`: 26 checks pass, at
+SS, TT and FF in both modes, with setup +41.3 ps and hold +4.8 ps, and the `clk_core` port skew is 13.5 ps at SS
+(at most 44.4). The rtl check loses its register pairing on the final database after the resizer's edits (651 of
+10,394 registers), while equiv proves the final netlist equal to the synthesized one and the same check passes on
+the synthesized netlist (`make rtl-synth`; signoff/pending). `make handoff` wrote every view and read each one
+back (handoff-check PASS).
 
 Earlier layouts: release 1.1 (runs/release_1_1.rst) is the RTL with the playback realignment at marked beats
 (design review DR-14 and DR-20 to DR-26), before the playback-start mends; release 1.0 (runs/release_1_0.rst) is
@@ -35,83 +36,82 @@ the layout before the realignment, and the closure of the pass-2 misses is recor
 release-1.2 of commit 588cc54 failed the sign-off on 14 nets that its post-route ECO had left open, and run
 release-1.2b (commit 9c1fb43) re-ran the mended ECO on its routed database (runs/release_1_2.rst). Run
 play-start-1, the first layout of the playback-start mends, missed setup by 54.4 ps at global route on the
-gate's path into the beat counters and was stopped (design review DR-31).
+gate's path into the beat counters and was stopped (design review DR-31). Run release-1.2c (commit edb957f) failed
+the `clk_core` port skew check by 2.9 ps, after its post-route ECO had put two host port registers behind a clock
+buffer that it added for clock pin slew; the ECO now leaves port registers on their leaf.
 Since release 1.1, synthesis gives the same netlist byte for byte from the same inputs (two syntheses of commit
 588cc54 compared), every Gray pointer bit has a register of its own (design review DR-27), the hand-off has a late
 and an early model at each corner, the plan defines one `clk_core` mean arrival (doc/plan.rst, *Clock arrival
 references*), and the post-route ECO repairs both modes at three corners and keeps the wires of the nets it does
-not touch, but for those that the router's repair passes take up.
+not touch, but for the scan enable nets and those that the router's repair passes take up.
 
 No ECO script or metal patch outside the flow belongs to an earlier layout: the post-route ECO is a stage of the
 flow (`make eco`) and runs in every layout.
 
 **RTL freeze** was declared at commit bb92557, after the reset handshake change of the design review's DR-18.
-Four changes followed, each with a review finding as its reason: the host response words are sent in place (DR-19,
+Five changes followed, each with a review finding as its reason: the host response words are sent in place (DR-19,
 commit ce37b55), which added about 440 cells, the playback readers realign at marked beats (DR-14, merged at
 commit 8bd2ef8), the playback start is mended (DR-28 to DR-30: the write gate of a hunting reader, the start fill
-clamp at 58 and its handshake into `clk_play`), and the gate's window base is registered (DR-31, commit edb957f),
-after run play-start-1 missed setup on the gate's path. Synthesis gives 85,883 cells by the sign-off's count for
-the RTL of release-1.2c, with 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting
+clamp at 58 and its handshake into `clk_play`), the gate's window base is registered (DR-31, commit edb957f),
+after run play-start-1 missed setup on the gate's path, and the slot detector decides each chirp start with one
+comparison (DR-32, commit 8199615). Synthesis gives 86,005 cells by the sign-off's count for the RTL of
+release-1.3, with 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting
 utilization: a die of 287.442 x 181.440 um (52,153 um2) and a core of 283.122 x 177.120 um (checks/outline.toml),
 at 52.27% in release-1.2c.
 
 ## Targets and results
 
-Figures come from run release-1.2c unless another run is named; each run is in runs/runs.csv with a record. Its
-own scripts that had ended when this was written passed (scan shift, four-state, cell mix, floorplan and clock
-figures); the offset table had not ended, and doc/clock_offsets.rst holds release-1.2b's table.
-runs/signoff.csv holds the sign-off's own figures of release-1.2c. The mutant, coverage, cycle and latency figures
-come from the bench runs inside release-1.2c's sign-off run.
+Figures come from run release-1.3 unless another run is named; each run is in runs/runs.csv with a record. The
+rows of the project's own scripts (utilization, insertion, arrivals, hold buffers and SLVT share) still give
+release-1.2c's figures, since those scripts had not ended on release-1.3 when this was written.
+runs/signoff.csv holds the sign-off's own figures of release-1.3. The mutant, coverage, cycle and latency figures
+come from the bench runs inside release-1.3's sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup +22.7 ps at SS, +159.4 ps at TT, +228.3 ps at FF | release-1.2c |
-| Hold, `func` | 0 | +24.7 ps at SS, +17.4 ps at TT, +7.6 ps at FF | release-1.2c |
-| `scan_shift` | 10 ns | setup +5,441 ps at SS; hold +10.6 ps at SS, +11.2 ps at TT, +7.6 ps at FF | release-1.2c |
-| Standard cells | about 50,000 (ceiling 100,000) | 85,883 after synthesis at `TARGETS = 4` (doc/plan.rst, *Size*); 95,357 placed | release-1.2c |
+| `clk_core` period at SS 0.63 V 100 C | 888.9 ps | setup +41.3 ps at SS, +174.6 ps at TT, +234.2 ps at FF | release-1.3 |
+| Hold, `func` | 0 | +27.7 ps at SS, +15.7 ps at TT, +4.8 ps at FF | release-1.3 |
+| `scan_shift` | 10 ns | setup +5,467 ps at SS; hold +9.9 ps at SS, +11.3 ps at TT, +4.8 ps at FF | release-1.3 |
+| Standard cells | about 50,000 (ceiling 100,000) | 86,005 after synthesis at `TARGETS = 4` (doc/plan.rst, *Size*); 95,245 placed | release-1.3 |
 | Starting utilization | 52% | 52.27% of the frozen outline; die 287.442 x 181.440 um | release-1.2c |
-| Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.2c |
-| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.2c, +test=throughput |
-| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.2c, +test=latency |
+| Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.3 |
+| Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.3, +test=throughput |
+| Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.3, +test=latency |
 | `clk_core` insertion | at most 350 ps at SS | 319.8 ps latest arrival, offsets included | release-1.2c |
 | Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 59.2 ps at SS, 66.8 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst, of release-1.2b) | release-1.2c |
 | `clk_play` insertion at FF | at least 160 ps | 232.3 ps | release-1.2c |
-| Clock pin slew at TT | at most 60 ps | 46.1 ps, none over | release-1.2c |
-| Host port skew | the sign-off's bar | **missed**: 47.3 ps at SS (at most 44.4), 2 of 83 port registers over; 43.9 ps at TT, 42.3 ps at FF | release-1.2c |
-| Slew, capacitance | at most 320 ps | 276.3 ps at FF; 21.64 fF at FF (at most 23.04) | release-1.2c |
-| Routing | no marker | 0 violations, 0 opens and shorts on 97,467 nets | release-1.2c |
+| Clock pin slew at TT | at most 60 ps | 47.1 ps, none over | release-1.3 |
+| Host port skew | the sign-off's bar | 13.5 ps at SS (at most 44.4), 10.5 ps at TT, 8.9 ps at FF, from the mean of the 83 host port registers; none over | release-1.3 |
+| Slew, capacitance | at most 320 ps | 277.5 ps at SS; 21.34 fF at FF (at most 23.04) | release-1.3 |
+| Routing | no marker | 0 violations, 0 opens and shorts on 97,353 nets | release-1.3 |
 | Hold buffers | under 10% of cell area | 4.48% (605.7 um2, the ECO's 192 delay cells included) | release-1.2c |
 | SLVT share of cells | at most 35% | 20.39% | release-1.2c |
-| Static IR drop | 2% per rail | 0.84% on VDD, 0.83% on VSS (macro power as the specification assumes) | release-1.2c |
-| Power at TT | estimate | 147.1 mW on the bench workload | release-1.2c |
-| Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 85% (95, 100 and 110 survive, signoff/pending); 100% of lines, 99.38% of branches | release-1.2c |
-| Four instances on one beat | every channel on the same `clk_play` beat | met in the four-instance runs of the sign-off's bench: start, capture reset, playback reset, slip, late playback reset, a hunting reader's backlog (`+test=backlog`), start fill 63 with `play_sync` high (`+test=fill_limit`) and a start fill change at the `play_sync` edge (`+test=fill_change`); `make crossing-bench` passes `+test=fill_change` at seeds 1 to 8 with random synchronizer resolution | release-1.2c (bench 17 of 17); crossing-bench on commit edb957f |
+| Static IR drop | 2% per rail | 0.92% on VDD, 0.84% on VSS (macro power as the specification assumes) | release-1.3 |
+| Power at TT | estimate | 147.2 mW on the bench workload | release-1.3 |
+| Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 85% (95, 100 and 110 survive, signoff/pending); 100% of lines, 99.38% of branches | release-1.3 |
+| Four instances on one beat | every channel on the same `clk_play` beat | met in the four-instance runs of the sign-off's bench: start, capture reset, playback reset, slip, late playback reset, a hunting reader's backlog (`+test=backlog`), start fill 63 with `play_sync` high (`+test=fill_limit`) and a start fill change at the `play_sync` edge (`+test=fill_change`); `make crossing-bench` passes `+test=fill_change` at seeds 1 to 8 with random synchronizer resolution | release-1.3 (bench 17 of 17); crossing-bench on commit edb957f |
 
 The memory macros have abstract and typical-only views, so every figure that involves them (timing through them,
 power, IR drop) is an estimate.
 
-## Release 1.1
+## Release 1.3
 
-Release 1.1 remains the released layout. Run release-1.2c wrote its hand-off views and read each one back
-(handoff-check PASS), but its layout fails the sign-off's port skew check, so it is not handed off, and
-doc/integration.rst and doc/clock_offsets.rst keep the figures of their named runs (release-1.1 and release-1.2b).
-
-Release 1.1 is the layout of run release-1.1: the RTL of commit 8bd2ef8 with the playback realignment, the flow of
-commit 57d4ef5 and a clean checkout, recorded in runs/release_1_1.rst. The chip team receives the views that
-`make handoff` wrote into build/handoff (GDS with the memory macros as abstracts, LEF abstract, one Liberty model
-at each of SS, TT and FF for `func`, the netlist with and without physical-only cells, SPEF at each corner and the
-integrator's SDC of both modes), each read back before its manifest was written, and doc/integration.rst, the
-guide for placing four instances. The offset table in doc/clock_offsets.rst matches the routed database of that
-run. Release 1.1's models give each clock-to-output arc its latest path, so they are optimistic for hold at the
-host-side neighbours (by up to 157.5 ps on `host_in_ready` at SS, measured on a later layout of the same RTL):
-`make handoff` now writes a late model for setup and an early model for hold at each corner, each fitted to and
-compared with flat timing of the routed netlist.
+Release 1.3 is the layout of run release-1.3 and replaces release 1.1 as the released layout. The chip team
+receives the views that `make handoff` wrote into build/handoff (GDS with the memory macros as abstracts, LEF
+abstract, a late model for setup and an early model for hold at each of SS, TT and FF for `func`, each fitted to and
+compared with flat timing of the routed netlist, the netlist with and without physical-only cells, SPEF at each
+corner and the integrator's SDC of both modes), each read back before its manifest was written (handoff-check
+PASS), and doc/integration.rst, the guide for placing four instances, whose figures come from this run. The offset
+table in doc/clock_offsets.rst matches its routed database.
 
 The release is not signed off: the sign-off command's rtl check stays open as a fault of the check, with the same
-check on the synthesized netlist and equiv standing in. Its pins are not where release 1.0 had them: 337 of 399
-pins moved, each on its own side, by up to 7.7 um (doc/integration.rst, *Placing the block*). The flow now places
-every pin at release 1.1's position from checks/pins.tsv (written by `make pins-freeze RUN=release-1.1`), so the
-next layout keeps them; no layout has been made with the frozen pins yet.
+check on the synthesized netlist and equiv standing in. Its pins stand where release 1.1 put them: the flow places
+every pin at the position of checks/pins.tsv (written by `make pins-freeze RUN=release-1.1`).
+
+Release 1.1 (run release-1.1, RTL of commit 8bd2ef8, runs/release_1_1.rst) is the layout before the playback-start
+and slot detector mends. Its models give each clock-to-output arc its latest path, so they are optimistic for
+hold at the host-side neighbours (by up to 157.5 ps on `host_in_ready` at SS, measured on a later layout of the
+same RTL); release 1.3 has the early models for that.
 
 Release 1.0 (run release-1.0, flow of commit 81aa476, runs/release_1_0.rst) is the layout before the realignment,
 whose instances return onto one beat only after a full restart.
