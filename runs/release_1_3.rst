@@ -46,8 +46,14 @@ Time
      - 21:37 to 21:41
      - ECO table PASS
    * - sign-off run
-     - 21:41 to
-     -
+     - 21:41 to 22:11
+     - ``SIGNOFF OPEN``: rtl open on its tool row, 26 checks pass
+   * - ``make handoff``, beside the sign-off run on 4 threads
+     - 21:42 to 22:15
+     - handoff-check PASS
+   * - ``make rtl-synth``
+     - 22:11 to 22:26
+     - 7 of 7 items
 
 ECO route with wires kept
 -------------------------
@@ -111,3 +117,60 @@ Post-route ECO
 
 The clock leaf split that failed release-1.2c's port skew check left the two host port registers on
 clknet_leaf_210 this time, with eight other host registers behind the new buffer.
+
+Sign-off of release-1.3
+-----------------------
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 751 s
+   PASS  clocks       16 of 16 items passed, 1168 s
+   PASS  routing      5 of 5 items passed, 1525 s
+   OPEN  rtl          5 of 6 items passed, 1765 s
+           fail registers: 651 of 10394 registers' next states differ from the RTL: gen_target[1].synth.slot,
+           detector.decided, detector.lane_valid, detector.slot_group, detector.slot_sample and 646 more [open: tool: ...]
+   SIGNOFF OPEN echo_emulator-final (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+.. list-table:: Against run release-1.2c
+   :header-rows: 1
+
+   * - Figure
+     - release-1.2c
+     - release-1.3
+   * - Setup, worst over both modes and three corners
+     - +22.7 ps
+     - +41.3 ps (func at SS)
+   * - Hold, worst
+     - +7.6 ps
+     - +4.8 ps (func and scan_shift at FF)
+   * - ``clk_core`` port skew at SS, TT, FF (at most 44.4 ps)
+     - 47.3, 43.9, 42.3 ps
+     - 13.5, 10.5, 8.9 ps
+   * - Clock pin slew at TT
+     - 46.1 ps
+     - 47.1 ps
+   * - Synthesized cells, placed cells
+     - 85,883, 95,357
+     - 86,005, 95,245
+   * - Cell area
+     - 13,513.4 um2
+     - 13,490.4 um2
+   * - Power at TT, IR drop VDD and VSS
+     - 147.1 mW, 0.84%, 0.83%
+     - 147.2 mW, 0.92%, 0.84%
+   * - rtl on the final database
+     - 706 of 9,946 registers
+     - 651 of 10,394 registers
+
+The bench of the sign-off is that of commit 078b7c2, so its slots run includes the ``DET_GAP`` write sweep, and
+gatesim ran it on the final netlist (24 of 24). ``make rtl-synth`` passed 7 of 7 items, with 20 of 40,745 compare
+points on 64 random runs of 20,000 cycles rather than proved. ``lock`` is not applicable in the clone, which has no
+locked copy beside it.
+
+What was not run
+----------------
+
+- ``make ci`` was not run on this commit before the landing; CI runs it after.
+- The fourth try of the first ECO route was stopped by hand after 7 minutes, so it is not known whether it would
+  have met a fourth scan enable net.
