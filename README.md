@@ -131,7 +131,7 @@ synthesized netlist (`make rtl-synth`), with equiv from the synthesized to the f
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (the aim is 20 min; 23 min 40 s for `.ci/run` in a clean clone of commit 8b6dd48 with the machine nearly idle, 17 min of it in global placement; 32 min 23 s for commit ad3dda3 beside a detailed route on 8 threads, 20 min of it in global placement; 24 min 51 s in the CI run of the landing at commit 4148307): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, `make internal-bench`, `make crossing-bench`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
+| `make ci` | The test command (the aim is 20 min; 23 min 40 s for `.ci/run` in a clean clone of commit 8b6dd48 with the machine nearly idle, 17 min of it in global placement; 32 min 23 s for commit ad3dda3 beside a detailed route on 8 threads, 20 min of it in global placement; 24 min 51 s in the CI run of the landing at commit 4148307, 28 min 42 s in that of commit 5a47238): model self-check and case check, `signoff run --only lock,design,bench,mutants,coverage`, `make internal-bench`, `make crossing-bench`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on the stitched database |
 | `make bench` | The testbench, its mutants and coverage on the RTL, through `signoff` |
 | `make internal-bench` | The testbench's twelve runs on the RTL with its checks inside the design (`INTERNAL_CHECKS`), which the sign-off's builds leave out; `INTERNAL_SEED` and `INTERNAL_RESET` (Verilator's start, 2 for random) choose the start |
 | `make crossing-bench` | The four-instance testbench with a synchronizer model whose bits, when they change within one clk_core period of a sampling edge, each take the old or the new value at random; `CROSSING_TESTS` and `CROSSING_SEEDS` choose the runs (default `+test=fill_change`, seeds 1 to 8) |
