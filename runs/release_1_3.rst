@@ -54,6 +54,11 @@ Time
    * - ``make rtl-synth``
      - 22:11 to 22:26
      - 7 of 7 items
+   * - ``make own-checks``
+     - 22:26 to 22:45
+     - PASS: scan shift (16 chains, 12,484 flops, 993 cycles), four-state, cell mix (SLVT 22.53%, hold cells
+       4.42%), floorplan 52.27%, clock figures (``clk_core`` latest 316.8 ps at SS, worst sink 60.5 / 64.5 ps
+       from its schedule, ``clk_play`` 233.0 ps at FF), offset table
 
 ECO route with wires kept
 -------------------------
@@ -172,5 +177,7 @@ What was not run
 ----------------
 
 - ``make ci`` was not run on this commit before the landing; CI runs it after.
+- The offset table in doc/clock_offsets.rst was rewritten from the final database while ``make rtl-synth`` ran
+  (``make offset-table-update`` in a build folder of its own), and the own-checks' offset table then matched it.
 - The fourth try of the first ECO route was stopped by hand after 7 minutes, so it is not known whether it would
   have met a fourth scan enable net.

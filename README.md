@@ -57,13 +57,14 @@ after run play-start-1 missed setup on the gate's path, and the slot detector de
 comparison (DR-32, commit 8199615). Synthesis gives 86,005 cells by the sign-off's count for the RTL of
 release-1.3, with 19 macros of 13,715.0 um2. The outline stays the one frozen at 52% starting
 utilization: a die of 287.442 x 181.440 um (52,153 um2) and a core of 283.122 x 177.120 um (checks/outline.toml),
-at 52.27% in release-1.2c.
+at 52.27% in release-1.3.
 
 ## Targets and results
 
-Figures come from run release-1.3 unless another run is named; each run is in runs/runs.csv with a record. The
-rows of the project's own scripts (utilization, insertion, arrivals, hold buffers and SLVT share) still give
-release-1.2c's figures, since those scripts had not ended on release-1.3 when this was written.
+Figures come from run release-1.3 unless another run is named; each run is in runs/runs.csv with a record. Its
+own scripts (scan shift, four-state, cell mix, floorplan and clock figures, offset table) are run by `make signoff`
+after the sign-off command; the figures of the first five are in the table, and the offset table is in
+doc/clock_offsets.rst.
 runs/signoff.csv holds the sign-off's own figures of release-1.3. The mutant, coverage, cycle and latency figures
 come from the bench runs inside release-1.3's sign-off run.
 
@@ -73,19 +74,19 @@ come from the bench runs inside release-1.3's sign-off run.
 | Hold, `func` | 0 | +27.7 ps at SS, +15.7 ps at TT, +4.8 ps at FF | release-1.3 |
 | `scan_shift` | 10 ns | setup +5,467 ps at SS; hold +9.9 ps at SS, +11.3 ps at TT, +4.8 ps at FF | release-1.3 |
 | Standard cells | about 50,000 (ceiling 100,000) | 86,005 after synthesis at `TARGETS = 4` (doc/plan.rst, *Size*); 95,245 placed | release-1.3 |
-| Starting utilization | 52% | 52.27% of the frozen outline; die 287.442 x 181.440 um | release-1.2c |
+| Starting utilization | 52% | 52.27% of the frozen outline; die 287.442 x 181.440 um | release-1.3 |
 | Die area | at most 52,154 um2 | 52,153.5 um2 | release-1.3 |
 | Cycles per sample | at most 2.0 | 2.000 (`FIGURE cycles_per_sample`) | release-1.3, +test=throughput |
 | Latency, capture FIFO read to playback FIFO write | at most 16 core cycles | 14 (`FIGURE latency_cycles`) | release-1.3, +test=latency |
-| `clk_core` insertion | at most 350 ps at SS | 319.8 ps latest arrival, offsets included | release-1.2c |
-| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 59.2 ps at SS, 66.8 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst, of release-1.2b) | release-1.2c |
-| `clk_play` insertion at FF | at least 160 ps | 232.3 ps | release-1.2c |
+| `clk_core` insertion | at most 350 ps at SS | 316.8 ps latest arrival, offsets included | release-1.3 |
+| Arrivals against schedule, offsets | within 80 ps, at most 120 ps | worst 60.5 ps at SS, 64.5 ps at FF; offsets -80 and -60 ps (doc/clock_offsets.rst) | release-1.3 |
+| `clk_play` insertion at FF | at least 160 ps | 233.0 ps | release-1.3 |
 | Clock pin slew at TT | at most 60 ps | 47.1 ps, none over | release-1.3 |
 | Host port skew | the sign-off's bar | 13.5 ps at SS (at most 44.4), 10.5 ps at TT, 8.9 ps at FF, from the mean of the 83 host port registers; none over | release-1.3 |
 | Slew, capacitance | at most 320 ps | 277.5 ps at SS; 21.34 fF at FF (at most 23.04) | release-1.3 |
 | Routing | no marker | 0 violations, 0 opens and shorts on 97,353 nets | release-1.3 |
-| Hold buffers | under 10% of cell area | 4.48% (605.7 um2, the ECO's 192 delay cells included) | release-1.2c |
-| SLVT share of cells | at most 35% | 20.39% | release-1.2c |
+| Hold buffers | under 10% of cell area | 4.42% (596.8 um2, the ECO's 118 delay cells included) | release-1.3 |
+| SLVT share of cells | at most 35% | 22.53% | release-1.3 |
 | Static IR drop | 2% per rail | 0.92% on VDD, 0.84% on VSS (macro power as the specification assumes) | release-1.3 |
 | Power at TT | estimate | 147.2 mW on the bench workload | release-1.3 |
 | Mutants, coverage | bars of the sign-off command, 90% | all 100%, control 85% (95, 100 and 110 survive, signoff/pending); 100% of lines, 99.38% of branches | release-1.3 |
