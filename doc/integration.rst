@@ -7,9 +7,10 @@ and is configured by the host on its south side. You place four instances on the
 four receive channels. The block runs at 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, with three asynchronous
 clocks and a 100 MHz scan shift mode.
 
-The figures here come from run release-1.1, the routed database of a clean checkout. On that database the
-sign-off command finds no miss but in the check against the RTL, which stays open as a fault of the check itself,
-so the block is not signed off (section *Limitations*).
+The figures here come from run release-1.3, the routed database of a clean checkout (runs/release_1_3.rst). Its
+sign-off ends with
+``SIGNOFF OPEN``, because the sign-off command finds no miss but in the check against the RTL, which stays open as
+a fault of the check itself. The block is therefore not signed off (section *Limitations*).
 ``make handoff`` writes the views into build/handoff and lists them in its manifest.
 
 Placing the block
@@ -18,11 +19,10 @@ Placing the block
 The abstract is the block outline with its pins on the edges and the obstructions of each layer. The pins are
 on M4 on the west and east edges and on M5 on the south edge, as the table gives them (pin centres, block in R0).
 Nothing is pinned on the north edge.
-Release 1.1's pins stand elsewhere than release 1.0's: each side kept its pins, but the pin placer ordered them
-anew, and 337 of the 399 pins moved by up to 7.7 um. From release 1.1 on, the pins are frozen at the positions of
-this table, so later layouts keep them.
+The pins are frozen at release 1.1's positions, and all 399 pins of release 1.3, in its abstract and in its final
+DEF, have the layer, centre and size that the frozen pin table gives them.
 
-.. list-table:: Pins by side (run release-1.1)
+.. list-table:: Pins by side (run release-1.3)
    :header-rows: 1
 
    * - Side
@@ -120,7 +120,7 @@ The integrator's constraints state the host budgets as numbers against the ``clk
 the host reference register, the register nearest the ``clk_core`` mean arrival at that corner, at its late
 arrival for setup and its early arrival for hold, as the block's own constraints do with a reference pin.
 
-.. list-table:: Host budgets against the ``clk_core`` pin (ps, run release-1.1)
+.. list-table:: Host budgets against the ``clk_core`` pin (ps, run release-1.3)
    :header-rows: 1
 
    * - Corner
@@ -131,31 +131,31 @@ arrival for setup and its early arrival for hold, as the block's own constraints
      - Output ``-max``
      - Output ``-min``
    * - SS
-     - 237.8
-     - 218.0, 257.6
-     - 657.6
-     - 218.0
-     - 102.4
-     - -218.0
+     - 240.4
+     - 222.7, 258.3
+     - 658.3
+     - 222.7
+     - 101.7
+     - -222.7
    * - TT
-     - 187.7
-     - 173.6, 201.8
-     - 601.8
-     - 173.6
-     - 158.2
-     - -173.6
+     - 189.4
+     - 174.9, 203.8
+     - 603.8
+     - 174.9
+     - 156.2
+     - -174.9
    * - FF
-     - 163.7
-     - 150.5, 176.9
-     - 576.9
-     - 150.5
-     - 183.1
-     - -150.5
+     - 164.9
+     - 152.0, 177.8
+     - 577.8
+     - 152.0
+     - 182.2
+     - -152.0
 
 Clocks
 ------
 
-.. list-table:: Mean arrival of each clock over its registers, from the clock pin (ps, run release-1.1)
+.. list-table:: Mean arrival of each clock over its registers, from the clock pin (ps, run release-1.3)
    :header-rows: 1
 
    * - Clock
@@ -167,28 +167,28 @@ Clocks
      - Range of registers at SS, midway
    * - ``clk_core``
      - 888.9 ps
-     - 12,075
-     - 237.8
-     - 187.7
-     - 163.7
-     - 207.2 to 288.1
+     - 12,103
+     - 240.4
+     - 189.4
+     - 164.9
+     - 211.9 to 293.7
    * - ``clk_cap``
      - 4.0 ns
-     - 177
-     - 83.7
-     - 66.0
-     - 57.8
-     - 79.0 to 88.6
+     - 178
+     - 93.7
+     - 72.4
+     - 62.3
+     - 87.4 to 99.0
    * - ``clk_play``
      - 4.0 ns
-     - 214
-     - 362.1
-     - 263.2
-     - 210.3
-     - 359.4 to 364.8
+     - 212
+     - 367.7
+     - 267.0
+     - 213.0
+     - 363.6 to 370.8
 
 ``clk_core`` comes from the chip PLL to the south pin, with 27 ps of setup and 8 ps of hold uncertainty. The
-published insertion is the ``clk_core`` mean arrival: 237.8 ps at SS, 187.7 ps at TT and 163.7 ps at FF. Balance
+published insertion is the ``clk_core`` mean arrival: 240.4 ps at SS, 189.4 ps at TT and 164.9 ps at FF. Balance
 your registers that drive and take the host ports to that arrival at each corner. Inside the block, the memory
 macros are clocked up to 80 ps before the schedule reference arrival, which is the mean late arrival of the
 registers and so lies later than the ``clk_core`` mean arrival (doc/clock_offsets.rst). The host ports do not see
@@ -197,7 +197,7 @@ these offsets.
 ``clk_cap`` is forwarded with the capture data, so route it beside ``cap_data``: at the block's pins the data
 must change no earlier than 0.4 ns and settle no later than 1.8 ns after the ``clk_cap`` edge. ``clk_play`` comes
 from the playback converter PLL. Its tree inside the block starts with a chain of delay cells, so that the
-playback outputs hold 0.2 ns after the ``clk_play`` edge at the pin (they change from 241.7 ps at FF), and the
+playback outputs hold 0.2 ns after the ``clk_play`` edge at the pin (they change from 244.1 ps at FF), and the
 1.6 ns output budget absorbs that insertion. Give ``clk_cap`` and ``clk_play`` one frequency
 reference, because the FIFOs absorb only a small drift between them. Each slip either drops a beat or stops
 playback until the start fill is reached again, and is counted in the status registers.
@@ -282,7 +282,7 @@ drives the shift clock onto ``clk_core``, ``clk_cap`` and ``clk_play``, holds ``
 high. ``scan_en`` also opens every clock gate. The scan flops have an inverting output, so a chain of odd length
 returns its input inverted.
 
-.. list-table:: Scan chains (run release-1.1)
+.. list-table:: Scan chains (run release-1.3)
    :header-rows: 1
 
    * - Chains
@@ -291,24 +291,24 @@ returns its input inverted.
      - ``scan_out`` after the last flop
    * - 0
      - ``clk_cap``
-     - 174
-     - as shifted in
+     - 175
+     - inverted
    * - 1
      - ``clk_play``
-     - 211
+     - 209
      - inverted
    * - 2, 4, 6 to 11, 14, 15
      - ``clk_core``
-     - 862 each
+     - 864 each
      - as shifted in
    * - 3, 5, 12, 13
      - ``clk_core``
-     - 863 each
+     - 865 each
      - inverted
 
-The longest chain takes 863 shift cycles (8.63 us). The scan ports and the functional ports have 4 ns each way
+The longest chain takes 865 shift cycles (8.65 us). The scan ports and the functional ports have 4 ns each way
 against the mean arrival of the shift clock, taken as for ``clk_core`` midway between early and late over every
-register, which is 237.7 ps at SS, 187.3 ps at TT and 163.0 ps at FF. Reset
+register, which is 240.5 ps at SS, 189.0 ps at TT and 164.2 ps at FF. Reset
 synchronizers are not scanned.
 
 Power
@@ -320,9 +320,9 @@ supply pins of every memory macro. The supply pins are the M6 straps: 33 for eac
 the whole core from x 2.16 to 285.282 um. Connect the chip grid to every M6 strap from M7 or above. The M5 and M6
 straps cross the keep-out, while the rails stop at its edge.
 
-The static IR drop inside the block, fed at its M6 pins, was 0.87% (6.09 mV) on ``VDD`` and 0.83% (5.82 mV) on
-``VSS`` in run release-1.1, against the block's share of 2% per rail. Your grid's drop down to the M6 straps adds
-to it. That run took 147.0 mW at the typical corner from the bench workload, of which 104.0 mW is in the memory
+The static IR drop inside the block, fed at its M6 pins, was 0.92% (6.42 mV) on ``VDD`` and 0.84% (5.86 mV) on
+``VSS`` in run release-1.3, against the block's share of 2% per rail. Your grid's drop down to the M6 straps adds
+to it. That run took 147.2 mW at the typical corner from the bench workload, of which 104.0 mW is in the memory
 macros: 63.5 mW from their timing views and 40.5 mW of assumed power (2.5 mW for each 256x64 and 64x256, 1.5 mW
 for each other).
 
@@ -331,10 +331,11 @@ Views
 
 ``make handoff`` writes every view from the final database into build/handoff, reads each one back and then
 writes MANIFEST.tsv with the file, view, corner, mode, size and the command that wrote it. The final database
-includes the flow's post-route ECO on the routed database, and so does every view. In run release-1.1 the ECO
-ran twice on the same routed database, and the views come from its second run. That run added 88 delay cells for
-hold, and resized 5 cells and split 1 net for slew. For clock pin slew it moved 20 clock pins to nearer leaves of
-the ``clk_core`` register tree and split 1 leaf net, putting 7 registers that lie together behind a new buffer.
+includes the flow's post-route ECO on the routed database, and so does every view. In run release-1.3 the ECO
+ran once, first in ``scan_shift`` and then in ``func``. It added 118 delay cells for hold, 106 of them in
+``scan_shift``, and resized 1 cell and split 1 net for slew. For clock pin slew it moved 17 clock pins to nearer
+leaves of the ``clk_core`` tree and split 7 leaf nets, putting 72 registers that lie together behind 9 new
+buffers.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +381,7 @@ path under either drive, an early one is put on the earliest path under either d
 constraint is raised where the model would show more slack than the netlist. Under the other drive a model is then
 pessimistic. At other loads a table keeps the writer's slope, and behind a driver slower than ``BUFx4_ASAP7_75t_R``
 the block's first stages are slower than either model allows for, which costs setup on the inputs and delays the
-outputs. Do not time hold on a late model alone: in run release-1.1 the writer's model was up to 137.9 ps
+outputs. Do not time hold on a late model alone: in run release-1.3 the writer's model was up to 167.4 ps
 optimistic for output hold at SS (on ``host_in_ready``).
 
 Both models of a corner come from one database session with only that corner loaded, because with several
@@ -397,7 +398,7 @@ the same corner, without derates and under both drives. It fails if a late clock
 earlier than the latest path, an early one more than 0.1 ps later than the earliest path, or a setup or hold
 slack more than 0.1 ps larger than the netlist's. The table below gives the clock-to-output with the block's derates.
 
-.. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run release-1.1)
+.. list-table:: Clock-to-output from the clock pin, with the block's derates (ps, run release-1.3)
    :header-rows: 1
 
    * - Outputs
@@ -408,40 +409,40 @@ slack more than 0.1 ps larger than the netlist's. The table below gives the cloc
    * - ``host_in_ready``, ``host_out_valid``, ``host_out_data``
      - ``clk_core``
      - SS
-     - 335.8
-     - 587.1
+     - 339.4
+     - 608.3
    * - 
      - 
      - TT
-     - 261.3
-     - 427.2
+     - 257.5
+     - 436.0
    * - 
      - 
      - FF
-     - 222.1
-     - 339.5
+     - 214.3
+     - 342.4
    * - ``play_valid``, ``play_data``
      - ``clk_play``
      - SS
-     - 426.4
-     - 555.9
+     - 431.3
+     - 571.2
    * - 
      - 
      - TT
-     - 307.3
-     - 394.7
+     - 310.7
+     - 404.9
    * - 
      - 
      - FF
-     - 241.7
-     - 306.2
+     - 244.1
+     - 313.0
 
 Read back
 ~~~~~~~~~
 
 Each view is read back before the manifest is written, and ``make handoff`` fails on any miss.
 
-.. list-table:: Read-back of the views (run release-1.1)
+.. list-table:: Read-back of the views (run release-1.3)
    :header-rows: 1
 
    * - View
@@ -455,24 +456,24 @@ Each view is read back before the manifest is written, and ``make handoff`` fail
      - sta with the netlist, at every corner in both modes. The constraints read without a warning, every loaded
        driver is annotated, and ``check_setup`` and the worst setup and hold slack of each port group are as
        under the block's own constraints
-     - pass, 78 port groups within 0.06 ps
-   * - slow model
-     - sta. Setup and hold slack of 11 ports on the model against the full netlist at SS, both without derates
-       and drivers
-     - pass, 17 slacks within 0.7 ps, output hold not compared
+     - pass, 78 port groups within 0.05 ps
+   * - late and early models
+     - sta. Each corner's pair of models against the netlist with its parasitics, without derates, with ideal
+       inputs and with inputs driven by ``BUFx4_ASAP7_75t_R``. Every port but the clocks is compared, by its
+       earliest and latest clock-to-output of both edges and by its setup and hold slack
+     - pass, 4,856 figures at each corner, none more than 0.1 ps optimistic
    * - all files
      - The abstract, the models and both netlists have the same pins, and the models declare the supplies as
        supply pins. Clock-to-output falls from SS to TT to FF. The GDS has one top cell inside the outline and no
        cell or metal below M5 in the keep-out
-     - pass, 36 checks
+     - pass, 55 checks
 
 The unannotated drivers are the 31 unused outputs of one playback FIFO macro, whose nets have no load and no
 wire. The same checks fail on a copy of the views that holds the fast model as the slow one and an abstract
 without its M3 obstructions over the keep-out.
 
 Not checked: the GDS against the kit's DRC and LVS decks (sign-off runs them on the same layout), the physical
-netlist in an LVS run, the typical and fast models against the netlist, the output hold of every model, and the
-abstract's obstructions against the GDS outside the keep-out.
+netlist in an LVS run, and the abstract's obstructions against the GDS outside the keep-out.
 
 Limitations
 -----------
@@ -481,7 +482,7 @@ The memory macros have abstract views and one typical timing view each, so the G
 every figure that involves them (timing through them, power, IR drop) is an estimate. The block's constraints
 derate them by 10% to allow for it.
 
-The sign-off of release-1.1 ends with ``SIGNOFF OPEN`` (not signed off): 26 checks pass, 7 do not apply to this
+The sign-off of release-1.3 ends with ``SIGNOFF OPEN`` (not signed off): 26 checks pass, 7 do not apply to this
 block, and the check against the RTL stays open, with the check on the synthesized netlist standing in for it.
 This open row of the sign-off pending list bears on integration:
 
@@ -492,9 +493,9 @@ This open row of the sign-off pending list bears on integration:
      - Figure
      - What it means for you
    * - rtl
-     - the check against the RTL loses its register pairing on the resized netlist and lists 691 registers and 5
-       FIFO macro write enables of the final netlist (run release-1.1). The row lists this as a fault of the
-       check, not of the design
+     - the check against the RTL loses its register pairing on the resized netlist and lists 651 of the 10,394
+       registers of the final netlist (run release-1.3). The row lists this as a fault of the check, not of the
+       design
      - The final netlist is proven equal to the synthesized one, and the synthesized one passes the check against
-       the RTL (7 of 7 items in run release-1.1), with 20 of 40,670 points resting on random cycles rather than
+       the RTL (7 of 7 items in run release-1.3), with 20 of 40,745 points resting on random cycles rather than
        a proof
