@@ -8,9 +8,8 @@ four receive channels. The block runs at 1.125 GHz (888.9 ps) at SS, 0.63 V, 100
 clocks and a 100 MHz scan shift mode.
 
 The figures here come from run release-1.3, the routed database of a clean checkout (runs/release_1_3.rst). Its
-sign-off ends with
-``SIGNOFF OPEN``, because the sign-off command finds no miss but in the check against the RTL, which stays open as
-a fault of the check itself. The block is therefore not signed off (section *Limitations*).
+sign-off ends with ``SIGNOFF OPEN``, because the sign-off command finds no miss but in the check against the RTL,
+which stays open as a fault of the check itself. The block is therefore not signed off (section *Limitations*).
 ``make handoff`` writes the views into build/handoff and lists them in its manifest.
 
 Placing the block
